@@ -1,0 +1,171 @@
+Euporie-SWA design review
+=========================
+
+The plan was reviewed before design work against the Euporie-SWA requirements,
+by working concrete cases through it and recomputing its budgets. Rows 1 to 13
+are the findings of that review. Rows 14 to 17 are cases found later by reading
+the plan again. Each row gives the failing case in the plan as it stood, the
+fix now in the Euporie-SWA specification or interface, and the test that covers
+it. Bench runs are named as ``+test=NAME``. A check that does not exist yet is
+marked planned.
+
++-----+-------------------------------+----------+--------------------------+------------------------------+
+| row | failing case                  | severity | fix                      | covered by                   |
++=====+===============================+==========+==========================+==============================+
+| 1   | The next region's load        | high     | Each result carries its  | ``+test=back_to_back_index`` |
+|     | rewrote index list A before   |          | query's arrival index,   |                              |
+|     | the drain read the last       |          | and the output buffer    |                              |
+|     | group's arrival indices. A    |          | keeps the 64 indices of  |                              |
+|     | region of 64 voxels followed  |          | a group in its own       |                              |
+|     | at once by one of 1 voxel     |          | register file. The drain |                              |
+|     | sent rows 0 to 7 with the     |          | never reads list A.      |                              |
+|     | wrong ``out_index``.          |          |                          |                              |
++-----+-------------------------------+----------+--------------------------+------------------------------+
+| 2   | A slice could be written only | high     | A drain pointer. Row q   | ``+test=region_200_256``     |
+|     | after the drain had read its  |          | may be written once the  | with a watchdog, including   |
+|     | address. After a 200-voxel    |          | pointer has passed it or | the first region after reset |
+|     | region the 448 pad addresses  |          | the drain has finished,  |                              |
+|     | of the last group were never  |          | and pad rows and a reset |                              |
+|     | read, so the next region's    |          | count as drained.        |                              |
+|     | first write waited for ever,  |          |                          |                              |
+|     | and the first group after     |          |                          |                              |
+|     | reset hung the same way.      |          |                          |                              |
++-----+-------------------------------+----------+--------------------------+------------------------------+
+| 3   | The rows of region buffers    | high     | Rows of about 250 um     | floorplan check (planned) on |
+|     | did not fit in two thirds of  |          | from the west edge, the  | the first floorplan and      |
+|     | the width. Six macros and     |          | tiles side by side at    | placement                    |
+|     | three 15 um channels are      |          | mid-height and lane      |                              |
+|     | 244.5 um against 238 um, and  |          | bands of about 95 um in  |                              |
+|     | the overrun fell into the     |          | the east region.         |                              |
+|     | lane bands.                   |          |                          |                              |
++-----+-------------------------------+----------+--------------------------+------------------------------+
+| 4   | The sorter needs 32 counters, | low      | Two banks of 16          | ``+test=equal_keys_axis``    |
+|     | not 16, because the write     |          | counters.                | with random keys over every  |
+|     | offset of the current digit   |          |                          | digit value and equal keys   |
+|     | and the count of the next     |          |                          | for stability, against the   |
+|     | digit are both live in each   |          |                          | model                        |
+|     | scatter cycle.                |          |                          |                              |
++-----+-------------------------------+----------+--------------------------+------------------------------+
+| 5   | The input port took a beat at | high     | Both reset synchronizers | ``+test=core_reset_beats``,  |
+|     | the edge where the core reset |          | assert and release       | a core reset at every beat   |
+|     | acted. With ``rst_n`` falling |          | synchronously, and       | position of a voxel          |
+|     | mid-voxel, ``in_ready`` was   |          | ``in_ready``,            |                              |
+|     | still 1 at that edge and the  |          | ``out_valid`` and        |                              |
+|     | beat was lost although the    |          | ``csr_ack`` are masked   |                              |
+|     | source counted it.            |          | by the reset of the      |                              |
+|     |                               |          | logic behind them.       |                              |
++-----+-------------------------------+----------+--------------------------+------------------------------+
+| 6   | Clock-gated banks missed the  | high     | Every clock gate is      | ``+test=reset_in_stall`` and |
+|     | synchronous reset. A reset    |          | enabled while its domain | the four-state simulation    |
+|     | during an output stall left   |          | is in reset.             | after reset (planned)        |
+|     | stale data in gated pipeline  |          |                          |                              |
+|     | stages, and the configuration |          |                          |                              |
+|     | bank stayed unknown at        |          |                          |                              |
+|     | power-up.                     |          |                          |                              |
++-----+-------------------------------+----------+--------------------------+------------------------------+
+| 7   | One configuration set served  | medium   | The configuration is     | ``+test=csr_traffic``,       |
+|     | two regions in flight. With a |          | copied at each region    | writes during and between    |
+|     | 200-voxel region on axis 0    |          | start and travels with   | regions with changing sizes  |
+|     | followed by a 1-voxel region  |          | the region. Writes apply | and alternating axis         |
+|     | on axis 1, a write before the |          | from the next region     |                              |
+|     | second region dropped 7 rows  |          | start, and REGION_COUNT  |                              |
+|     | of the first, and a write     |          | counts regions started   |                              |
+|     | after it keyed the new voxel  |          | and finished.            |                              |
+|     | on the wrong axis.            |          |                          |                              |
++-----+-------------------------------+----------+--------------------------+------------------------------+
+| 8   | A core reset alone left both  | medium   | A core reset abandons    | ``+test=core_reset_beats``,  |
+|     | streams without framing.      |          | the region and any       | with the bench's source and  |
+|     | After a reset mid-voxel the   |          | partial row, and the     | sink following that rule     |
+|     | source resumed at beat 14,    |          | source and sink restart  |                              |
+|     | and a partial output row was  |          | at a voxel and region    |                              |
+|     | joined to the next one.       |          | boundary, as the         |                              |
+|     |                               |          | interface and the        |                              |
+|     |                               |          | integration notes state. |                              |
++-----+-------------------------------+----------+--------------------------+------------------------------+
+| 9   | Static IR drop was planned at | high     | The drop is judged at    | sign-off power grid and IR   |
+|     | the typical corner against 21 |          | the slow corner, and the | drop check at SS             |
+|     | mV, but the target is at SS,  |          | limits set it there.     |                              |
+|     | 0.63 V, 100 C, where 3% is    |          |                          |                              |
+|     | 18.9 mV and the macro current |          |                          |                              |
+|     | is 11% higher.                |          |                          |                              |
++-----+-------------------------------+----------+--------------------------+------------------------------+
+| 10  | The ``in_ready`` output       | medium   | The tree keeps every     | sign-off clocks check, and   |
+|     | budget seemed to leave no     |          | port register within 30  | the skew and insertion-delay |
+|     | room for a clock insertion    |          | ps of the mean, and the  | script (planned)             |
+|     | delay of about 270 ps. The    |          | integration notes give   |                              |
+|     | budgets count from the mean   |          | the insertion delay per  |                              |
+|     | clock arrival, so the real    |          | corner. A separate       |                              |
+|     | exposure is the spread of the |          | unbalanced branch for    |                              |
+|     | port registers.               |          | the port registers was   |                              |
+|     |                               |          | rejected, because it     |                              |
+|     |                               |          | would break that spread. |                              |
++-----+-------------------------------+----------+--------------------------+------------------------------+
+| 11  | The orientation rule gave the | low      | North row in R0 and MY,  | floorplan check of macro     |
+|     | wrong reason and left the     |          | south row in MX and      | orientation (planned)        |
+|     | south row's read pins 47 to   |          | R180, so every read bus  |                              |
+|     | 84 um from the corridor.      |          | faces the corridor.      |                              |
++-----+-------------------------------+----------+--------------------------+------------------------------+
+| 12  | Macro inputs need hold        | medium   | The channels keep room   | sign-off hold check at FF on |
+|     | buffers at the fast corner    |          | for them, and the cell   | the routed block             |
+|     | (50 ps of hold against 28 to  |          | estimate counts them.    |                              |
+|     | 37 ps of clock-to-output),    |          |                          |                              |
+|     | about 4,000 cells in the pin  |          |                          |                              |
+|     | channels.                     |          |                          |                              |
++-----+-------------------------------+----------+--------------------------+------------------------------+
+| 13  | Under back-pressure the drain | low      | The interface states     | ``+test=quarter_rate_sink``, |
+|     | paces the lanes, and group    |          | that rate.               | measuring group cycles       |
+|     | throughput holds only while   |          |                          |                              |
+|     | the sink takes at least one   |          |                          |                              |
+|     | beat in four cycles.          |          |                          |                              |
++-----+-------------------------------+----------+--------------------------+------------------------------+
+| 14  | A short last group could      | high     | The write of a group's   | ``+test=long_stall_65``      |
+|     | finish while the previous     |          | last slice waits until   |                              |
+|     | group was still draining. In  |          | the previous group's     |                              |
+|     | a 65-voxel region whose sink  |          | drain has finished, so   |                              |
+|     | stalls for 15,000 cycles      |          | every drain start finds  |                              |
+|     | after row 4, group 1's single |          | the drain idle and at    |                              |
+|     | row passed the pointer check, |          | most one complete group  |                              |
+|     | and its drain start either    |          | waits.                   |                              |
+|     | lost rows 5 to 63 of group 0  |          |                          |                              |
+|     | or lost its own row.          |          |                          |                              |
++-----+-------------------------------+----------+--------------------------+------------------------------+
+| 15  | With ``in_valid`` held high,  | high     | ``in_ready`` stays low   | ``+test=source_streaming``   |
+|     | the empty skid buffer         |          | from the cycle after a   |                              |
+|     | accepted the next region's    |          | region's last beat until |                              |
+|     | first beat right after the    |          | the loader can write the |                              |
+|     | last beat of the current one, |          | next region, and the     |                              |
+|     | about 66,000 cycles before    |          | region start is the      |                              |
+|     | the loader took it. An axis   |          | first beat accepted at   |                              |
+|     | write in between gave two     |          | the port.                |                              |
+|     | readings of which region it   |          |                          |                              |
+|     | reaches, the started count    |          |                          |                              |
+|     | was ambiguous, and the region |          |                          |                              |
+|     | measured at the port took     |          |                          |                              |
+|     | about 140,000 cycles.         |          |                          |                              |
++-----+-------------------------------+----------+--------------------------+------------------------------+
+| 16  | ``csr_ack`` was masked only   | high     | ``rst_n`` is also        | ``+test=csr_resets``, each   |
+|     | by the control reset, so a    |          | synchronized into        | reset at its minimum length  |
+|     | core reset could clear a      |          | ``ctl_clk`` to block new | in each cycle of an access   |
+|     | scale just written while its  |          | acknowledges. The core   |                              |
+|     | acknowledge still crossed to  |          | reset acts only after    |                              |
+|     | ``ctl_clk``. Software saw a   |          | the block is seen, the   |                              |
+|     | successful write that was     |          | block lifts after the    |                              |
+|     | gone, or read data that was   |          | core leaves reset, and a |                              |
+|     | zero or mixed.                |          | waiting access is        |                              |
+|     |                               |          | performed again.         |                              |
++-----+-------------------------------+----------+--------------------------+------------------------------+
+| 17  | Block extraction saw the      | high     | The track on each side   | floorplan check of the free  |
+|     | reserved M7 bands empty, so a |          | of every band carries    | tracks (planned) and         |
+|     | net on the track beside a     |          | nothing of the block,    | sign-off timing on           |
+|     | band could close with no      |          | and sign-off and         | filled-band parasitics       |
+|     | slack and then miss setup at  |          | hand-off parasitics are  | (planned)                    |
+|     | the top level once the        |          | extracted with the band  |                              |
+|     | cluster bus filled the band.  |          | tracks filled.           |                              |
++-----+-------------------------------+----------+--------------------------+------------------------------+
+
+Four lesser points went into the plan without a row of their own. A Q fetch or
+gather read of a pad slot is not issued. The region size register is 9 bits,
+and a value of 0 or above 256 is refused with a sticky error bit. Each query
+head starts its accumulators from the first key rather than shifting them.
+``out_ready`` drives only the output register's hold enable, about 137 loads
+within about 390 ps.

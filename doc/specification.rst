@@ -1,0 +1,625 @@
+Euporie-SWA specification
+=========================
+
+Euporie-SWA is the sorted-window attention unit of a lidar sparse-voxel
+detection accelerator. You give it regions of up to 256 voxels, each voxel with
+INT8 query, key and value rows of eight heads of 16 channels and an (x, y)
+coordinate. The block sorts the voxels of a region by a coordinate key, cuts
+the sorted order into groups of 64 and computes eight-head attention inside
+each group, so every voxel attends only to the unmasked members of its own
+group. It is one ASAP7 hard macro that closes at 1.35 GHz at the slow corner,
+and the accelerator carries two instances of it, one per sweep pipeline.
+
+This document gives the design, and the Euporie-SWA interface gives what you
+see at its ports and registers. The top module is ``euporie_swa``, with the
+parameter ``LANES`` (2 by default, 1 or 2 legal).
+
+Units and data flow
+-------------------
+
++------------+---------------------+-----------------------------------------------------------------------+
+| unit       | module              | job                                                                   |
++============+=====================+=======================================================================+
+| control    | ``swa_csr``         | ``ctl_clk`` front end and the core-side registers, joined by a        |
+| port       |                     | four-phase handshake through synchronizers, and the core reset        |
++------------+---------------------+-----------------------------------------------------------------------+
+| loader     | ``swa_loader``      | skid buffer on the input, pairs two beats into a 256-bit word for the |
+|            |                     | region buffers, writes the index list entries, counts the first radix |
+|            |                     | digit                                                                 |
++------------+---------------------+-----------------------------------------------------------------------+
+| sorter     | ``swa_sorter``      | four stable radix passes between index lists A and B                  |
++------------+---------------------+-----------------------------------------------------------------------+
+| sequencer  | ``swa_sequencer``   | group, head and query schedule, tile ping-pong, Q fetch, stall and    |
+|            |                     | release of the region                                                 |
++------------+---------------------+-----------------------------------------------------------------------+
+| gather     | ``swa_gather``      | copies the K and V head slices of the members of a group into the     |
+|            |                     | idle tile                                                             |
++------------+---------------------+-----------------------------------------------------------------------+
+| lanes      | ``swa_lane`` x      | dot product, scale, running maximum, exponent table, 16 accumulators  |
+|            | LANES               | and the row sum                                                       |
++------------+---------------------+-----------------------------------------------------------------------+
+| normalizer | ``swa_normalizer``  | reciprocal of the row sum, multiply, round half to even, saturate to  |
+|            |                     | INT8                                                                  |
++------------+---------------------+-----------------------------------------------------------------------+
+| output     | ``swa_outbuf``      | holds one group of head slices and drains rows on the output stream   |
+| buffer     |                     |                                                                       |
++------------+---------------------+-----------------------------------------------------------------------+
+| wrappers   | ``swa_sram_*``,     | every macro, clock gate and synchronizer is instantiated through      |
+|            | ``swa_clock_gate``, | these                                                                 |
+|            | ``swa_sync``,       |                                                                       |
+|            | ``swa_reset_sync``  |                                                                       |
++------------+---------------------+-----------------------------------------------------------------------+
+
+A region of N voxels arrives as 24N beats. The loader writes the Q, K and V
+slices into the region buffers at the voxel's arrival index and writes one
+entry into index list A for each voxel. When the last beat is in, the sorter
+orders list A by key. The sequencer then walks the groups. For each head the
+gather copies the K and V slices of the group's members into one of two tiles,
+and the lanes take one key a cycle from the other tile, broadcast to every
+lane. Each lane holds one query. At the end of a query head (one query slot and
+one head, 64 keys) the lane's accumulators and row sum go to the normalizer,
+which writes the finished INT8 slice into the output buffer. A group's rows
+leave on the output stream once all of its slices are written.
+
+The region size, the axis flag and the eight scales are copied at the region
+start and travel with the region through every unit. The region buffers hold
+one region, so the next region is taken in only after the last group has made
+its last read of the region buffers and of list A.
+
+Sort and groups
+~~~~~~~~~~~~~~~
+
+The key is 16 bits. With the axis flag at 0 it is {x, y} (x in key[15:8], y in
+key[7:0]), and with the flag at 1 it is {y, x}. The sort is a stable
+least-significant-digit radix sort of four passes of 4-bit digits. Pass d (d =
+0 to 3) uses key[4d+3:4d] and the passes run A to B, B to A, A to B and B to A,
+so the sorted order ends in list A. Voxels with equal keys keep their arrival
+order.
+
+An index list entry is 32 bits: the arrival index in bits 7:0, the key in bits
+23:8 and zero in bits 31:24. The loader writes entry i at address i of list A
+on beat 0 of voxel i, and counts digit 0 of every key as it goes, so that the
+first pass can start with its histogram ready. In each scatter cycle the write
+offset of the current digit and the count of the next digit are both live, so
+the sorter keeps two banks of 16 counters of 9 bits.
+
+Sorted position p runs from 0 to N-1. Group g holds positions 64g to 64g+63,
+with n_g = min(64, N - 64g) real members, and a region has G = ceil(N/64)
+groups. Slots n_g to 63 of the last group are pad. A pad slot is masked as a
+key and gives no output row, and neither the gather nor the Q fetch reads a
+region buffer at a pad slot.
+
+Schedule
+--------
+
+Inside a group the sequencer runs three nested loops: head h from 0 to 7, then
+query steps k from 0 to ceil(n_g/LANES) - 1, then keys j from 0 to 63. Lane l
+takes query slot LANES*k + l. A lane whose slot is n_g or more computes a pad
+result, which the normalizer drops. Every query head takes exactly 64 key
+cycles, with keys at j of n_g or more masked, and a new query head starts every
+64 cycles with no bubble while nothing stalls. A group therefore takes 8 x
+ceil(n_g/LANES) x 64 cycles, which is 16,384 at two lanes and 64 members, and
+32,768 at one lane.
+
+Tile entry j holds the V slice (bits 255:128) and the K slice (bits 127:0) of
+member j for the current head. While the lanes read one tile, the gather fills
+the other with the next head, or with head 0 of the next group. A head takes at
+least 64 cycles and the gather needs one read per real member, so the gather
+always keeps ahead. The gather reads the K and V buffers that hold the head
+with one shared address, and the Q fetch reads the Q buffers with an address of
+each macro's own, so the two never compete for a macro.
+
+At the end of a query head each lane's accumulators and row sum move into the
+normalizer's holding registers, and the lane starts the next query head with
+its first key in the next cycle. The sequencer starts a query head only when
+the holding registers are empty at that moment, so the result still in the
+pipeline will find them free. The normalizer moves holding to working when
+working is free, writes lane 0's slice before lane 1's and needs at most 64
+cycles for LANES results. The lanes never stall inside a query head. A stall
+only delays the start of the next one.
+
+Output buffer
+~~~~~~~~~~~~~
+
+The output buffer is two 256x128 macros. A slice of query slot q and head h
+goes to bank q[0] at address {q[5:1], h}. The drain reads a row as eight slices
+of one bank and sends them with the row's arrival index, which the output
+buffer keeps in a register file of 64 entries of its own (written with head 0
+of each row), so the drain never reads the index lists. The drain starts when a
+group's last slice is written.
+
+The drain keeps a pointer to the row that it reads next. A slice of row q of a
+new group may be written once the pointer has passed row q or the drain has
+finished. Pad rows and rows beyond the last real row count as passed, and after
+reset the whole buffer counts as drained. The write of a group's last slice
+(head 7 of its last real query) is held until the previous group's drain has
+finished. At most one complete group then waits in the buffer, and every drain
+start finds the drain idle. When the normalizer writes a bank in the same cycle
+that the drain wants to read it, the write goes first and the read waits one
+cycle.
+
+A slow sink therefore holds the normalizer, which holds the sequencer at the
+next query head, and no row is lost. Because the head loop is outside the query
+loop, a new group writes head 0 of row q about 32q cycles after it starts at
+two lanes. The drain must have sent the 8(q+1) beats up to row q by then, which
+is the sink rate of one beat in four cycles that the Euporie-SWA interface
+gives for full group throughput.
+
+Pipeline budget
+~~~~~~~~~~~~~~~
+
+The requirement allows at most 18 cycles from tile read to the final
+accumulator. The tile read and the register beside the tile take 2 of them,
+outside the lane, and the lane has at most 16 from its key input to
+``res_valid``. The split below is the plan, and the RTL may move cycles between
+stages within the total.
+
++-------------------------------------------------+--------+
+| stage                                           | cycles |
++=================================================+========+
+| tile macro read and register beside the tile    | 2      |
++-------------------------------------------------+--------+
+| tile select and broadcast register at the lanes | 1      |
++-------------------------------------------------+--------+
+| 16 INT8 products                                | 2      |
++-------------------------------------------------+--------+
+| adder tree                                      | 2      |
++-------------------------------------------------+--------+
+| scale multiply and rounding to the score        | 3      |
++-------------------------------------------------+--------+
+| running maximum and rise                        | 1      |
++-------------------------------------------------+--------+
+| table read and shift to p                       | 2      |
++-------------------------------------------------+--------+
+| p x v products                                  | 2      |
++-------------------------------------------------+--------+
+| shift-and-add into the accumulators             | 1      |
++-------------------------------------------------+--------+
+| total, against 18                               | 16     |
++-------------------------------------------------+--------+
+
+The V slice waits in a delay line beside the K path until p is ready. The
+products, adder tree, scale, maximum and table stages are 10 cycles, so the
+lane parameter ``V_LAG`` is 10. One delay line serves both lanes, because they
+read the same tile entry. The 32 shift-and-add loops (16 accumulators and the
+row sum in each lane) are the one-cycle loops of the block, so rise and p x v
+are registered ahead of them.
+
+Region timing
+~~~~~~~~~~~~~
+
+The region limit is 76,000 cycles at two lanes, from the first input beat of a
+256-voxel region to its last output beat.
+
++--------+----------------------------------------------------------------------------+--------------+
+| step   | derivation                                                                 | cycles       |
++========+============================================================================+==============+
+| load   | 256 voxels x 24 beats, one beat a cycle                                    | 6,144        |
++--------+----------------------------------------------------------------------------+--------------+
+| sort   | 4 passes x 256 entries, plus the prefix sums and read latency of each pass | about 1,150  |
++--------+----------------------------------------------------------------------------+--------------+
+| fill   | first gather and pipeline                                                  | about 100    |
++--------+----------------------------------------------------------------------------+--------------+
+| groups | 4 x 16,384                                                                 | 65,536       |
++--------+----------------------------------------------------------------------------+--------------+
+| drain  | 64 rows x 8 beats of the last group, plus latency                          | about 520    |
++--------+----------------------------------------------------------------------------+--------------+
+| total  |                                                                            | about 73,450 |
++--------+----------------------------------------------------------------------------+--------------+
+
+The margin is about 2,550 cycles (3.4%). With regions back to back, the next
+region's load starts when the last group has issued its last region-buffer and
+list-A read, a little before its last query head ends, so a new region starts
+about every 72,850 cycles. At one lane a region takes about 139,000 cycles, for
+which no limit is set.
+
+Attention arithmetic
+--------------------
+
+The arithmetic is in integers and is bit-exact. The reference model and the RTL
+must agree on every output bit. For each group, each head h, each real query
+slot and each key j from 0 to 63:
+
+#. q[c], k[c] and v[c] are the signed INT8 channel values of head h.
+   ``dot`` is the exact sum of q[c] x k[c] over the 16 channels. Its magnitude
+   is at most 262,144, so 20 signed bits suffice.
+#. The scale s is the 16-bit unsigned scale of head h from the region's
+   configuration, read as UQ0.16 (the value s/65536). The reset value of the
+   scale registers is log2(e)/4 rounded to UQ0.16, the usual 1/sqrt(16) scale
+   expressed for a base-2 exponent.
+#. The score is ``t = (dot * s + 512) >>> 10``, where ``>>>`` is an arithmetic
+   shift (floor). t is in base-2 fixed point with 6 fraction bits, and 26
+   signed bits suffice. Its integer part is ``ti = t >>> 6`` and its fraction
+   is ``f = t & 63``.
+#. The lane keeps a running maximum m over the unmasked keys of the query
+   head. Key 0 is always unmasked, because n_g is at least 1 and pad slots
+   come last, and it sets m = ti. At a later unmasked key,
+   m_new = max(m, ti) and rise = m_new - m, which is 0 when ti <= m.
+#. ``p = T[f] >> (m_new - ti)``, and p = 0 when m_new - ti is 8 or more. p is
+   8-bit unsigned (0.8). At a masked key p = 0, m is unchanged and rise = 0.
+   A masked key contributes nothing whatever the tile holds at that slot,
+   including unknown values in simulation.
+#. Each lane has 16 signed 24-bit accumulators. At key 0, acc[c] = p x v[c].
+   At each later key, ``acc[c] = shr(acc[c], rise) + p x v[c]``, where
+   shr(x, r) = x >>> r for r up to 23 and 0 for r of 24 or more. The product
+   of p (0 to 255) and v is 17 bits signed. The accumulators cannot overflow,
+   because their magnitude stays below 64 x 255 x 128, under 2^23. Note that a
+   shift of 24 or more gives 0, not the -1 that an arithmetic shift leaves in
+   a negative register.
+#. The row sum is 16-bit unsigned. At key 0 it is p, and at each later key it
+   is ``shr_u(sum, rise) + p``, where shr_u(x, r) = x >> r for r up to 15 and
+   0 for r of 16 or more. The sum stays below 64 x 255, under 2^14. At the end
+   of every query head it is at least 128, because the key that set the final
+   maximum added T[f] >= 128 and no rise followed it.
+#. The normalizer forms the reciprocal ``r = floor(2^22 / sum)``, 16-bit
+   unsigned (at most 2^22/128 = 32,768). For each channel it forms the signed
+   40-bit product prod = acc[c] x r and divides by 2^22 with round half to
+   even. With qf = prod >>> 22 and rem = prod & (2^22 - 1), o = qf + 1 when
+   rem > 2^21, o = qf + (qf & 1) when rem = 2^21, and o = qf otherwise. o is
+   then saturated to [-128, 127].
+#. The output slice of the query and head holds the 16 values o[c], channel c
+   in bits 8c+7:8c. Pad queries produce no output.
+
+T is the 64-entry fraction table of unsigned 0.8 values. Its entries are
+normative, and the model and the RTL hold the list below. It was made as
+round(128 x 2^(f/64)), rounding half up, and no entry falls on a half. Row r
+and column +c give T[r + c].
+
++----+-----+-----+-----+-----+-----+-----+-----+-----+
+| f  | +0  | +1  | +2  | +3  | +4  | +5  | +6  | +7  |
++====+=====+=====+=====+=====+=====+=====+=====+=====+
+| 0  | 128 | 129 | 131 | 132 | 134 | 135 | 137 | 138 |
++----+-----+-----+-----+-----+-----+-----+-----+-----+
+| 8  | 140 | 141 | 143 | 144 | 146 | 147 | 149 | 151 |
++----+-----+-----+-----+-----+-----+-----+-----+-----+
+| 16 | 152 | 154 | 156 | 157 | 159 | 161 | 162 | 164 |
++----+-----+-----+-----+-----+-----+-----+-----+-----+
+| 24 | 166 | 168 | 170 | 171 | 173 | 175 | 177 | 179 |
++----+-----+-----+-----+-----+-----+-----+-----+-----+
+| 32 | 181 | 183 | 185 | 187 | 189 | 191 | 193 | 195 |
++----+-----+-----+-----+-----+-----+-----+-----+-----+
+| 40 | 197 | 200 | 202 | 204 | 206 | 208 | 211 | 213 |
++----+-----+-----+-----+-----+-----+-----+-----+-----+
+| 48 | 215 | 218 | 220 | 222 | 225 | 227 | 230 | 232 |
++----+-----+-----+-----+-----+-----+-----+-----+-----+
+| 56 | 235 | 237 | 240 | 243 | 245 | 248 | 251 | 253 |
++----+-----+-----+-----+-----+-----+-----+-----+-----+
+
+Memories
+--------
+
+All 18 macros are single-port ASAP7 fakeram macros with the pins ``clk``,
+``ce_in``, ``we_in``, ``addr_in``, ``wd_in`` and ``rd_out`` and no write mask.
+The macro clock is ``clk``. Their Liberty is typical only, so sign-off derates
+them by 10%, and every figure that depends on them (timing through them, power,
+IR drop and leakage) is an estimate.
+
++----------------------+------------------+-------+--------------+-----------------------------------------+
+| wrapper              | macro            | count | size (um)    | instances                               |
++======================+==================+=======+==============+=========================================+
+| ``swa_sram_256x256`` | fakeram7_256x256 | 12    | 33.25 x 84.0 | ``u_region_q0`` to ``q3``,              |
+|                      |                  |       |              | ``u_region_k0`` to ``k3``,              |
+|                      |                  |       |              | ``u_region_v0`` to ``v3`` in            |
+|                      |                  |       |              | ``euporie_swa``                         |
++----------------------+------------------+-------+--------------+-----------------------------------------+
+| ``swa_sram_256x32``  | fakeram7_256x32  | 2     | 8.36 x 42.0  | ``u_sorter.u_list_a``,                  |
+|                      |                  |       |              | ``u_sorter.u_list_b``                   |
++----------------------+------------------+-------+--------------+-----------------------------------------+
+| ``swa_sram_64x256``  | fakeram7_64x256  | 2     | 33.25 x 46.8 | ``u_gather.u_tile0``,                   |
+|                      |                  |       |              | ``u_gather.u_tile1``                    |
++----------------------+------------------+-------+--------------+-----------------------------------------+
+| ``swa_sram_256x128`` | fakeram_256x128  | 2     | 16.72 x 84.0 | ``u_outbuf.u_bank0``,                   |
+|                      |                  |       |              | ``u_outbuf.u_bank1``                    |
++----------------------+------------------+-------+--------------+-----------------------------------------+
+
+The sizes follow from the data flow:
+
+* A region needs 256 voxels x 8 heads x 128 bits of each of Q, K and V. Two
+  heads to a 256-bit word make four macros per type. Buffer t_m (t = q, k or
+  v, m = 0 to 3) holds head 2m in bits 127:0 and head 2m+1 in bits 255:128,
+  and its word address is the arrival index.
+* Each index list holds 256 entries of 32 bits.
+* A tile holds 64 members x (128 bits of K + 128 bits of V) for one head, and
+  two tiles make the ping-pong.
+* One group of output is 64 rows x 8 heads x 128 bits, 512 words, in two
+  banks of 256.
+
+The macro area is 40,139 um2 (12 x 2,793.0 + 2 x 351.1 + 2 x 1,556.1 + 2 x
+1,404.5). Read data comes 218 ps after the clock (240 ps derated), so each
+macro output is registered beside the macro before it goes any distance. A
+wrapper's ``rdata`` is that registered read data, so a read issued with ``ce``
+= 1 and ``we`` = 0 in cycle c appears in cycle c+2. The wrapper ports are
+``clk``, ``ce``, ``we``, ``addr``, ``wdata`` and ``rdata``, plus ``scan_en``
+only if the wrapper holds a clock gate, and the macro inside is named
+``u_macro``.
+
+The kit ships no model of fakeram7_64x256, and its other models OR the write
+data into the word. The project therefore has its own behavioural model of each
+of the four macros in rtl/macros, outside the synthesis file list and named in
+the sign-off configuration. On a rising ``clk`` with ``ce_in`` and ``we_in``
+high the model overwrites the word, with ``ce_in`` high and ``we_in`` low it
+reads the word to ``rd_out``, and otherwise ``rd_out`` becomes unknown.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` runs at 740.7 ps with 22 ps of setup and 8 ps of hold uncertainty, and
+``ctl_clk`` at 5 ns. The two are asynchronous. Every crossing goes through
+``swa_sync`` or is held data qualified by a synchronized request or
+acknowledge. The constraints bound each crossing with
+``set_max_delay -ignore_clock_latency`` at one core period (740.7 ps in
+``func``), which is less than the time for which held data is stable before its
+qualifier arrives, and with ``set_false_path -hold``. Clock groups are never
+used for this.
+
+The registers live on the core side. A request crosses into ``clk`` through a
+synchronizer with its address and data held by the protocol, and the
+acknowledge crosses back while the core holds ``csr_rdata``.
+
+Each reset input passes through a two-stage synchronizer of its own domain
+(``swa_reset_sync``) and asserts and releases synchronously. All logic takes
+the synchronized reset synchronously, because ASAP7 scan flops have no
+asynchronous reset, so both clocks must run during reset. ``rst_n`` is also
+synchronized into ``ctl_clk``, where it blocks new acknowledges. The core's
+internal reset ``rst`` asserts only after that block is seen in the ``clk``
+domain, and the block lifts after the core has left reset. No acknowledge can
+therefore rise for an access whose effect the core reset removes, and an access
+that was waiting is forwarded again afterwards. ``in_ready``, ``out_valid`` and
+``csr_ack`` are register outputs masked by the reset of the logic behind them,
+so no port accepts a transfer while that logic is in reset. Every clock gate is
+enabled while its domain is in reset, so gated banks take the reset too.
+``test_mode`` = 1 bypasses the synchronizers and uses the raw reset. The
+minimum lengths in the Euporie-SWA interface, section Resets, cover the
+synchronizers, the block and its return path (up to four ``ctl_clk`` periods),
+a clear of every pipeline (one cycle, since the gates are open) and the
+handshake returning to idle.
+
+Clock gating is used wherever a register bank has an enable (Q registers,
+accumulators, pipeline stages, configuration), through ``swa_clock_gate``,
+which instantiates the kit ICG ``ICGx1_ASAP7_75t_R`` as ``u_icg`` (pins ENA,
+SE, CLK, GCLK) with its test enable on ``scan_en``. Every flop is a scan flop
+except the two stages of each synchronizer (``stage1_q`` and ``stage2_q`` in
+``swa_sync``). The chains are stitched by location after the first global
+placement, 16 on ``clk`` and one on ``ctl_clk``. No chain crosses a clock
+domain or ends on a synchronizer stage, and ``scan_en`` gets a buffer tree of
+its own. The scan ports stand in the RTL with ``scan_out`` tied to 0 until the
+chains are stitched. There are two timing modes. In ``func``, ``scan_en`` and
+``test_mode`` are held at 0 by case analysis. In ``shift`` both clocks run at
+10 ns and both are held at 1. A scan shift simulation passes a pattern through
+every chain, and a four-state simulation shows no unknown control output after
+reset.
+
+RTL rules
+~~~~~~~~~
+
+The RTL is hand-written SystemVerilog, one module per file, with the file named
+after the module. Every flop is positive-edge with a synchronous reset
+(active-high ``rst`` inside the core). There are no asynchronous resets,
+latches, initial blocks, system tasks or ifdefs in the design files. The
+wrappers are fixed as follows.
+
++--------------------+-------------------------------------------------------------------------------------+
+| wrapper            | ports and contents                                                                  |
++====================+=====================================================================================+
+| ``swa_clock_gate`` | ports ``clk``, ``enable``, ``test_enable`` (driven by ``scan_en``) and              |
+|                    | ``gated_clk``                                                                       |
++--------------------+-------------------------------------------------------------------------------------+
+| ``swa_sync``       | parameter ``WIDTH`` (default 1), ports ``clk``, ``d`` and ``q``, two flops          |
+|                    | ``stage1_q`` and ``stage2_q`` without reset                                         |
++--------------------+-------------------------------------------------------------------------------------+
+| ``swa_reset_sync`` | ports ``clk``, ``reset_n_in`` (raw, active low), ``test_mode`` and ``reset_out``    |
+|                    | (active high), built on ``swa_sync``. ``reset_out`` is the inverted raw reset when  |
+|                    | ``test_mode`` is 1 and the synchronized one otherwise.                              |
++--------------------+-------------------------------------------------------------------------------------+
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+Every core unit has ``clk``, ``rst`` (from ``swa_csr``) and ``scan_en``. The
+configuration travels as a packed 138-bit bundle: the region size in bits 8:0,
+the axis flag in bit 9 and the scale of head h in bits 10+16h+15:10+16h. The
+live register values are ``cfg_live``, and the copies that travel with a region
+are ``load_cfg`` (held from ``load_done``) and ``sort_cfg`` (held from
+``sort_done``).
+
++--------------------+------------------------------------------+------------------------------------------+
+| unit               | inputs                                   | outputs                                  |
++====================+==========================================+==========================================+
+| ``swa_csr``        | ``clk``, ``ctl_clk``, ``rst_n``,         | ``rst``, ``csr_ack``, ``csr_rdata``,     |
+|                    | ``ctl_rst_n``, ``test_mode``,            | ``cfg_live[137:0]``                      |
+|                    | ``scan_en``, ``csr_req``, ``csr_we``,    |                                          |
+|                    | ``csr_addr``, ``csr_wdata``,             |                                          |
+|                    | ``region_started`` and                   |                                          |
+|                    | ``region_finished`` (``clk`` pulses)     |                                          |
++--------------------+------------------------------------------+------------------------------------------+
+| ``swa_loader``     | ``in_valid``, ``in_data``, ``in_coord``, | ``in_ready``, ``region_started``,        |
+|                    | ``cfg_live``, ``region_release`` (pulse  | ``rb_we[11:0]`` (q0 to q3 in bits 0 to   |
+|                    | from the sequencer)                      | 3, k0 to k3 in 4 to 7, v0 to v3 in 8 to  |
+|                    |                                          | 11), ``rb_waddr[7:0]``,                  |
+|                    |                                          | ``rb_wdata[255:0]``, ``a_we``,           |
+|                    |                                          | ``a_waddr[7:0]``, ``a_wdata[31:0]``,     |
+|                    |                                          | ``load_done``, ``load_cfg[137:0]``,      |
+|                    |                                          | ``hist0[143:0]`` (count of digit value d |
+|                    |                                          | in bits 9d+8:9d, valid with              |
+|                    |                                          | ``load_done``)                           |
++--------------------+------------------------------------------+------------------------------------------+
+| ``swa_sorter``     | the list A write port from the loader,   | ``seq_a_rdata[31:0]`` (list A, read      |
+|                    | ``load_done``, ``load_cfg``, ``hist0``,  | latency 2), ``sort_done``,               |
+|                    | ``seq_a_re``, ``seq_a_addr[7:0]``        | ``sort_cfg[137:0]``, ``sorter_busy``     |
++--------------------+------------------------------------------+------------------------------------------+
+| ``swa_lane``       | ``key_valid``, ``key_first``,            | ``res_valid``, ``res_acc[383:0]``        |
+|                    | ``key_last``, ``key_mask``,              | (channel c in bits 24c+23:24c),          |
+|                    | ``key_scale[15:0]`` (with                | ``res_sum[15:0]``, ``res_tag``           |
+|                    | ``key_first``), ``k_data[127:0]`` (with  |                                          |
+|                    | ``key_valid``), ``v_data[127:0]``,       |                                          |
+|                    | ``q_load``, ``q_data[127:0]``, ``q_tag`` |                                          |
++--------------------+------------------------------------------+------------------------------------------+
+| ``swa_normalizer`` | ``res_valid`` of lane 0, each lane's     | ``hold_empty``, ``wr_valid``,            |
+|                    | ``res_acc``, ``res_sum`` and ``res_tag`` | ``wr_data[127:0]``, ``wr_tag[19:0]``     |
+|                    | (lane l in slice l), ``wr_ready``        |                                          |
++--------------------+------------------------------------------+------------------------------------------+
+| ``swa_outbuf``     | ``wr_valid``, ``wr_data``, ``wr_tag``,   | ``wr_ready``, ``out_valid``,             |
+|                    | ``out_ready``                            | ``out_data``, ``out_index``,             |
+|                    |                                          | ``region_finished``                      |
++--------------------+------------------------------------------+------------------------------------------+
+
+The lane has the parameters ``V_LAG`` = 10 and ``TAG_WIDTH`` = 20. ``q_load``
+writes the lane's next-query register and ``key_first`` moves it to the current
+one. ``v_data`` belongs to the key presented ``V_LAG`` cycles earlier.
+``res_valid`` is a one-cycle pulse when a query head's last key has been
+accumulated, and all lanes pulse together. The sequencer, the gather, the
+output buffer and the top share an internal interface that the back end
+defines. The sequencer drives the region-buffer read ports (a ``ce`` and
+address for each of q0 to q3 and one address for K and V) and pulses
+``region_release`` when the last group has issued its last region-buffer and
+list-A read.
+
+A result carries a 20-bit tag from the lane through the normalizer to the
+output buffer. It holds ``region_last`` (bit 19), ``group_last`` (18), ``pad``
+(17), the head (16:14), the query slot in the group (13:8) and the arrival
+index (7:0). ``group_last`` marks head 7 of the group's last real query, and
+``region_last`` marks the same slice of the region's last group.
+
+Floorplan
+---------
+
+The core is a 1.5:1 rectangle, wide side east to west, at 62% starting
+utilization counting the macros. With an estimated 12,500 um2 of standard cells
+(about 82,000 cells, hold buffers included) and 40,139 um2 of macros, the core
+area is 52,639 / 0.62 = 84,902 um2, so the core is sqrt(1.5 x 84,902) = 356.9
+um wide and 237.9 um tall, which rounds to 357 x 238 um. The 44,763 um2 outside
+the macros then hold the cells at about 28% density, which leaves room for the
+pipeline registers and repair buffers of the long buses. The outline is
+recomputed from the cell area of the first synthesis, with the same 62% and
+1.5:1, and fixed at RTL freeze. Snapped to the placement grid, the core is now
+357.048 x 238.140 um (6,612 sites by 882 rows). The die adds about 2.7 um on
+each side for the pins and is 362.496 x 243.540 um, so that its width is
+exactly 59 periods of the M7 bands described below. The first synthesis also
+sets ``LANES``, within 1 to 2, to come nearest the planned 82,000 placed cells.
+One lane removes about a third of the estimated cells.
+
++------------------------+---------------------------------------------------------------------------------+
+| area                   | contents and size                                                               |
++========================+=================================================================================+
+| north and south edges, | the 12 region buffers, six in each row as three mirrored pairs whose pin edges  |
+| from the west edge to  | face a shared channel of 15 to 17 um, with the K and V buffers to the west and  |
+| about x = 250 um       | two Q buffers at the east end of each row                                       |
++------------------------+---------------------------------------------------------------------------------+
+| central corridor,      | loader at the west end by the input pins, index lists and sorter beside it,     |
+| 238 - 2 x 84 = 70 um   | gather and the Q fetch registers along the corridor, pipeline registers         |
+| tall                   | wherever a bus runs farther than about 120 um                                   |
++------------------------+---------------------------------------------------------------------------------+
+| east region, about 105 | the two tiles side by side at mid-height (66.5 x 46.8 um, about 67 x 47 um),    |
+| um wide                | the V delay line and broadcast registers beside them, lane 0 north and lane 1   |
+|                        | south in bands of (238 - 47) / 2, about 95 um, and the normalizer east of the   |
+|                        | tiles. The lanes may reach west into the corridor.                              |
++------------------------+---------------------------------------------------------------------------------+
+| east edge              | the two output buffers flush with the edge, pins facing west, with the output   |
+|                        | pins, output register and skid buffer between them at mid-height                |
++------------------------+---------------------------------------------------------------------------------+
+| north edge             | the ``csr_`` pins, both clocks and resets near the centre, and the test ports   |
++------------------------+---------------------------------------------------------------------------------+
+
+A row of region buffers is six macros of 33.25 um (199.5 um) and three channels
+of 15 to 17 um (45 to 51 um), 244.5 to 250.5 um, which with the halos ends
+about 250 um from the west edge and leaves about 105 um of the 357 um for the
+east region. Two thirds of the width (238 um) would not hold the rows.
+
+Macros are placed in R0, MY, MX or R180, so that their M4 power stripes stay
+horizontal and are crossed by the M5 straps. A macro's pins lie on one short
+side, read data in the lower 37 um and address and controls at the top. The
+north row therefore uses R0 and MY and the south row MX and R180, which puts
+every read bus at the corridor side. The macros have 4,080 input pins (12 x
+266, 2 x 42, 2 x 264 and 2 x 138). At the fast corner each needs 21 to 30 ps of
+added delay (50 ps of hold in the macro Liberty against 28 to 37 ps of
+clock-to-output, plus 8 ps of hold uncertainty), about one hold cell, so the
+estimate counts about 4,000 cells. The channels keep room for up to five plain
+buffers per pin.
+
+The 162 input stream pins lie on the west edge along the corridor, at about
+0.43 um pitch over its 70 um. The 138 output stream pins lie on the east edge,
+and the 119 control, clock, reset and test pins on the north edge. North-edge
+pins use a vertical layer below M7, so they leave the reserved bands alone.
+
+Routing layers and the M7 reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route from M1 to M7. M8 and M9 carry only the power grid, and the
+block's supply pins are its M9 straps. One third of the M7 tracks over the
+block is reserved for the SoC's cluster bus. M7 runs vertically at a 64 nm
+pitch, 5,664 tracks across the die. The reservation is a vertical M7 routing
+blockage in 59 bands of 32 tracks (2.048 um) on a period of 96 tracks (6.144
+um), aligned to the M7 track grid, which reserves exactly one third. Spreading
+the reservation in narrow bands leaves every part of the block the same M7
+capacity, and every gap has room for the power grid's via stacks.
+
+In addition, the M7 track on each side of every band carries no wire or via of
+the block, so the block keeps 62 of every 96 tracks (64.6%). The top level
+fills the bands at minimum pitch. Without the free track, a block wire beside a
+band would run next to a bus wire that block extraction never saw, and a net
+that closed with no slack (a tile broadcast or port net, say) would miss setup
+at the top level from the added capacitance and from opposite switching on the
+bus. With the free track every bus wire is two pitches or more from the block's
+wires. Sign-off and hand-off parasitics are extracted with the band tracks
+filled by grounded wires, so the block's SPEF and Liberty models already carry
+the bus's load and the macro meets timing under the occupied reservation
+without its ports being re-timed. The floorplan check holds the bands, the free
+tracks and the layer limits.
+
+Power grid
+~~~~~~~~~~
+
+The grid runs from the M1 and M2 rails through straps on M5 and M6 to M8 and
+M9, with each macro's M4 stripes joined from M5. The via stacks from M8 down to
+M6 stand only in the gaps between the bands. Static IR drop must stay within 3%
+on each rail at the slow corner, 18.9 mV of 0.63 V. The analysis adds the
+assumed macro power to the simulated power: 4 mW for each 256x256 macro, 3 mW
+for each 256x128 and 64x256 macro and 1 mW for each 256x32 macro, 62 mW in all.
+The drop is measured from the block's M9 pins.
+
+Port timing budgets
+-------------------
+
+Port delays count from the mean clock arrival at the registers, because the SoC
+balances its clock to the block's mean insertion delay, given per corner in the
+Euporie-SWA integration notes. The clock tree keeps every port register within
+30 ps of that mean, so a port register may see up to 30 ps less than the time
+left below. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF
+in the constraints, and the minimum delays are 0.
+
++-----------------------------------------+------+-------------+--------------+----------------------------+
+| ports                                   | mode | input delay | output delay | time left inside for setup |
++=========================================+======+=============+==============+============================+
+| ``in_valid``, ``in_data``, ``in_coord`` | func | 330 ps      |              | 388.7 ps                   |
++-----------------------------------------+------+-------------+--------------+----------------------------+
+| ``in_ready``                            | func |             | 330 ps       | 388.7 ps                   |
++-----------------------------------------+------+-------------+--------------+----------------------------+
+| ``out_ready``                           | func | 300 ps      |              | 418.7 ps                   |
++-----------------------------------------+------+-------------+--------------+----------------------------+
+| ``out_valid``, ``out_data``,            | func |             | 300 ps       | 418.7 ps                   |
+| ``out_index``                           |      |             |              |                            |
++-----------------------------------------+------+-------------+--------------+----------------------------+
+| ``csr_`` ports                          | func | 2.5 ns      | 2.5 ns       | 2,478 ps                   |
++-----------------------------------------+------+-------------+--------------+----------------------------+
+| every port in ``shift``, and ``scan_``  | both | 30% of the  | 30% of the   | 70% of the period less 22  |
+| and ``test_mode`` in both modes         |      | period      | period       | ps                         |
++-----------------------------------------+------+-------------+--------------+----------------------------+
+
+The time left is the period less the port delay and the 22 ps of setup
+uncertainty. ``out_ready`` drives only the hold enable of the output register
+and the skid buffer, about 137 loads, which a buffer tree reaches in about 390
+ps. Timing is met at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+
+Vt plan and leakage recovery
+----------------------------
+
+The block is closed with LVT as the base flavour, RVT where slack allows, and
+SLVT only on paths that need it, within 28% of the cells. The ASAP7 flavours
+share footprints, so a swap never moves a cell.
+
+Leakage recovery is a scripted ECO on the closed, routed database. It swaps
+cells to RVT in order of slack, keeps placement and routing, and has its own
+sign-off configuration with the same limits and a frozen table. It must reach
+at least 35% RVT cells with SLVT still within 28%, and no new setup or hold
+violation at either corner. TT leakage and the Vt mix are recorded before and
+after, and the SRAM part of each leakage figure is marked as an estimate.
