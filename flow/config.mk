@@ -1,0 +1,61 @@
+# Euporie-SWA flow settings
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+# Design
+export DESIGN_NAME = euporie_swa
+export DESIGN_NICKNAME = euporie_swa
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/euporie_swa.sdc
+export VERILOG_FILES = $(filter-out $(PROJECT_DIR)/rtl/macros/%,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
+
+# Libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+MEMORIES = fakeram7_256x256 fakeram7_256x32 fakeram7_64x256 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
+export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(memory).lib)
+
+# Corners, with the memories' typical view in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Outline
+# The core is 350.946 x 234.090 um (6499 sites by 867 rows), a 1.5:1 rectangle at 62% utilization.
+# The die is 58 reservation bands wide, so that exactly one third of its M7 tracks is reserved.
+export DIE_AREA = 0 0 356.352 239.49
+export CORE_AREA = 2.7 2.7 353.646 236.79
+
+# Macro placement
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PIN_CHANNEL = 16.2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# M7 reservation bands, counted in M7 tracks
+export M7_BAND_PERIOD = 96
+export M7_BAND_RESERVED = 32
+export M7_BAND_GUARD = 1
+
+# Floorplan hooks
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PRE_PDN_TCL = $(FLOW_DIR)/m7_reservation.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60

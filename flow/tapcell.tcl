@@ -1,0 +1,9 @@
+# Tap and end cells
+
+# Cut rows round the memories and tap every row piece, the short ones in pin channels too
+tapcell \
+    -distance 25 \
+    -tapcell_master $::env(TAP_CELL_NAME) \
+    -endcap_master $::env(TAP_CELL_NAME) \
+    -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+    -halo_width_y $::env(MACRO_ROWS_HALO_Y)
