@@ -25,25 +25,30 @@ module swa_lane #(
 
   // Stages, counted in cycles after a key is at the lane inputs:
   //   1 broadcast register, next query moves to current
-  //   2 sums of two channel products    3 dot product
-  //   4 scale partial products          5 score t
-  //   6 running maximum, rise, table    7 weight p
-  //   8 .. V_LAG+1 weight delay         V_LAG+1 value register
-  //   V_LAG+2 partial p*v products      V_LAG+3 p*v, shift selects
+  //   2 channel products              3 sums of four products
+  //   4 dot product                   5 scale nibble products
+  //   6 scale byte products           7 score t
+  //   8 running maximum, difference and table value
+  //   9 weight p and rise             10 .. V_LAG weight delay
+  //   V_LAG+1 value register and weight copies
+  //   V_LAG+2 partial p*v products    V_LAG+3 p*v, shift selects
   //   V_LAG+4 accumulators, row sum and res_valid
   // The value slice of a key arrives V_LAG cycles after its key slice and
-  // meets p in stage V_LAG+1, so V_LAG must be at least 6. The result tag is
+  // meets p in stage V_LAG+1, so V_LAG must be at least 9. The result tag is
   // taken over with the first key in the accumulator stage, so a query head
   // must be at least V_LAG+3 keys long.
-  localparam int PAIR_STAGE = 2;
-  localparam int DOT_STAGE = 3;
-  localparam int PARTIAL_STAGE = 4;
-  localparam int SCORE_STAGE = 5;
-  localparam int MAX_STAGE = 6;
-  localparam int WEIGHT_STAGE = 7;
+  localparam int PRODUCT_STAGE = 2;
+  localparam int QUAD_STAGE = 3;
+  localparam int DOT_STAGE = 4;
+  localparam int NIBBLE_STAGE = 5;
+  localparam int BYTE_STAGE = 6;
+  localparam int SCORE_STAGE = 7;
+  localparam int COMPARE_STAGE = 8;
+  localparam int WEIGHT_STAGE = 9;
   localparam int VALUE_STAGE = V_LAG + 1;
   localparam int SPLIT_STAGE = V_LAG + 2;
   localparam int PV_STAGE = V_LAG + 3;
+  localparam int PAIRS = 8;
 
   // Track valid, first, last and mask per stage
   logic [PV_STAGE:1] stage_valid;
@@ -128,31 +133,50 @@ module swa_lane #(
     key <= k_data;
   end
 
-  // Sum pairs of channel products
-  logic               pair_enable;
-  logic               pair_clk;
-  logic signed [16:0] pair_sum [8];
+  // Multiply the channels
+  logic               product_enable;
+  logic               product_clk;
+  logic signed [15:0] product [16];
 
-  assign pair_enable = stage_active[PAIR_STAGE-1] | rst;
+  assign product_enable = stage_active[PRODUCT_STAGE-1] | rst;
 
-  swa_clock_gate u_pair_gate (
+  swa_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (pair_enable),
+    .enable      (product_enable),
     .test_enable (scan_en),
-    .gated_clk   (pair_clk)
+    .gated_clk   (product_clk)
   );
 
-  always_ff @(posedge pair_clk) begin
-    for (int g = 0; g < 8; g++) begin
-      pair_sum[g] <= 17'($signed(query[16*g +: 8]) * $signed(key[16*g +: 8]))
-                   + 17'($signed(query[16*g+8 +: 8]) * $signed(key[16*g+8 +: 8]));
+  always_ff @(posedge product_clk) begin
+    for (int c = 0; c < 16; c++) begin
+      product[c] <= $signed(query[8*c +: 8]) * $signed(key[8*c +: 8]);
+    end
+  end
+
+  // Sum groups of four products
+  logic               quad_enable;
+  logic               quad_clk;
+  logic signed [17:0] quad_sum [4];
+
+  assign quad_enable = stage_active[QUAD_STAGE-1] | rst;
+
+  swa_clock_gate u_quad_gate (
+    .clk         (clk),
+    .enable      (quad_enable),
+    .test_enable (scan_en),
+    .gated_clk   (quad_clk)
+  );
+
+  always_ff @(posedge quad_clk) begin
+    for (int g = 0; g < 4; g++) begin
+      quad_sum[g] <= 18'(product[4*g]) + 18'(product[4*g+1])
+                   + 18'(product[4*g+2]) + 18'(product[4*g+3]);
     end
   end
 
   // Add up the dot product
   logic               dot_enable;
   logic               dot_clk;
-  logic signed [19:0] dot_total;
   logic signed [19:0] dot;
 
   assign dot_enable = stage_active[DOT_STAGE-1] | rst;
@@ -164,15 +188,8 @@ module swa_lane #(
     .gated_clk   (dot_clk)
   );
 
-  always_comb begin
-    dot_total = '0;
-    for (int g = 0; g < 8; g++) begin
-      dot_total = dot_total + 20'(pair_sum[g]);
-    end
-  end
-
   always_ff @(posedge dot_clk) begin
-    dot <= dot_total;
+    dot <= 20'(quad_sum[0]) + 20'(quad_sum[1]) + 20'(quad_sum[2]) + 20'(quad_sum[3]);
   end
 
   // Hand the scale on with the first key
@@ -184,24 +201,44 @@ module swa_lane #(
     end
   end
 
-  // Multiply by the two scale bytes
-  logic               partial_enable;
-  logic               partial_clk;
+  // Multiply by the four scale nibbles
+  logic               nibble_enable;
+  logic               nibble_clk;
+  logic signed [23:0] scale_nibble_product [4];
+
+  assign nibble_enable = stage_active[NIBBLE_STAGE-1] | rst;
+
+  swa_clock_gate u_nibble_gate (
+    .clk         (clk),
+    .enable      (nibble_enable),
+    .test_enable (scan_en),
+    .gated_clk   (nibble_clk)
+  );
+
+  always_ff @(posedge nibble_clk) begin
+    for (int n = 0; n < 4; n++) begin
+      scale_nibble_product[n] <= dot * $signed({1'b0, scale[4*n +: 4]});
+    end
+  end
+
+  // Combine the nibbles to the two scale bytes
+  logic               byte_enable;
+  logic               byte_clk;
   logic signed [27:0] scale_low_product;
   logic signed [27:0] scale_high_product;
 
-  assign partial_enable = stage_active[PARTIAL_STAGE-1] | rst;
+  assign byte_enable = stage_active[BYTE_STAGE-1] | rst;
 
-  swa_clock_gate u_partial_gate (
+  swa_clock_gate u_byte_gate (
     .clk         (clk),
-    .enable      (partial_enable),
+    .enable      (byte_enable),
     .test_enable (scan_en),
-    .gated_clk   (partial_clk)
+    .gated_clk   (byte_clk)
   );
 
-  always_ff @(posedge partial_clk) begin
-    scale_low_product <= dot * $signed({1'b0, scale[7:0]});
-    scale_high_product <= dot * $signed({1'b0, scale[15:8]});
+  always_ff @(posedge byte_clk) begin
+    scale_low_product <= 28'(scale_nibble_product[0]) + (28'(scale_nibble_product[1]) <<< 4);
+    scale_high_product <= 28'(scale_nibble_product[2]) + (28'(scale_nibble_product[3]) <<< 4);
   end
 
   // Round to the score t
@@ -230,17 +267,14 @@ module swa_lane #(
   logic signed [20:0] difference;
   logic               above;
   logic               take_score;
-  logic               near_below;
-  logic        [2:0]  negated_low;
   logic signed [19:0] running_max;
+  logic [7:0]         table_lookup;
 
   assign score_integer = score[25:6];
   assign fraction = score[5:0];
   assign difference = score_integer - running_max;
   assign above = score_integer > running_max;
   assign take_score = stage_first[SCORE_STAGE] | (~stage_mask[SCORE_STAGE] & above);
-  assign near_below = (&difference[20:3]) & (|difference[2:0]);
-  assign negated_low = 3'd0 - difference[2:0];
 
   always_ff @(posedge clk) begin
     if (stage_valid[SCORE_STAGE] && take_score) begin
@@ -248,31 +282,15 @@ module swa_lane #(
     end
   end
 
-  // Register rise, shift and table value
-  logic [4:0] rise [MAX_STAGE:SPLIT_STAGE];
-  logic [2:0] weight_shift;
-  logic       weight_zero;
-  logic [7:0] table_lookup;
-  logic [7:0] table_value;
+  // Register the distance to the maximum and the table value
+  logic signed [20:0] offset;
+  logic               offset_above;
+  logic [7:0]         table_value;
 
   always_ff @(posedge clk) begin
-    if (stage_first[SCORE_STAGE]) begin
-      rise[MAX_STAGE] <= 5'd31;
-      weight_shift <= 3'd0;
-      weight_zero <= 1'b0;
-    end else if (above) begin
-      rise[MAX_STAGE] <= (|difference[19:5]) ? 5'd31 : difference[4:0];
-      weight_shift <= 3'd0;
-      weight_zero <= 1'b0;
-    end else begin
-      rise[MAX_STAGE] <= 5'd0;
-      weight_shift <= negated_low;
-      weight_zero <= difference[20] & ~near_below;
-    end
+    offset <= difference;
+    offset_above <= above;
     table_value <= table_lookup;
-    for (int s = MAX_STAGE + 1; s <= SPLIT_STAGE; s++) begin
-      rise[s] <= rise[s-1];
-    end
   end
 
   // Look up round(128 * 2^(f/64))
@@ -345,13 +363,44 @@ module swa_lane #(
     endcase
   end
 
-  // Shift the table value to p, then delay p and rise to meet the value slice
+  // Shift the table value to p and limit the rise
+  logic       near_below;
+  logic [2:0] weight_shift;
+  logic [4:0] rise [WEIGHT_STAGE:SPLIT_STAGE];
   logic [7:0] weight [WEIGHT_STAGE:PV_STAGE];
 
+  assign near_below = (&offset[20:3]) & (|offset[2:0]);
+  assign weight_shift = 3'd0 - offset[2:0];
+
   always_ff @(posedge clk) begin
-    weight[WEIGHT_STAGE] <= weight_zero ? 8'd0 : table_value >> weight_shift;
+    if (stage_first[COMPARE_STAGE]) begin
+      rise[WEIGHT_STAGE] <= 5'd31;
+      weight[WEIGHT_STAGE] <= table_value;
+    end else if (offset_above) begin
+      rise[WEIGHT_STAGE] <= (|offset[19:5]) ? 5'd31 : offset[4:0];
+      weight[WEIGHT_STAGE] <= table_value;
+    end else begin
+      rise[WEIGHT_STAGE] <= 5'd0;
+      weight[WEIGHT_STAGE] <= (offset[20] & ~near_below) ? 8'd0 : table_value >> weight_shift;
+    end
+  end
+
+  // Delay p and rise to meet the value slice
+  always_ff @(posedge clk) begin
     for (int s = WEIGHT_STAGE + 1; s <= PV_STAGE; s++) begin
       weight[s] <= weight[s-1];
+    end
+    for (int s = WEIGHT_STAGE + 1; s <= SPLIT_STAGE; s++) begin
+      rise[s] <= rise[s-1];
+    end
+  end
+
+  // Copy p for each pair of channels to keep the fan-out of its bits low
+  logic [7:0] weight_copy [PAIRS];
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < PAIRS; g++) begin
+      weight_copy[g] <= weight[VALUE_STAGE-1];
     end
   end
 
@@ -390,8 +439,8 @@ module swa_lane #(
 
   always_ff @(posedge split_clk) begin
     for (int c = 0; c < 16; c++) begin
-      weighted_low[c] <= $signed({1'b0, weight[VALUE_STAGE][3:0]}) * $signed(value[8*c +: 8]);
-      weighted_high[c] <= $signed({1'b0, weight[VALUE_STAGE][7:4]}) * $signed(value[8*c +: 8]);
+      weighted_low[c] <= $signed({1'b0, weight_copy[c/2][3:0]}) * $signed(value[8*c +: 8]);
+      weighted_high[c] <= $signed({1'b0, weight_copy[c/2][7:4]}) * $signed(value[8*c +: 8]);
     end
   end
 
@@ -416,10 +465,12 @@ module swa_lane #(
   end
 
   // Decode the rise into one-hot selects of shifts by 0..3 and by 0, 4 .. 20,
-  // with no high select for 24 and more. Each pair of channels has its own
-  // copy to keep the fan-out inside the accumulator loop low.
-  logic [3:0] low_select [8];
-  logic [5:0] high_select [8];
+  // with no high select for 24 and more. Each channel and the row sum have
+  // their own copy to keep the fan-out inside the accumulator loop low.
+  logic [3:0] low_select [16];
+  logic [5:0] high_select [16];
+  logic [3:0] sum_low_select;
+  logic [3:0] sum_high_select;
   logic [3:0] low_decode;
   logic [5:0] high_decode;
 
@@ -432,10 +483,12 @@ module swa_lane #(
   end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 8; g++) begin
-      low_select[g] <= low_decode;
-      high_select[g] <= high_decode;
+    for (int c = 0; c < 16; c++) begin
+      low_select[c] <= low_decode;
+      high_select[c] <= high_decode;
     end
+    sum_low_select <= low_decode;
+    sum_high_select <= high_decode[3:0];
   end
 
   // Shift on a rise; the first key has no high select and clears
@@ -457,20 +510,20 @@ module swa_lane #(
       acc_shifted[c] = '0;
       for (int k = 0; k < 4; k++) begin
         acc_step = acc[c] >>> k;
-        acc_low[c] = acc_low[c] | ({24{low_select[c/2][k]}} & acc_step);
+        acc_low[c] = acc_low[c] | ({24{low_select[c][k]}} & acc_step);
       end
       for (int k = 0; k < 6; k++) begin
         acc_step = acc_low[c] >>> (4*k);
-        acc_shifted[c] = acc_shifted[c] | ({24{high_select[c/2][k]}} & acc_step);
+        acc_shifted[c] = acc_shifted[c] | ({24{high_select[c][k]}} & acc_step);
       end
     end
     sum_low = '0;
     sum_shifted = '0;
     for (int k = 0; k < 4; k++) begin
-      sum_low = sum_low | ({16{low_select[0][k]}} & (sum >> k));
+      sum_low = sum_low | ({16{sum_low_select[k]}} & (sum >> k));
     end
     for (int k = 0; k < 4; k++) begin
-      sum_shifted = sum_shifted | ({16{high_select[0][k]}} & (sum_low >> (4*k)));
+      sum_shifted = sum_shifted | ({16{sum_high_select[k]}} & (sum_low >> (4*k)));
     end
   end
 

@@ -18,7 +18,7 @@ module swa_normalizer #(
 );
 
   // Four multipliers take four channels a cycle, so LANES results need
-  // 16 divide steps, 4*LANES fetches, three pipeline stages and LANES writes.
+  // 16 divide steps, 4*LANES fetches, four pipeline stages and LANES writes.
   localparam int MULTIPLIERS = 4;
   localparam int GROUPS = 16 / MULTIPLIERS;
   localparam int FETCHES = GROUPS * LANES;
@@ -117,7 +117,7 @@ module swa_normalizer #(
     end
   end
 
-  // Divide 2^22 by the row sum, one restoring divider a lane
+  // Divide 2^22 by the row sum, one non-restoring divider a lane
   logic                   divide_enable;
   logic                   divide_clk;
   logic [LANES-1:0][15:0] reciprocal;
@@ -132,24 +132,26 @@ module swa_normalizer #(
   );
 
   for (genvar l = 0; l < LANES; l++) begin : g_divide
-    logic [15:0] remainder;
-    logic [15:0] quotient;
-    logic [16:0] doubled;
-    logic [17:0] trial;
+    logic signed [16:0] remainder;
+    logic signed [17:0] doubled;
+    logic signed [17:0] divisor;
+    logic signed [17:0] trial;
+    logic [15:0]        quotient;
 
     assign doubled = {remainder, 1'b0};
-    assign trial = {1'b0, doubled} - {2'b00, hold_sum[l]};
+    assign divisor = {2'b00, hold_sum[l]};
+
+    // Add the divisor back after a negative remainder instead of restoring
+    // it, so the sign bit alone steers the next step
+    assign trial = remainder[16] ? doubled + divisor : doubled - divisor;
 
     // Start from 2^22 / 2^16, so 16 steps give the quotient of 2^22
     always_ff @(posedge divide_clk) begin
       if (phase == IDLE) begin
-        remainder <= 16'd64;
-      end else if (trial[17]) begin
-        remainder <= doubled[15:0];
-        quotient <= {quotient[14:0], 1'b0};
+        remainder <= 17'sd64;
       end else begin
-        remainder <= trial[15:0];
-        quotient <= {quotient[14:0], 1'b1};
+        remainder <= trial[16:0];
+        quotient <= {quotient[14:0], ~trial[17]};
       end
     end
 
@@ -206,7 +208,32 @@ module swa_normalizer #(
     end
   end
 
-  // Multiply acc by the two bytes of r
+  // Multiply acc by the four nibbles of r
+  logic                 nibble_enable;
+  logic                 nibble_clk;
+  logic                 nibble_valid;
+  logic                 nibble_last;
+  logic [LANE_BITS-1:0] nibble_lane;
+  logic signed [27:0]   nibble_product [MULTIPLIERS][4];
+
+  assign nibble_enable = operand_valid | rst;
+
+  swa_clock_gate u_nibble_gate (
+    .clk         (clk),
+    .enable      (nibble_enable),
+    .test_enable (scan_en),
+    .gated_clk   (nibble_clk)
+  );
+
+  always_ff @(posedge nibble_clk) begin
+    for (int i = 0; i < MULTIPLIERS; i++) begin
+      for (int n = 0; n < 4; n++) begin
+        nibble_product[i][n] <= operand_acc[i] * $signed({1'b0, operand_reciprocal[i][4*n +: 4]});
+      end
+    end
+  end
+
+  // Combine the nibbles to the two bytes of r
   logic                 partial_enable;
   logic                 partial_clk;
   logic                 partial_valid;
@@ -215,7 +242,7 @@ module swa_normalizer #(
   logic signed [31:0]   partial_low [MULTIPLIERS];
   logic signed [31:0]   partial_high [MULTIPLIERS];
 
-  assign partial_enable = operand_valid | rst;
+  assign partial_enable = nibble_valid | rst;
 
   swa_clock_gate u_partial_gate (
     .clk         (clk),
@@ -226,8 +253,8 @@ module swa_normalizer #(
 
   always_ff @(posedge partial_clk) begin
     for (int i = 0; i < MULTIPLIERS; i++) begin
-      partial_low[i] <= operand_acc[i] * $signed({1'b0, operand_reciprocal[i][7:0]});
-      partial_high[i] <= operand_acc[i] * $signed({1'b0, operand_reciprocal[i][15:8]});
+      partial_low[i] <= 32'(nibble_product[i][0]) + (32'(nibble_product[i][1]) <<< 4);
+      partial_high[i] <= 32'(nibble_product[i][2]) + (32'(nibble_product[i][3]) <<< 4);
     end
   end
 
@@ -258,11 +285,13 @@ module swa_normalizer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       operand_valid <= 1'b0;
+      nibble_valid <= 1'b0;
       partial_valid <= 1'b0;
       product_valid <= 1'b0;
     end else begin
       operand_valid <= fetch_valid;
-      partial_valid <= operand_valid;
+      nibble_valid <= operand_valid;
+      partial_valid <= nibble_valid;
       product_valid <= partial_valid;
     end
   end
@@ -270,8 +299,10 @@ module swa_normalizer #(
   always_ff @(posedge clk) begin
     operand_last <= fetch_last;
     operand_lane <= fetch_lane;
-    partial_last <= operand_last;
-    partial_lane <= operand_lane;
+    nibble_last <= operand_last;
+    nibble_lane <= operand_lane;
+    partial_last <= nibble_last;
+    partial_lane <= nibble_lane;
     product_last <= partial_last;
     product_lane <= partial_lane;
   end
