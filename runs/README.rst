@@ -28,3 +28,13 @@ are standard cells after the stage, without taps, fill and macros.
      - not routed
      - 71,346
      - 49,224 at synthesis, macros included
+   * - `r02 lane and normalizer split <r02_lane_split.rst>`_
+     - 8c77eef
+     - placement
+     - +7.3
+     - 0.0
+     - not measured
+     - not routed
+     - not routed
+     - not recorded
+     - 49,883 at synthesis, macros included
