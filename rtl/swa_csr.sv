@@ -70,10 +70,10 @@ module swa_csr #(
 
   // Assert the core reset only once the block is in place
   always_ff @(posedge clk) begin
-    rst_q <= core_reset_clk && !block_n_clk;
+    rst_q <= test_mode ? core_reset_clk : core_reset_clk && !block_n_clk;
   end
 
-  assign rst = test_mode ? core_reset_clk : rst_q;
+  assign rst = rst_q;
 
   // Hold the block until the core is seen out of reset
   swa_sync #(

@@ -8,6 +8,7 @@ module swa_reset_sync (
 );
 
   logic reset_n_sync;
+  logic reset_q;
 
   swa_sync #(
     .WIDTH (1)
@@ -17,7 +18,12 @@ module swa_reset_sync (
     .q   (reset_n_sync)
   );
 
-  // Use the raw reset in test mode so scan controls it directly
-  assign reset_out = test_mode ? !reset_n_in : !reset_n_sync;
+  // Register the reset after the test bypass, so that the raw input reaches
+  // one flop and synthesis cannot fold the bypass into the logic it resets
+  always_ff @(posedge clk) begin
+    reset_q <= test_mode ? !reset_n_in : !reset_n_sync;
+  end
+
+  assign reset_out = reset_q;
 
 endmodule
