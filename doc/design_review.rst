@@ -12,7 +12,7 @@ marked planned.
 +-----+-------------------------------+----------+--------------------------+------------------------------+
 | row | failing case                  | severity | fix                      | covered by                   |
 +=====+===============================+==========+==========================+==============================+
-| 1   | The next region's load        | high     | Each result carries its  | ``+test=back_to_back_index`` |
+| 1   | The next region's load        | high     | Each result carries its  | ``+test=regions``            |
 |     | rewrote index list A before   |          | query's arrival index,   |                              |
 |     | the drain read the last       |          | and the output buffer    |                              |
 |     | group's arrival indices. A    |          | keeps the 64 indices of  |                              |
@@ -21,7 +21,7 @@ marked planned.
 |     | sent rows 0 to 7 with the     |          | never reads list A.      |                              |
 |     | wrong ``out_index``.          |          |                          |                              |
 +-----+-------------------------------+----------+--------------------------+------------------------------+
-| 2   | A slice could be written only | high     | A drain pointer. Row q   | ``+test=region_200_256``     |
+| 2   | A slice could be written only | high     | A drain pointer. Row q   | ``+test=regions``            |
 |     | after the drain had read its  |          | may be written once the  | with a watchdog, including   |
 |     | address. After a 200-voxel    |          | pointer has passed it or | the first region after reset |
 |     | region the 448 pad addresses  |          | the drain has finished,  |                              |
@@ -31,7 +31,7 @@ marked planned.
 |     | and the first group after     |          |                          |                              |
 |     | reset hung the same way.      |          |                          |                              |
 +-----+-------------------------------+----------+--------------------------+------------------------------+
-| 3   | The rows of region buffers    | high     | Rows of about 250 um     | floorplan check (planned) on |
+| 3   | The rows of region buffers    | high     | Rows of about 250 um     | floorplan check on          |
 |     | did not fit in two thirds of  |          | from the west edge, the  | the first floorplan and      |
 |     | the width. Six macros and     |          | tiles side by side at    | placement                    |
 |     | three 15 um channels are      |          | mid-height and lane      |                              |
@@ -39,14 +39,14 @@ marked planned.
 |     | the overrun fell into the     |          | the east region.         |                              |
 |     | lane bands.                   |          |                          |                              |
 +-----+-------------------------------+----------+--------------------------+------------------------------+
-| 4   | The sorter needs 32 counters, | low      | Two banks of 16          | ``+test=equal_keys_axis``    |
+| 4   | The sorter needs 32 counters, | low      | Two banks of 16          | ``+test=keys``               |
 |     | not 16, because the write     |          | counters.                | with random keys over every  |
 |     | offset of the current digit   |          |                          | digit value and equal keys   |
 |     | and the count of the next     |          |                          | for stability, against the   |
 |     | digit are both live in each   |          |                          | model                        |
 |     | scatter cycle.                |          |                          |                              |
 +-----+-------------------------------+----------+--------------------------+------------------------------+
-| 5   | The input port took a beat at | high     | Both reset synchronizers | ``+test=core_reset_beats``,  |
+| 5   | The input port took a beat at | high     | Both reset synchronizers | ``+test=core_reset``,        |
 |     | the edge where the core reset |          | assert and release       | a core reset at every beat   |
 |     | acted. With ``rst_n`` falling |          | synchronously, and       | position of a voxel          |
 |     | mid-voxel, ``in_ready`` was   |          | ``in_ready``,            |                              |
@@ -55,15 +55,15 @@ marked planned.
 |     | source counted it.            |          | by the reset of the      |                              |
 |     |                               |          | logic behind them.       |                              |
 +-----+-------------------------------+----------+--------------------------+------------------------------+
-| 6   | Clock-gated banks missed the  | high     | Every clock gate is      | ``+test=reset_in_stall`` and |
+| 6   | Clock-gated banks missed the  | high     | Every clock gate is      | ``+test=core_reset`` and     |
 |     | synchronous reset. A reset    |          | enabled while its domain | the four-state simulation    |
-|     | during an output stall left   |          | is in reset.             | after reset (planned)        |
+|     | during an output stall left   |          | is in reset.             | after reset                  |
 |     | stale data in gated pipeline  |          |                          |                              |
 |     | stages, and the configuration |          |                          |                              |
 |     | bank stayed unknown at        |          |                          |                              |
 |     | power-up.                     |          |                          |                              |
 +-----+-------------------------------+----------+--------------------------+------------------------------+
-| 7   | One configuration set served  | medium   | The configuration is     | ``+test=csr_traffic``,       |
+| 7   | One configuration set served  | medium   | The configuration is     | ``+test=registers``,         |
 |     | two regions in flight. With a |          | copied at each region    | writes during and between    |
 |     | 200-voxel region on axis 0    |          | start and travels with   | regions with changing sizes  |
 |     | followed by a 1-voxel region  |          | the region. Writes apply | and alternating axis         |
@@ -73,7 +73,7 @@ marked planned.
 |     | after it keyed the new voxel  |          | and finished.            |                              |
 |     | on the wrong axis.            |          |                          |                              |
 +-----+-------------------------------+----------+--------------------------+------------------------------+
-| 8   | A core reset alone left both  | medium   | A core reset abandons    | ``+test=core_reset_beats``,  |
+| 8   | A core reset alone left both  | medium   | A core reset abandons    | ``+test=core_reset``,        |
 |     | streams without framing.      |          | the region and any       | with the bench's source and  |
 |     | After a reset mid-voxel the   |          | partial row, and the     | sink following that rule     |
 |     | source resumed at beat 14,    |          | source and sink restart  |                              |
@@ -101,7 +101,7 @@ marked planned.
 |     |                               |          | would break that spread. |                              |
 +-----+-------------------------------+----------+--------------------------+------------------------------+
 | 11  | The orientation rule gave the | low      | North row in R0 and MY,  | floorplan check of macro     |
-|     | wrong reason and left the     |          | south row in MX and      | orientation (planned)        |
+|     | wrong reason and left the     |          | south row in MX and      | orientation                  |
 |     | south row's read pins 47 to   |          | R180, so every read bus  |                              |
 |     | 84 um from the corridor.      |          | faces the corridor.      |                              |
 +-----+-------------------------------+----------+--------------------------+------------------------------+
@@ -112,13 +112,13 @@ marked planned.
 |     | about 4,000 cells in the pin  |          |                          |                              |
 |     | channels.                     |          |                          |                              |
 +-----+-------------------------------+----------+--------------------------+------------------------------+
-| 13  | Under back-pressure the drain | low      | The interface states     | ``+test=quarter_rate_sink``, |
+| 13  | Under back-pressure the drain | low      | The interface states     | ``+test=stalls``,            |
 |     | paces the lanes, and group    |          | that rate.               | measuring group cycles       |
 |     | throughput holds only while   |          |                          |                              |
 |     | the sink takes at least one   |          |                          |                              |
 |     | beat in four cycles.          |          |                          |                              |
 +-----+-------------------------------+----------+--------------------------+------------------------------+
-| 14  | A short last group could      | high     | The write of a group's   | ``+test=long_stall_65``      |
+| 14  | A short last group could      | high     | The write of a group's   | ``+test=long_stall``         |
 |     | finish while the previous     |          | last slice waits until   |                              |
 |     | group was still draining. In  |          | the previous group's     |                              |
 |     | a 65-voxel region whose sink  |          | drain has finished, so   |                              |
@@ -129,7 +129,7 @@ marked planned.
 |     | lost rows 5 to 63 of group 0  |          |                          |                              |
 |     | or lost its own row.          |          |                          |                              |
 +-----+-------------------------------+----------+--------------------------+------------------------------+
-| 15  | With ``in_valid`` held high,  | high     | ``in_ready`` stays low   | ``+test=source_streaming``   |
+| 15  | With ``in_valid`` held high,  | high     | ``in_ready`` stays low   | ``+test=held_valid``         |
 |     | the empty skid buffer         |          | from the cycle after a   |                              |
 |     | accepted the next region's    |          | region's last beat until |                              |
 |     | first beat right after the    |          | the loader can write the |                              |
@@ -143,7 +143,7 @@ marked planned.
 |     | measured at the port took     |          |                          |                              |
 |     | about 140,000 cycles.         |          |                          |                              |
 +-----+-------------------------------+----------+--------------------------+------------------------------+
-| 16  | ``csr_ack`` was masked only   | high     | ``rst_n`` is also        | ``+test=csr_resets``, each   |
+| 16  | ``csr_ack`` was masked only   | high     | ``rst_n`` is also        | ``+test=csr_reset``, each    |
 |     | by the control reset, so a    |          | synchronized into        | reset at its minimum length  |
 |     | core reset could clear a      |          | ``ctl_clk`` to block new | in each cycle of an access   |
 |     | scale just written while its  |          | acknowledges. The core   |                              |
@@ -155,7 +155,7 @@ marked planned.
 |     |                               |          | performed again.         |                              |
 +-----+-------------------------------+----------+--------------------------+------------------------------+
 | 17  | Block extraction saw the      | high     | The track on each side   | floorplan check of the free  |
-|     | reserved M7 bands empty, so a |          | of every band carries    | tracks (planned) and         |
+|     | reserved M7 bands empty, so a |          | of every band carries    | tracks and                   |
 |     | net on the track beside a     |          | nothing of the block,    | sign-off timing on           |
 |     | band could close with no      |          | and sign-off and         | filled-band parasitics       |
 |     | slack and then miss setup at  |          | hand-off parasitics are  | (planned)                    |
