@@ -31,7 +31,7 @@ marked planned.
 |     | and the first group after     |          |                          |                              |
 |     | reset hung the same way.      |          |                          |                              |
 +-----+-------------------------------+----------+--------------------------+------------------------------+
-| 3   | The rows of region buffers    | high     | Rows of about 250 um     | floorplan check on          |
+| 3   | The rows of region buffers    | high     | Rows of about 250 um     | floorplan check on           |
 |     | did not fit in two thirds of  |          | from the west edge, the  | the first floorplan and      |
 |     | the width. Six macros and     |          | tiles side by side at    | placement                    |
 |     | three 15 um channels are      |          | mid-height and lane      |                              |
