@@ -208,7 +208,9 @@ core reset, so a write lands after the reset and a read returns the value after
 the reset.
 
 A control reset alone clears the control front end and keeps ``csr_ack`` low
-while it acts. The core registers keep their values and the streams are not
+while it acts. It acts within 3 ``ctl_clk`` periods of the fall of
+``ctl_rst_n`` and ends within 3 periods of its rise, so a request that rises
+in the gap before it acts may be taken and is then abandoned. The core registers keep their values and the streams are not
 touched. An access that had reached the core completes there, so a write may
 land although it is never acknowledged, and a read is discarded. You should
 therefore repeat an access that a control reset interrupted. After the reset
