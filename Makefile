@@ -8,7 +8,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-THREADS ?= 8
+# Every flow run takes eight threads
+THREADS = 8
 BUILD ?= build/flow
 RTL_FILES ?= $(VERILOG_FILES)
 SIGNOFF_CONFIG = signoff/euporie_swa.toml
@@ -27,15 +28,31 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL
 
 SYNTH_NETLIST = $(BUILD)/synth/synth.v
 FLOW_RESULTS = $(BUILD)/results/asap7/$(DESIGN_NICKNAME)/base
+FLOW_REPORTS = $(BUILD)/reports/asap7/$(DESIGN_NICKNAME)/base
 FLOORPLAN_DEF = $(BUILD)/floorplan.def
 PLACED_DEF = $(BUILD)/placed.def
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+SCAN_CHAINS = $(BUILD)/scan_chains.txt
+ROUTE_SUMMARY = $(BUILD)/route_summary.txt
+
+# The layout runs in the SDC's layout mode, and its hooks read the SDC again under a name of their own
+FLOW_SDC_MODE = layout
+FLOW = SDC_MODE=$(FLOW_SDC_MODE) PROJECT_SDC=$(SDC_FILE) SCAN_CHAIN_FILE=$(abspath $(SCAN_CHAINS)) ROUTE_SUMMARY=$(abspath $(ROUTE_SUMMARY)) \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(BUILD)) \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: all synth outline place report-place check-floorplan early ci clean check-tools FORCE
+# Inputs of each stage, apart from the stage before
+FLOW_COMMON = $(SDC_FILE) $(PROJECT_DIR)/tools/tools.mk
+PLACE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk macro_place.tcl m7_bands.tcl m7_reservation.tcl pdn.tcl pins.tcl \
+	scan_swap.tcl tapcell.tcl scan_stitch.tcl scan_chains.tcl)
+CTS_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,cts.mk cts_prepare.tcl cts_finish.tcl)
+GLOBAL_ROUTE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,global_route.mk global_route_prepare.tcl global_route_finish.tcl)
+DETAIL_ROUTE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,detail_route.mk route_summary.tcl)
+FINISH_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,finish.mk final_report.tcl scan_chains.tcl)
+
+.PHONY: all synth outline place cts global-route route gds report-place check-floorplan check-layout early ci signoff clean check-tools FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -67,7 +84,7 @@ outline: $(SYNTH_NETLIST)
 
 # Floorplan and placement
 $(BUILD)/place.stamp: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILE) $(wildcard $(PROJECT_DIR)/flow/*) $(PROJECT_DIR)/tools/tools.mk,$(FLOW_DONT_USE) $(THREADS))
+	$(call stamp,$(SYNTH_NETLIST) $(FLOW_COMMON) $(PLACE_INPUTS),$(FLOW_DONT_USE) $(FLOW_SDC_MODE) $(THREADS))
 
 $(PLACED_DEF): $(BUILD)/place.stamp
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
@@ -79,6 +96,73 @@ $(PLACED_DEF): $(BUILD)/place.stamp
 	ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$@ $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
 place: $(PLACED_DEF)
+
+# Clock tree, with timing repaired against the built tree
+CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
+$(BUILD)/cts.stamp: $(BUILD)/place.stamp FORCE
+	$(call stamp,$(BUILD)/place.stamp $(FLOW_COMMON) $(CTS_INPUTS),$(THREADS))
+
+$(CTS_ODB): $(BUILD)/cts.stamp $(PLACED_DEF)
+	$(FLOW) do-cts
+
+cts: $(CTS_ODB)
+
+# Global route, with timing repaired against its wires
+GLOBAL_ROUTE_ODB = $(FLOW_RESULTS)/5_1_grt.odb
+$(BUILD)/global_route.stamp: $(BUILD)/cts.stamp FORCE
+	$(call stamp,$(BUILD)/cts.stamp $(FLOW_COMMON) $(GLOBAL_ROUTE_INPUTS),$(THREADS))
+
+$(GLOBAL_ROUTE_ODB): $(BUILD)/global_route.stamp $(CTS_ODB)
+	$(FLOW) do-5_1_grt
+
+global-route: $(GLOBAL_ROUTE_ODB)
+
+# Detailed route, antenna repair and fill cells
+ROUTE_ODB = $(FLOW_RESULTS)/5_route.odb
+ROUTED_DEF = $(BUILD)/routed.def
+$(BUILD)/detail_route.stamp: $(BUILD)/global_route.stamp FORCE
+	$(call stamp,$(BUILD)/global_route.stamp $(FLOW_COMMON) $(DETAIL_ROUTE_INPUTS),$(THREADS))
+
+$(ROUTE_ODB): $(BUILD)/detail_route.stamp $(GLOBAL_ROUTE_ODB)
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The routed DEF keeps the M7 reservation's obstructions, which the final DEF leaves out
+$(ROUTED_DEF): $(ROUTE_ODB)
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+# Final database and netlist, with extracted parasitics, and timing in each sign-off mode
+FINAL_DEF = $(BUILD)/final.def
+FINAL_NETLIST = $(BUILD)/final.v
+TIMING_MODES = func shift
+FINAL_TIMING = $(foreach mode,$(TIMING_MODES),$(BUILD)/timing_$(mode).txt)
+$(BUILD)/finish.stamp: $(BUILD)/detail_route.stamp FORCE
+	$(call stamp,$(BUILD)/detail_route.stamp $(FLOW_COMMON) $(FINISH_INPUTS),$(THREADS))
+
+$(FINAL_DEF): $(BUILD)/finish.stamp $(ROUTE_ODB)
+	$(FLOW) do-finish
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_NETLIST)
+	cp $(FLOW_RESULTS)/6_final.def $@
+
+$(BUILD)/timing_%.txt: $(FINAL_DEF)
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=6_timing_$* \
+		STAGE_ODB=6_final.odb STAGE_PARASITICS=$(abspath $(FLOW_RESULTS))/6_final.spef TIMING_MODE=$* \
+		TIMING_SUMMARY=$(abspath $@) TIMING_REPORT=$(abspath $(BUILD))/timing_$*.rpt
+
+# Layout picture, without the supply grid and fill
+LAYOUT_IMAGE = $(BUILD)/layout.png
+$(LAYOUT_IMAGE): $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(SYNTH_LEFS)' IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=1000 \
+	openroad -exit -no_splash -no_init $(PROJECT_DIR)/scripts/layout_image.tcl
+
+route: $(FINAL_DEF) $(ROUTED_DEF) $(FINAL_TIMING) $(LAYOUT_IMAGE)
+
+# Merged layout
+FINAL_GDS = $(BUILD)/final.gds
+$(FINAL_GDS): $(FINAL_DEF)
+	$(FLOW) do-gds
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+gds: $(FINAL_GDS)
 
 # Timing after placement
 report-place: $(PLACED_DEF)
@@ -97,12 +181,30 @@ check-floorplan: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF)
 
+# Routed layout: the floorplan rules again, the M7 bands, and router violations, unrouted nets and slack against the pending list
+SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
+check-layout: route
+	CHECK_STAGE=routed CHECK_DEF=$(ROUTED_DEF) LEF_FILES='$(SYNTH_LEFS)' \
+	openroad -exit -no_splash -no_init $(PROJECT_DIR)/scripts/check_floorplan.tcl
+	python3 $(PROJECT_DIR)/scripts/check_m7_bands.py $(ROUTED_DEF)
+	python3 $(PROJECT_DIR)/scripts/check_route.py --name $(SIGNOFF_NAME) --pending signoff/pending \
+		--drc $(FLOW_REPORTS)/5_route_drc.rpt --routing $(ROUTE_SUMMARY) $(FINAL_TIMING)
+
 # Continuous integration
 ci: check-tools
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 	$(MAKE) place report-place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-layout
+
+# Sign-off of the whole layout, then the project's own checks, which are make targets; add yours to the list
+SIGNOFF_CHECKS = check-floorplan check-layout
+signoff: check-tools gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

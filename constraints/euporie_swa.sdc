@@ -1,6 +1,6 @@
 # Euporie-SWA constraints
 
-# Pick the mode
+# Pick the mode. The layout flow runs its own mode, timed as func with the test controls left free.
 if {[info exists ::env(SDC_MODE)]} {
     set mode $::env(SDC_MODE)
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -8,12 +8,12 @@ if {[info exists ::env(SDC_MODE)]} {
 } else {
     set mode func
 }
-if {$mode ni {func shift}} {
-    error "unknown timing mode '$mode', expected func or shift"
+if {$mode ni {func shift layout}} {
+    error "unknown timing mode '$mode', expected func, shift or layout"
 }
 
 # Core clock
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
     set core_period 740.7
 } else {
     set core_period 10000.0
@@ -21,7 +21,7 @@ if {$mode eq "func"} {
 create_clock -name clk -period $core_period [get_ports clk]
 
 # Control clock
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
     set control_period 5000.0
 } else {
     set control_period 10000.0
@@ -42,12 +42,17 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x256 */fa
 
 # Hold the test controls low in func and high in shift, because each mode times one setting of the scan muxes, clock gate overrides and reset bypass.
 if {$mode eq "func"} {
-    set test_level 0
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
 } else {
-    set test_level 1
+    # The layout mode holds test_mode low as func does, and leaves scan_en free, so that it gets a buffer tree and hold repair covers both settings of the scan muxes.
+    # Paths from scan_en are false there, because it is static in every mode that is signed off.
+    set_case_analysis 0 [get_ports test_mode]
+    set_false_path -from [get_ports scan_en]
 }
-set_case_analysis $test_level [get_ports scan_en]
-set_case_analysis $test_level [get_ports test_mode]
 
 # Board drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -61,7 +66,7 @@ set control_clock [at_mean_arrival ctl_clk]
 # Input stream
 set stream_inputs [get_ports {in_valid in_data[*] in_coord[*]}]
 set stream_outputs [get_ports in_ready]
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
     set stream_delay 330.0
 } else {
     set stream_delay [expr {0.3 * $core_period}]
@@ -74,7 +79,7 @@ set_output_delay {*}$core_clock -min 0.0 $stream_outputs
 # Output stream
 set drain_inputs [get_ports out_ready]
 set drain_outputs [get_ports {out_valid out_data[*] out_index[*]}]
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
     set drain_delay 300.0
 } else {
     set drain_delay [expr {0.3 * $core_period}]
@@ -87,7 +92,7 @@ set_output_delay {*}$core_clock -min 0.0 $drain_outputs
 # Control port
 set csr_inputs [get_ports {csr_req csr_we csr_addr[*] csr_wdata[*]}]
 set csr_outputs [get_ports {csr_ack csr_rdata[*]}]
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
     set csr_delay 2500.0
 } else {
     set csr_delay [expr {0.3 * $control_period}]

@@ -59,3 +59,17 @@ export MAX_ROUTING_LAYER = M7
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
+
+# Scan chains, stitched after global placement, and the scan enable tree as {cell fanout} from the loads up
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CORE_CHAINS = 16
+export SCAN_GRID_COLUMNS = 4
+export SCAN_STRIPE_WIDTH = 5.0
+export SCAN_PORT_BUFFER = BUFx4f_ASAP7_75t_R
+export SCAN_ENABLE_TREE = BUFx4f_ASAP7_75t_R 16 BUFx8_ASAP7_75t_R 16 BUFx12f_ASAP7_75t_R 16 BUFx16f_ASAP7_75t_R 16
+
+# Later stages
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/global_route.mk
+include $(FLOW_DIR)/detail_route.mk
+include $(FLOW_DIR)/finish.mk

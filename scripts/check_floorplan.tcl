@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         lappend memories $inst
         set macro_area [expr {$macro_area + $area}]
-    } elseif {![string match TAPCELL* [$master getName]] && ![string match FILL* [$master getName]]} {
+    } elseif {![regexp {^(TAPCELL|FILL|DECAP)} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
