@@ -52,7 +52,9 @@ GLOBAL_ROUTE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,global_route.mk global_ro
 DETAIL_ROUTE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,detail_route.mk route_summary.tcl)
 FINISH_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,finish.mk final_report.tcl scan_chains.tcl)
 
-.PHONY: all synth outline place cts global-route route gds report-place check-floorplan check-layout early ci signoff clean check-tools FORCE
+.PHONY: all synth outline place cts global-route route gds report-place check-floorplan check-layout early ci signoff clean check-tools FORCE \
+	check-four-state check-four-state-fault check-scan-shift check-scan-shift-fault check-vt-mix check-vt-mix-fault check-clocks \
+	equivalence check-equivalence-fault
 .DEFAULT_GOAL := all
 all: place
 
@@ -190,16 +192,58 @@ check-layout: route
 	python3 $(PROJECT_DIR)/scripts/check_route.py --name $(SIGNOFF_NAME) --pending signoff/pending \
 		--drc $(FLOW_REPORTS)/5_route_drc.rpt --routing $(ROUTE_SUMMARY) $(FINAL_TIMING)
 
-# Continuous integration
+# Project checks of their own
+include $(PROJECT_DIR)/tools/sim.mk
+
+# Four-state reset check, and the same with the acknowledge left unreset, which must fail on that
+check-four-state:
+	FOUR_STATE_DIR=$(BUILD)/four_state scripts/four_state.sh
+
+check-four-state-fault:
+	status=0; FOUR_STATE_DIR=$(BUILD)/four_state_fault scripts/four_state.sh tests/cases/four_state_unreset_ack.patch || status=$$?; \
+	test $$status -ne 0 && grep -q 'RESET X FAIL' $(BUILD)/four_state_fault/sim.log
+
+# Scan shift through every chain of the routed netlist
+SCAN_SHIFT_DIR = $(BUILD)/scan_shift
+check-scan-shift: $(FINAL_DEF)
+	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_SHIFT_DIR)
+
+# The same with two scan inputs swapped, which must fail on a chain (exit 1), not for want of a tool (exit 2)
+check-scan-shift-fault: $(FINAL_DEF)
+	python3 tests/cases/scan_shift_swap.py $(FINAL_NETLIST) $(SCAN_CHAINS) $(SCAN_SHIFT_DIR)_fault/final.v
+	status=0; python3 scripts/scan_shift.py --netlist $(SCAN_SHIFT_DIR)_fault/final.v --chains $(SCAN_CHAINS) \
+		--work $(SCAN_SHIFT_DIR)_fault || status=$$?; test $$status -eq 1
+
+# Threshold-voltage mix of the routed block
+check-vt-mix: $(FINAL_DEF)
+	python3 scripts/vt_mix.py $(FINAL_DEF) --max-slvt 28
+
+check-vt-mix-fault:
+	status=0; python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.def --max-slvt 28 || status=$$?; test $$status -eq 1
+
+# Clock insertion delay, skew, port register spread and clock slew, on the parasitics that sign-off extracted
+check-clocks: $(FINAL_DEF)
+	scripts/clock_report.sh $(FINAL_DEF) $(BUILD)/clock_report.txt
+
+# Equivalence of the last netlist of the flow with the RTL
+equivalence: $(FINAL_DEF)
+	tools/equivalence.sh $(FINAL_NETLIST) $(BUILD)/equivalence
+
+check-equivalence-fault: $(FINAL_DEF)
+	tests/cases/equivalence_one_gate.sh $(FINAL_NETLIST) $(BUILD)/equivalence_fault
+
+# Continuous integration: the function checks, the flow through detailed routing, the constraints on the placed
+# layout, the layout rules, equivalence, and the project's checks with their faults
+CI_CHECKS = check-floorplan check-layout equivalence check-four-state check-four-state-fault check-scan-shift \
+	check-scan-shift-fault check-vt-mix check-vt-mix-fault
 ci: check-tools
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) place report-place
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+	$(MAKE) route
 	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-layout
+	$(MAKE) $(CI_CHECKS)
 
 # Sign-off of the whole layout, then the project's own checks, which are make targets; add yours to the list
-SIGNOFF_CHECKS = check-floorplan check-layout
+SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check-scan-shift check-vt-mix check-clocks
 signoff: check-tools gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
