@@ -491,11 +491,14 @@ um wide and 237.9 um tall, which rounds to 357 x 238 um. The 44,763 um2 outside
 the macros then hold the cells at about 28% density, which leaves room for the
 pipeline registers and repair buffers of the long buses. The outline is
 recomputed from the cell area of the first synthesis, with the same 62% and
-1.5:1, and fixed at RTL freeze. Snapped to the placement grid, the core is now
-357.048 x 238.140 um (6,612 sites by 882 rows). The die adds about 2.7 um on
-each side for the pins and is 362.496 x 243.540 um, so that its width is
-exactly 59 periods of the M7 bands described below. The first synthesis also
-sets ``LANES``, within 1 to 2, to come nearest the planned 82,000 placed cells.
+1.5:1, and is fixed at RTL freeze. The first synthesis gave 9,727 um2 of
+cells, and the scan flops that replace its flops add 0.073 um2 each, so the
+cells take 10,916 um2. The core area is then (10,916 + 40,139) / 0.62 = 82,347
+um2, and snapped to the placement grid the core is 350.946 x 234.090 um (6,499
+sites by 867 rows), 82,153 um2. The die adds about 2.7 um on each side for the
+pins and is 356.352 x 239.490 um, so that its width is exactly 58 periods of
+the M7 bands described below. This is the frozen outline. The first synthesis
+also sets ``LANES``, within 1 to 2, to come nearest the planned 82,000 placed cells.
 One lane removes about a third of the estimated cells.
 
 +------------------------+---------------------------------------------------------------------------------+
