@@ -54,7 +54,7 @@ FINISH_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,finish.mk final_report.tcl scan
 
 .PHONY: all synth outline place cts global-route route gds report-place check-floorplan check-layout early ci signoff clean check-tools FORCE \
 	check-four-state check-four-state-fault check-scan-shift check-scan-shift-fault check-vt-mix check-vt-mix-fault check-clocks \
-	equivalence check-equivalence-fault
+	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault
 .DEFAULT_GOAL := all
 all: place
 
@@ -158,6 +158,11 @@ $(LAYOUT_IMAGE): $(FINAL_DEF)
 
 route: $(FINAL_DEF) $(ROUTED_DEF) $(FINAL_TIMING) $(LAYOUT_IMAGE)
 
+# Small copy of the layout picture for the README, made from the routed layout
+README_IMAGE = doc/images/layout.png
+picture: $(LAYOUT_IMAGE)
+	convert $< -resize 640x $(README_IMAGE)
+
 # Merged layout
 FINAL_GDS = $(BUILD)/final.gds
 $(FINAL_GDS): $(FINAL_DEF)
@@ -232,10 +237,24 @@ equivalence: $(FINAL_DEF)
 check-equivalence-fault: $(FINAL_DEF)
 	tests/cases/equivalence_one_gate.sh $(FINAL_NETLIST) $(BUILD)/equivalence_fault
 
+# Setup at SS with the M7 reservation bands filled as the SoC will fill them
+M7_FILL_DIR = $(BUILD)/m7_fill
+M7_FILL = openroad -exit -no_splash -no_init -threads 4 $(PROJECT_DIR)/scripts/m7_filled_timing.tcl
+check-m7-fill: $(FINAL_DEF) $(ROUTED_DEF)
+	mkdir -p $(M7_FILL_DIR)
+	M7_FILL_ROUTED_DEF=$(ROUTED_DEF) M7_FILL_DEF=$(FINAL_DEF) M7_FILL_WORK=$(M7_FILL_DIR) $(M7_FILL) 2>&1 | tee $(M7_FILL_DIR)/run.log
+
+# The same with a routed DEF that lacks the M7 obstructions, which must fail on the bands (exit 1), not for want of a tool (exit 2)
+check-m7-fill-fault: $(FINAL_DEF)
+	mkdir -p $(M7_FILL_DIR)_fault
+	status=0; M7_FILL_ROUTED_DEF=tests/cases/m7_fill_no_bands.def M7_FILL_DEF=$(FINAL_DEF) M7_FILL_WORK=$(M7_FILL_DIR)_fault \
+		$(M7_FILL) > $(M7_FILL_DIR)_fault/run.log 2>&1 || status=$$?; grep '^m7_filled_timing:' $(M7_FILL_DIR)_fault/run.log; \
+	test $$status -eq 1 && grep -q 'no M7 obstruction' $(M7_FILL_DIR)_fault/run.log
+
 # Continuous integration: the function checks, the flow through detailed routing, the constraints on the placed
 # layout, the layout rules, equivalence, and the project's checks with their faults
 CI_CHECKS = check-floorplan check-layout equivalence check-four-state check-four-state-fault check-scan-shift \
-	check-scan-shift-fault check-vt-mix check-vt-mix-fault
+	check-scan-shift-fault check-vt-mix check-vt-mix-fault check-m7-fill check-m7-fill-fault
 ci: check-tools
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 	$(MAKE) route
@@ -243,7 +262,7 @@ ci: check-tools
 	$(MAKE) $(CI_CHECKS)
 
 # Sign-off of the whole layout, then the project's own checks, which are make targets; add yours to the list
-SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check-scan-shift check-vt-mix check-clocks
+SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check-scan-shift check-vt-mix check-clocks check-m7-fill
 signoff: check-tools gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
