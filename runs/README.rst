@@ -2,8 +2,10 @@ Runs
 ====
 
 One row for each run that decided something. Slacks are at SS with 5% OCV in
-the func mode, in ps; hold before the clock tree is with ideal clocks. Cells
-are standard cells after the stage, without taps, fill and macros.
+the func mode, in ps, and hold is at FF once there is a clock tree (before it,
+with ideal clocks). Cells are standard cells after the stage, without taps,
+fill and macros. ``signoff.csv`` holds the figures of the last whole sign-off
+run and is written by the sign-off command's ``--record`` option.
 
 .. list-table::
    :header-rows: 1
@@ -38,3 +40,13 @@ are standard cells after the stage, without taps, fill and macros.
      - not routed
      - not recorded
      - 49,883 at synthesis, macros included
+   * - `r03 routing and the first whole sign-off <r03_first_signoff.rst>`_
+     - aadb166
+     - sign-off, SIGNOFF PASS
+     - +31.0
+     - 0.0
+     - +6.7 at FF
+     - 56 edges over the adjusted capacity, none over the real tracks
+     - 0
+     - 84,717
+     - 13,196 of cells in a core of 82,153
