@@ -54,7 +54,7 @@ FINISH_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,finish.mk final_report.tcl scan
 
 .PHONY: all synth outline place cts global-route route gds report-place check-floorplan check-layout early ci signoff clean check-tools FORCE \
 	check-four-state check-four-state-fault check-scan-shift check-scan-shift-fault check-vt-mix check-vt-mix-fault check-clocks \
-	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault
+	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault
 .DEFAULT_GOAL := all
 all: place
 
@@ -251,10 +251,71 @@ check-m7-fill-fault: $(FINAL_DEF)
 		$(M7_FILL) > $(M7_FILL_DIR)_fault/run.log 2>&1 || status=$$?; grep '^m7_filled_timing:' $(M7_FILL_DIR)_fault/run.log; \
 	test $$status -eq 1 && grep -q 'no M7 obstruction' $(M7_FILL_DIR)_fault/run.log
 
+# Views for the top: abstract, a timing view for each corner, netlist, parasitics, constraints and layout
+HANDOFF_DIR = build/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_CORNERS = SS FF
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.lef .v .sdc .gds $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+HANDOFF_SCRIPT = $(PROJECT_DIR)/flow/handoff.tcl
+HANDOFF_RUN = HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_CELL=$(DESIGN_NAME) HANDOFF_WORK=$(HANDOFF_WORK) $(OPENROAD_EXE) -exit $(HANDOFF_SCRIPT)
+
+# Cell libraries of one corner as the flow reads them, and the memories' typical view
+HANDOFF_LIB_GROUPS = AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz
+handoff_libs = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,$(HANDOFF_LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group)))) $(ADDITIONAL_LIBS)
+
+# Parasitics from sign-off's extraction where it has run, else from the flow
+SIGNOFF_PARASITICS = build/signoff/$(SIGNOFF_NAME)/parasitics
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(FINAL_DEF) $(HANDOFF_SCRIPT)
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_VIEW=lef HANDOFF_OUTPUT=$@ $(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_WORK)/lef.log
+
+# One session for each corner, because with both loaded the fast view gets the slow clock-to-output
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef $(FINAL_DEF) $(SDC_FILE) $(HANDOFF_SCRIPT)
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_VIEW=liberty HANDOFF_CORNER=$* HANDOFF_LIBS='$(call handoff_libs,$*)' HANDOFF_SDC=$(SDC_FILE) \
+	HANDOFF_SPEF=$< HANDOFF_OUTPUT=$@ $(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_WORK)/liberty_$*.log
+
+# Copy the parasitics again whenever their source changes, since sign-off may run after the flow
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_DEF) FORCE
+	@mkdir -p $(@D)
+	@source=$(firstword $(wildcard $(SIGNOFF_PARASITICS)/$*.spef) $(FLOW_RESULTS)/6_final.spef); \
+	cmp -s $$source $@ || { echo "handoff: $(@F) from $$source"; cp $$source $@; }
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(FINAL_DEF)
+	mkdir -p $(@D)
+	cp $(FINAL_NETLIST) $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).sdc: $(SDC_FILE)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(FINAL_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+# Views against the RTL, the M7 bands and each other
+CHECK_HANDOFF = python3 $(PROJECT_DIR)/scripts/check_handoff.py --cell $(DESIGN_NAME) --rtl $(PROJECT_DIR)/rtl/$(DESIGN_NAME).sv \
+	--tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef --bands $(ROUTED_DEF)
+check-handoff: handoff $(ROUTED_DEF)
+	$(CHECK_HANDOFF) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --slow $(HANDOFF_DIR)/$(DESIGN_NAME)_SS.lib \
+		--fast $(HANDOFF_DIR)/$(DESIGN_NAME)_FF.lib --work $(HANDOFF_WORK)/check
+
+# The same with M7 blocked over the whole die and the corners swapped, which must fail on both (exit 1), not for want of a tool (exit 2)
+check-handoff-fault: handoff $(ROUTED_DEF)
+	mkdir -p $(HANDOFF_WORK)/fault
+	sed '/^  OBS/a\    LAYER M7 ;\n      RECT $(DIE_AREA) ;' $(HANDOFF_DIR)/$(DESIGN_NAME).lef > $(HANDOFF_WORK)/fault/$(DESIGN_NAME).lef
+	status=0; $(CHECK_HANDOFF) --lef $(HANDOFF_WORK)/fault/$(DESIGN_NAME).lef --slow $(HANDOFF_DIR)/$(DESIGN_NAME)_FF.lib \
+		--fast $(HANDOFF_DIR)/$(DESIGN_NAME)_SS.lib --work $(HANDOFF_WORK)/fault > $(HANDOFF_WORK)/fault/check.log 2>&1 || status=$$?; \
+	cat $(HANDOFF_WORK)/fault/check.log; \
+	test $$status -eq 1 && grep -q 'enters the band' $(HANDOFF_WORK)/fault/check.log && grep -q 'is not below' $(HANDOFF_WORK)/fault/check.log
+
 # Continuous integration: the function checks, the flow through detailed routing, the constraints on the placed
 # layout, the layout rules, equivalence, and the project's checks with their faults
 CI_CHECKS = check-floorplan check-layout equivalence check-four-state check-four-state-fault check-scan-shift \
-	check-scan-shift-fault check-vt-mix check-vt-mix-fault check-m7-fill check-m7-fill-fault
+	check-scan-shift-fault check-vt-mix check-vt-mix-fault check-m7-fill check-m7-fill-fault check-handoff check-handoff-fault
 ci: check-tools
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 	$(MAKE) route
@@ -262,7 +323,8 @@ ci: check-tools
 	$(MAKE) $(CI_CHECKS)
 
 # Sign-off of the whole layout, then the project's own checks, which are make targets; add yours to the list
-SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check-scan-shift check-vt-mix check-clocks check-m7-fill
+SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check-scan-shift check-vt-mix check-clocks check-m7-fill \
+	check-handoff
 signoff: check-tools gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \

@@ -1,0 +1,293 @@
+#!/usr/bin/env python3
+"""Hand-off view check."""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_m7_bands import bands_of  # noqa: E402
+
+# Edge of each port group, by name
+EDGES = [
+    (r"^in_", "west"),
+    (r"^out_", "east"),
+    (r"^(clk|ctl_clk|rst_n|ctl_rst_n)$", "north"),
+    (r"^csr_", "north"),
+    (r"^(scan_|test_mode$)", "north"),
+]
+OBSTRUCTED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+BAND_LAYER = "M7"
+PROBE_TOOLS = {
+    "sta": ["sta", "-no_init", "-exit"],
+    "openroad": ["openroad", "-no_init", "-no_splash", "-exit"],
+}
+
+
+class CannotRun(Exception):
+    pass
+
+
+def progress(text):
+    print(f"check_handoff: {text}", flush=True)
+
+
+def read_text(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        raise CannotRun(f"cannot read {path}: {error.strerror}")
+
+
+def rtl_ports(path, module):
+    """{bit name: direction} of the module's ANSI port list."""
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", read_text(path), flags=re.S)
+    header = re.search(rf"\bmodule\s+{module}\b.*?\)\s*\((.*?)\)\s*;", text, re.S)
+    if not header:
+        raise CannotRun(f"no port list of module {module} in {path}")
+    ports = {}
+    pattern = r"\b(input|output|inout)\s+(?:logic|wire|reg)?\s*(?:\[(\d+):(\d+)\])?\s*(\w+)"
+    for direction, high, low, name in re.findall(pattern, header.group(1)):
+        if high:
+            step = 1 if int(high) >= int(low) else -1
+            for bit in range(int(low), int(high) + step, step):
+                ports[f"{name}[{bit}]"] = direction
+        else:
+            ports[name] = direction
+    if not ports:
+        raise CannotRun(f"no ports found in module {module} of {path}")
+    return ports
+
+
+def read_lef(path, macro):
+    """Size, pins {name: (direction, use, [(layer, rect)])} and obstructions [(layer, rect)] of one macro."""
+    lines = read_text(path).splitlines()
+    size = None
+    pins = {}
+    obstructions = []
+    inside = False
+    pin = None
+    section = None
+    layer = None
+    for line in lines:
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            inside = words[1] == macro
+            continue
+        if not inside:
+            continue
+        if words[0] == "SIZE":
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin = words[1]
+            pins[pin] = ["", "SIGNAL", []]
+            section = "pin"
+        elif words[0] == "OBS":
+            section = "obs"
+        elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+            inside = False
+        elif words[0] == "END" and len(words) > 1 and section == "pin" and words[1] == pin:
+            section = None
+        elif words[0] == "DIRECTION" and section == "pin":
+            pins[pin][0] = words[1].lower()
+        elif words[0] == "USE" and section == "pin":
+            pins[pin][1] = words[1]
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT":
+            rect = tuple(float(value) for value in words[-4:])
+            if section == "pin":
+                pins[pin][2].append((layer, rect))
+            elif section == "obs":
+                obstructions.append((layer, rect))
+    if size is None:
+        raise CannotRun(f"no macro {macro} with a SIZE in {path}")
+    return size, pins, obstructions
+
+
+def def_die(path):
+    """Die width and height in microns, and the database units per micron, of a DEF."""
+    units = None
+    try:
+        text = open(path)
+    except OSError as error:
+        raise CannotRun(f"cannot read {path}: {error.strerror}")
+    with text:
+        for line in text:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match and units:
+                x0, y0, x1, y1 = (int(value) for value in match.groups())
+                return (x1 - x0) / units, (y1 - y0) / units, units
+            if line.startswith("COMPONENTS"):
+                break
+    raise CannotRun(f"no UNITS and DIEAREA in {path}")
+
+
+def check_lef(args, ports, failures):
+    width, height, units = def_die(args.bands)
+    size, pins, obstructions = read_lef(args.lef, args.cell)
+    progress(f"LEF {args.lef}: {len(pins)} pins, {len(obstructions)} obstruction shapes, size {size[0]} x {size[1]} um")
+
+    # Size against the die
+    if abs(size[0] - width) > 0.5 / units or abs(size[1] - height) > 0.5 / units:
+        failures.append(f"LEF size {size[0]} x {size[1]} is not the die {width} x {height}")
+    else:
+        progress(f"size equals the die, {width} x {height} um")
+
+    # Ports against the RTL
+    signals = {name: pin for name, pin in pins.items() if pin[1] not in ("POWER", "GROUND")}
+    missing = sorted(set(ports) - set(signals))
+    extra = sorted(set(signals) - set(ports))
+    wrong = sorted(name for name in set(ports) & set(signals) if signals[name][0] != ports[name])
+    for name in missing[:10]:
+        failures.append(f"LEF lacks port {name}")
+    for name in extra[:10]:
+        failures.append(f"LEF has port {name}, which the RTL lacks")
+    for name in wrong[:10]:
+        failures.append(f"LEF port {name} is {signals[name][0]}, the RTL's is {ports[name]}")
+    if len(missing) + len(extra) + len(wrong) > 30:
+        failures.append(f"{len(missing)} ports missing, {len(extra)} extra and {len(wrong)} with the wrong direction")
+    supplies = sorted(name for name, pin in pins.items() if pin[1] in ("POWER", "GROUND"))
+    progress(f"{len(set(ports) & set(signals))} of {len(ports)} RTL ports in the LEF, supplies {' '.join(supplies)}")
+
+    # Edges
+    tolerance = 0.5 / units
+    touches = {
+        "west": lambda rect: rect[0] <= tolerance,
+        "east": lambda rect: rect[2] >= size[0] - tolerance,
+        "north": lambda rect: rect[3] >= size[1] - tolerance,
+    }
+    counts = {}
+    for name in sorted(signals):
+        edge = next((edge for pattern, edge in EDGES if re.search(pattern, name)), None)
+        if edge is None:
+            failures.append(f"port {name} has no edge assigned")
+            continue
+        shapes = signals[name][2]
+        if not shapes or not all(touches[edge](rect) for _, rect in shapes):
+            failures.append(f"port {name} is not on the {edge} edge: {shapes[:2]}")
+            continue
+        counts[edge] = counts.get(edge, 0) + 1
+    progress("pins on their edges: " + ", ".join(f"{edge} {count}" for edge, count in sorted(counts.items())))
+
+    # Obstructions on the routing layers
+    layers = {}
+    for layer, _ in obstructions:
+        layers[layer] = layers.get(layer, 0) + 1
+    for layer in OBSTRUCTED_LAYERS:
+        if not layers.get(layer):
+            failures.append(f"LEF has no obstruction on {layer}")
+    progress("obstruction shapes: " + ", ".join(f"{layer} {layers.get(layer, 0)}" for layer in OBSTRUCTED_LAYERS))
+
+    # Band tracks free on M7
+    bands = [(low / units, high / units) for low, high in bands_of(args.bands)]
+    if not bands:
+        raise CannotRun(f"{args.bands} has no M7 obstructions to take the bands from")
+    shapes = [("OBS", rect) for layer, rect in obstructions if layer == BAND_LAYER]
+    shapes += [(name, rect) for name, pin in pins.items() for layer, rect in pin[2] if layer == BAND_LAYER]
+    intruders = []
+    for owner, rect in shapes:
+        for low, high in bands:
+            if rect[0] < high - tolerance and low + tolerance < rect[2]:
+                intruders.append((owner, rect, low, high))
+                break
+    for owner, rect, low, high in intruders[:10]:
+        failures.append(f"{owner} on {BAND_LAYER} at x {rect[0]:.3f} to {rect[2]:.3f} enters the band {low:.3f} to {high:.3f}")
+    if len(intruders) > 10:
+        failures.append(f"{len(intruders)} {BAND_LAYER} shapes enter a band")
+    progress(f"{len(shapes)} {BAND_LAYER} shapes against {len(bands)} bands from {args.bands}, {len(intruders)} inside a band")
+
+
+def probe_liberty(args, corner, path, tool, ports, failures):
+    """Run the timing view probe in one tool and return {side: clock-to-output in ps}."""
+    if shutil.which(PROBE_TOOLS[tool][0]) is None:
+        raise CannotRun(f"{PROBE_TOOLS[tool][0]} is not on PATH")
+    if not os.path.isfile(path):
+        raise CannotRun(f"cannot read {path}")
+    environment = dict(os.environ)
+    environment.update({
+        "HANDOFF_LIBERTY": path,
+        "HANDOFF_CELL": args.cell,
+        "HANDOFF_PROBE_DIR": os.path.join(args.work, f"{corner}_{tool}"),
+        "HANDOFF_LEFS": f"{args.tech_lef} {args.lef}",
+    })
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_liberty.tcl")
+    run = subprocess.run(PROBE_TOOLS[tool] + [script], env=environment, capture_output=True, text=True)
+    output = run.stdout + run.stderr
+    if run.returncode != 0 or "clock_to_output min" not in output:
+        tail = "\n".join(output.strip().splitlines()[-5:])
+        raise CannotRun(f"{tool} could not read or time {path}:\n{tail}")
+
+    found = {}
+    delays = {}
+    for line in output.splitlines():
+        words = line.split()
+        if len(words) == 3 and words[0] == "port":
+            found[words[1]] = words[2]
+        elif len(words) == 3 and words[0] == "clock_to_output":
+            delays[words[1]] = float(words[2])
+    missing = sorted(set(ports) - set(found))
+    extra = sorted(set(found) - set(ports))
+    wrong = sorted(name for name in set(ports) & set(found) if found[name] != ports[name])
+    for name in (missing + extra + wrong)[:10]:
+        failures.append(f"{corner} view in {tool}: port {name} is {found.get(name, 'missing')}, the RTL has {ports.get(name, 'none')}")
+    progress(f"{corner} view reads in {tool}: {len(set(ports) & set(found))} of {len(ports)} ports, "
+             f"clk to out_valid {delays['max']:.2f} ps late, {delays['min']:.2f} ps early")
+    return delays
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--cell", required=True)
+    parser.add_argument("--rtl", required=True)
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--bands", required=True, help="routed DEF with the M7 band obstructions")
+    parser.add_argument("--slow", required=True, help="slow corner's Liberty")
+    parser.add_argument("--fast", required=True, help="fast corner's Liberty")
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+
+    failures = []
+    try:
+        os.makedirs(args.work, exist_ok=True)
+        ports = rtl_ports(args.rtl, args.cell)
+        progress(f"{len(ports)} ports in {args.rtl}")
+        check_lef(args, ports, failures)
+        delays = {}
+        for corner, path in (("slow", args.slow), ("fast", args.fast)):
+            for tool in PROBE_TOOLS:
+                delays[corner, tool] = probe_liberty(args, corner, path, tool, ports, failures)
+    except CannotRun as error:
+        progress(f"cannot run: {error}")
+        return 2
+
+    # Fast clock-to-output under the slow one, on both sides
+    for side in ("max", "min"):
+        slow = delays["slow", "sta"][side]
+        fast = delays["fast", "sta"][side]
+        if not fast < slow:
+            failures.append(f"fast view's {side} clk to out_valid ({fast:.2f} ps) is not below the slow view's ({slow:.2f} ps)")
+        else:
+            progress(f"clk to out_valid {side}: fast {fast:.2f} ps, slow {slow:.2f} ps")
+
+    for failure in failures:
+        print(f"  FAIL  {failure}")
+    if failures:
+        progress(f"failed, {len(failures)} problems")
+        return 1
+    progress("passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
