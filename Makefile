@@ -321,6 +321,7 @@ ci: check-tools
 	$(MAKE) route
 	$(MAKE) early
 	$(MAKE) $(CI_CHECKS)
+	@echo "ci: $(words function-checks route early $(CI_CHECKS)) passed, 0 failed"
 
 # Sign-off of the whole layout, then the project's own checks, which are make targets; add yours to the list
 SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check-scan-shift check-vt-mix check-clocks check-m7-fill \
