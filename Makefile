@@ -240,9 +240,12 @@ check-equivalence-fault: $(FINAL_DEF)
 # Setup at SS with the M7 reservation bands filled as the SoC will fill them
 M7_FILL_DIR = $(BUILD)/m7_fill
 M7_FILL = openroad -exit -no_splash -no_init -threads 4 $(PROJECT_DIR)/scripts/m7_filled_timing.tcl
-check-m7-fill: $(FINAL_DEF) $(ROUTED_DEF)
+M7_FILL_SPEF = $(M7_FILL_DIR)/filled.spef
+$(M7_FILL_SPEF): $(FINAL_DEF) $(ROUTED_DEF)
 	mkdir -p $(M7_FILL_DIR)
 	M7_FILL_ROUTED_DEF=$(ROUTED_DEF) M7_FILL_DEF=$(FINAL_DEF) M7_FILL_WORK=$(M7_FILL_DIR) $(M7_FILL) 2>&1 | tee $(M7_FILL_DIR)/run.log
+
+check-m7-fill: $(M7_FILL_SPEF)
 
 # The same with a routed DEF that lacks the M7 obstructions, which must fail on the bands (exit 1), not for want of a tool (exit 2)
 check-m7-fill-fault: $(FINAL_DEF)
@@ -263,8 +266,6 @@ HANDOFF_RUN = HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_CELL=$(DESIGN_NAME
 HANDOFF_LIB_GROUPS = AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz
 handoff_libs = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,$(HANDOFF_LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group)))) $(ADDITIONAL_LIBS)
 
-# Parasitics from sign-off's extraction where it has run, else from the flow
-SIGNOFF_PARASITICS = build/signoff/$(SIGNOFF_NAME)/parasitics
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -278,11 +279,10 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef $(FINA
 	HANDOFF_VIEW=liberty HANDOFF_CORNER=$* HANDOFF_LIBS='$(call handoff_libs,$*)' HANDOFF_SDC=$(SDC_FILE) \
 	HANDOFF_SPEF=$< HANDOFF_OUTPUT=$@ $(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_WORK)/liberty_$*.log
 
-# Copy the parasitics again whenever their source changes, since sign-off may run after the flow
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_DEF) FORCE
-	@mkdir -p $(@D)
-	@source=$(firstword $(wildcard $(SIGNOFF_PARASITICS)/$*.spef) $(FLOW_RESULTS)/6_final.spef); \
-	cmp -s $$source $@ || { echo "handoff: $(@F) from $$source"; cp $$source $@; }
+# Parasitics with the M7 bands filled, as the top level will see them; ASAP7 has one set of RC rules for both corners
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(M7_FILL_SPEF)
+	mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF_DIR)/$(DESIGN_NAME).v: $(FINAL_DEF)
 	mkdir -p $(@D)

@@ -91,7 +91,7 @@ marked planned.
 +-----+-------------------------------+----------+--------------------------+------------------------------+
 | 10  | The ``in_ready`` output       | medium   | The tree keeps every     | sign-off clocks check, and   |
 |     | budget seemed to leave no     |          | port register within 30  | the skew and insertion-delay |
-|     | room for a clock insertion    |          | ps of the mean, and the  | script (planned)             |
+|     | room for a clock insertion    |          | ps of the mean, and the  | script, ``make check-clocks``|
 |     | delay of about 270 ps. The    |          | integration notes give   |                              |
 |     | budgets count from the mean   |          | the insertion delay per  |                              |
 |     | clock arrival, so the real    |          | corner. A separate       |                              |
@@ -155,12 +155,12 @@ marked planned.
 |     |                               |          | performed again.         |                              |
 +-----+-------------------------------+----------+--------------------------+------------------------------+
 | 17  | Block extraction saw the      | high     | The track on each side   | floorplan check of the free  |
-|     | reserved M7 bands empty, so a |          | of every band carries    | tracks and                   |
-|     | net on the track beside a     |          | nothing of the block,    | sign-off timing on           |
-|     | band could close with no      |          | and sign-off and         | filled-band parasitics       |
-|     | slack and then miss setup at  |          | hand-off parasitics are  | (planned)                    |
-|     | the top level once the        |          | extracted with the band  |                              |
-|     | cluster bus filled the band.  |          | tracks filled.           |                              |
+|     | reserved M7 bands empty, so a |          | of every band carries    | tracks, and setup at SS on   |
+|     | net on the track beside a     |          | nothing of the block,    | filled-band parasitics       |
+|     | band could close with no      |          | and setup is also timed  | (``make check-m7-fill``)     |
+|     | slack and then miss setup at  |          | on parasitics extracted  |                              |
+|     | the top level once the        |          | with the band tracks     |                              |
+|     | cluster bus filled the band.  |          | filled by grounded wire. |                              |
 +-----+-------------------------------+----------+--------------------------+------------------------------+
 
 Four lesser points went into the plan without a row of their own. A Q fetch or
