@@ -563,10 +563,11 @@ band would run next to a bus wire that block extraction never saw, and a net
 that closed with no slack (a tile broadcast or port net, say) would miss setup
 at the top level from the added capacitance and from opposite switching on the
 bus. With the free track every bus wire is two pitches or more from the block's
-wires. Sign-off and hand-off parasitics are extracted with the band tracks
-filled by grounded wires, so the block's SPEF and Liberty models already carry
-the bus's load and the macro meets timing under the occupied reservation
-without its ports being re-timed. The floorplan check holds the bands, the free
+wires. The hand-off parasitics are extracted with the band tracks filled by
+grounded wires, and setup at SS is checked on them as well as on the sign-off
+extraction, which sees the bands empty. The block's SPEF and Liberty models
+therefore already carry the bus's load, and the macro meets timing under the
+occupied reservation without its ports being re-timed. The floorplan check holds the bands, the free
 tracks and the layer limits.
 
 Power grid
