@@ -54,7 +54,7 @@ FINISH_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,finish.mk final_report.tcl scan
 
 .PHONY: all synth outline place cts global-route route gds report-place check-floorplan check-layout early ci signoff clean check-tools FORCE \
 	check-four-state check-four-state-fault check-scan-shift check-scan-shift-fault check-vt-mix check-vt-mix-fault check-clocks \
-	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault
+	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault eco signoff-eco
 .DEFAULT_GOAL := all
 all: place
 
@@ -311,6 +311,24 @@ check-handoff-fault: handoff $(ROUTED_DEF)
 		--fast $(HANDOFF_DIR)/$(DESIGN_NAME)_SS.lib --work $(HANDOFF_WORK)/fault > $(HANDOFF_WORK)/fault/check.log 2>&1 || status=$$?; \
 	cat $(HANDOFF_WORK)/fault/check.log; \
 	test $$status -eq 1 && grep -q 'enters the band' $(HANDOFF_WORK)/fault/check.log && grep -q 'is not below' $(HANDOFF_WORK)/fault/check.log
+
+# Leakage recovery on the routed layout, timed with the parasitics that sign-off extracted from it, so it follows make signoff
+ECO_DIR = build/eco
+ECO_DEF = $(ECO_DIR)/final.def
+ECO_PARASITICS ?= build/signoff/$(SIGNOFF_NAME)/parasitics
+ECO_SETUP_MARGIN ?= 20
+$(ECO_DEF): $(FINAL_DEF) $(FINAL_GDS) $(PROJECT_DIR)/flow/leakage_recovery.tcl $(SDC_FILE)
+	mkdir -p $(ECO_DIR)
+	ECO_START_DEF=$(FINAL_DEF) ECO_PARASITICS=$(ECO_PARASITICS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_DIR=$(ECO_DIR) \
+	ECO_KLAYOUT_TECH=$(BUILD)/objects/asap7/$(DESIGN_NICKNAME)/base/klayout.lyt ECO_FLOW_RESULTS=$(FLOW_RESULTS) \
+	openroad -exit -no_splash -no_init -threads $(THREADS) $(PROJECT_DIR)/flow/leakage_recovery.tcl 2>&1 | tee $(ECO_DIR)/leakage_recovery.log
+
+# Vt mix after recovery, then the recovered layout's own sign-off
+eco: $(ECO_DEF)
+	python3 $(PROJECT_DIR)/scripts/vt_mix.py $(ECO_DEF) --max-slvt 28 --min-rvt 35
+
+signoff-eco: eco
+	signoff run signoff/euporie_swa_eco.toml -j $(THREADS)
 
 # Continuous integration: the function checks, the flow through detailed routing, the constraints on the placed
 # layout, the layout rules, equivalence, and the project's checks with their faults

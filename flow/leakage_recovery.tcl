@@ -1,0 +1,479 @@
+# Leakage recovery by threshold-voltage swap
+
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} {
+        return [string trim $::env($name)]
+    }
+    if {$default eq ""} {
+        error "$name is not set"
+    }
+    return $default
+}
+
+proc progress {text} {
+    puts "leakage_recovery: $text"
+    flush stdout
+}
+
+proc need_file {path} {
+    if {![file isfile $path] || ![file readable $path]} {
+        error "cannot read $path"
+    }
+    return $path
+}
+
+# Return the worst slack in ps at SS
+proc worst {side} {
+    expr {[sta::worst_slack_scene [sta::find_scene ss] $side] * 1e12}
+}
+
+# Return {total macro} leakage in mW of one scene
+proc leakage {scene} {
+    set power [sta::design_power [sta::find_scene $scene]]
+    if {[llength $power] < 20} {
+        error "unexpected power summary: $power"
+    }
+    list [expr {[lindex $power 2] * 1e3}] [expr {[lindex $power 18] * 1e3}]
+}
+
+# Return the worst setup slack in ps at a cell's outputs
+proc cell_slack {name} {
+    set slack 1e30
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        set value [get_property $pin slack_max]
+        if {[string is double -strict $value]} {
+            set slack [expr {min($slack, $value)}]
+        }
+    }
+    return $slack
+}
+
+# Return the pins over their slew or capacitance limit at SS
+proc violators {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -violators -scenes ss -max_count 1000000
+    }
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[string match "*VIOLATED*" $line]} {
+            set pin [get_pins -quiet [lindex $line 0]]
+            if {$pin ne ""} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+# Return the instance names that drive the net of a pin and the cells before them
+proc drivers_near {pin} {
+    set names [list [get_full_name [$pin instance]]]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return $names
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [$driver instance]
+        lappend names [get_full_name $inst]
+        foreach input [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+            set before [get_nets -quiet -of_objects $input]
+            if {$before eq ""} continue
+            foreach upstream [get_pins -quiet -of_objects $before -filter "direction == output"] {
+                lappend names [get_full_name [$upstream instance]]
+            }
+        }
+    }
+    return $names
+}
+
+# Undo swaps of this round that drive a pin over its slew or capacitance limit
+proc repair_slew {round} {
+    set reverted 0
+    while {[dict size $round]} {
+        set undo {}
+        set primary 0
+        foreach pin [violators] {
+            set names [drivers_near $pin]
+            # The driving cell itself is undone first, and the one before it only if that is not enough
+            foreach name [lrange $names 0 1] {
+                if {[dict exists $round $name]} {
+                    dict set undo $name 1
+                    set primary 1
+                }
+            }
+            if {!$primary} {
+                foreach name $names {
+                    if {[dict exists $round $name]} {
+                        dict set undo $name 1
+                    }
+                }
+            }
+        }
+        if {![dict size $undo]} break
+        dict for {name unused} $undo {
+            replace_cell $name [dict get $round $name]
+            dict unset round $name
+            incr reverted
+        }
+    }
+    return [list $round $reverted]
+}
+
+# Undo swaps of this round on setup paths under the margin, until none is left
+proc repair_round {round setup_margin} {
+    set reverted 0
+    while {[dict size $round]} {
+        set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max [expr {$setup_margin - 0.001}]]
+        set undo {}
+        foreach end $ends {
+            set loads {}
+            foreach pin [[$end path] pins] {
+                set name [get_full_name [$pin instance]]
+                if {[dict exists $round $name]} {
+                    dict set undo $name 1
+                }
+                set net [get_nets -quiet -of_objects $pin]
+                if {$net ne ""} {
+                    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                        lappend loads [get_full_name [$load instance]]
+                    }
+                }
+            }
+            # A path that no swapped cell lies on was slowed by the pin load of one beside it
+            if {![dict size $undo]} {
+                foreach name $loads {
+                    if {[dict exists $round $name]} {
+                        dict set undo $name 1
+                    }
+                }
+            }
+        }
+        if {![dict size $undo]} break
+        dict for {name unused} $undo {
+            replace_cell $name [dict get $round $name]
+            dict unset round $name
+            incr reverted
+        }
+    }
+    return [list $round $reverted]
+}
+
+# Read the cell and memory Liberty of the given corners, the layout, the SS parasitics and the constraints
+proc read_design {corners def_file} {
+    set project [file normalize [file join [file dirname $::script] ..]]
+    set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
+    set memories {fakeram7_256x256 fakeram7_256x32 fakeram7_64x256 fakeram_256x128}
+    set lib_dir $platform/lib/NLDM
+    define_corners {*}[dict keys $corners]
+    suppress_message STA 1212
+    suppress_message STA 1140
+    dict for {scene corner} $corners {
+        progress "reading Liberty for $corner"
+        foreach vt {RVT LVT SLVT} {
+            foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+                lassign [split $group _] kind date
+                read_liberty -corner $scene [need_file $lib_dir/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_${date}.lib.gz]
+            }
+            read_liberty -corner $scene [need_file $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+        }
+        foreach memory $memories {
+            read_liberty -corner $scene [need_file $lib_dir/$memory.lib]
+        }
+    }
+
+    progress "reading $def_file"
+    set lef_dir $platform/lef
+    read_lef [need_file $lef_dir/asap7_tech_1x_201209.lef]
+    foreach vt {R L SL} {
+        read_lef [need_file $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef]
+    }
+    foreach memory $memories {
+        read_lef [need_file $lef_dir/$memory.lef]
+    }
+    read_def $def_file
+
+    # Read parasitics, then the constraints, whose port budgets follow the extracted clock tree
+    set ::spef [need_file [file normalize [setting ECO_PARASITICS]]/SS.spef]
+    progress "reading $::spef"
+    read_spef -corner ss $::spef
+    progress "reading the constraints in func mode"
+    set ::env(SDC_MODE) func
+    set ::clock_tree_built 1
+    source [need_file $project/constraints/euporie_swa.sdc]
+    set_propagated_clock [all_clocks]
+}
+
+# Time a written layout in a session of its own, and print one line for the run to read
+proc check {} {
+    read_design {ss SS tt TT} [need_file [file normalize [setting ECO_CHECK_DEF]]]
+    set setup [worst max]
+    set pins [llength [violators]]
+    puts [format "check: setup %.2f violators %d leakage_tt %.6f %.6f leakage_ss %.6f %.6f" \
+        $setup $pins {*}[leakage tt] {*}[leakage ss]]
+    if {$setup < 0 || $pins} {
+        return 1
+    }
+    return 0
+}
+
+# Start a check of one layout in its own openroad process
+proc start_check {def_file threads} {
+    set command [list env ECO_CHECK_DEF=$def_file [info nameofexecutable] -exit -no_splash -no_init \
+        -threads $threads $::script]
+    open "|$command 2>@1" r
+}
+
+# Wait for a check and return {setup violators leakage_tt leakage_ss status}
+proc finish_check {channel label log_file} {
+    set text [read $channel]
+    set status 0
+    if {[catch {close $channel}]} {
+        set status 1
+    }
+    set log [open $log_file w]
+    puts -nonewline $log $text
+    close $log
+    if {![regexp -line {^check: setup (\S+) violators (\d+) leakage_tt (\S+ \S+) leakage_ss (\S+ \S+)$} \
+            $text -> setup pins tt ss]} {
+        error "the check of the $label layout gave no result, see $log_file"
+    }
+    list $setup $pins $tt $ss $status
+}
+
+proc run {} {
+    set started [clock seconds]
+    set start_def [need_file [file normalize [setting ECO_START_DEF]]]
+    set parasitics [file normalize [setting ECO_PARASITICS]]
+    set flow_home [setting FLOW_HOME /opt/orfs/flow]
+    set platform $flow_home/platforms/asap7
+    set flow_lyt [need_file [file normalize [setting ECO_KLAYOUT_TECH]]]
+    set out [file normalize [setting ECO_DIR]]
+    file mkdir $out
+
+    # Swap to a margin well above the sign-off margin. Timing after many swaps in one session came out
+    # about 33 ps better than a fresh session of the written layout, and the fresh check below decides.
+    set signoff_margin [setting ECO_SETUP_MARGIN 10]
+    set setup_margin [expr {$signoff_margin + [setting ECO_SESSION_MARGIN 50]}]
+
+    # Decide the swaps at SS only. Slower flavours only slow data paths, and the clock tree and flip-flops
+    # are not swapped, so hold cannot get worse.
+    read_design {ss SS} $start_def
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+
+    # Record timing and leakage as routed
+    progress "timing as routed"
+    set setup_before [worst max]
+    progress [format "as routed: setup SS %.1f ps" $setup_before]
+    if {$setup_before < $signoff_margin} {
+        progress "FAIL, setup at SS is [format %.1f $setup_before] ps as routed, under the margin of $signoff_margin ps"
+        return 1
+    }
+    set violations_before [llength [violators]]
+    progress "as routed: $violations_before pins over their slew or capacitance limit at SS"
+
+    # Collect LVT and SLVT logic. Physical cells, clock tree cells and flip-flops are left alone, because
+    # flip-flops load the tree and a slower one can need more hold time.
+    set candidates [dict create]
+    set left_alone 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![regexp {^(\w+)_ASAP7_75t_(L|SL)$} [$master getName] -> base flavour]} continue
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $base]} continue
+        set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+        set in_tree [expr {[$master isSequential] || [$inst isDoNotTouch]}]
+        foreach pin $outputs {
+            if {[llength [get_property $pin clocks]]} {
+                set in_tree 1
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set in_tree 1
+            }
+        }
+        if {$in_tree} {
+            incr left_alone
+            continue
+        }
+        dict set candidates [$inst getName] [list $outputs $base $flavour]
+    }
+    progress "[dict size $candidates] LVT and SLVT logic cells to try, $left_alone clock tree cells and flip-flops left alone"
+
+    # Swap by setup margin in falling steps, to RVT first and then the SLVT cells that stayed to LVT
+    set kinds [dict create LVT_to_RVT 0 SLVT_to_RVT 0 SLVT_to_LVT 0]
+    set swaps {}
+    foreach target {R L} {
+        set open [dict create]
+        dict for {name candidate} $candidates {
+            lassign $candidate outputs base flavour
+            set current [get_property [get_cells $name] ref_name]
+            if {$target eq "L" && ($flavour ne "SL" || $current ne "${base}_ASAP7_75t_SL")} continue
+            set master ${base}_ASAP7_75t_$target
+            if {[$db findMaster $master] ne "NULL"} {
+                dict set open $name [list $outputs $master $flavour]
+            }
+        }
+        foreach step [dict get {R {150 60} L {60 20}} $target] {
+            # Pick the round before swapping, since each swap makes the next slack query retime the design
+            set picked {}
+            dict for {name entry} $open {
+                if {[cell_slack $name] - $setup_margin > $step} {
+                    lappend picked $name
+                }
+            }
+            set round [dict create]
+            foreach name $picked {
+                lassign [dict get $open $name] outputs master flavour
+                dict set round $name [get_property [get_cells $name] ref_name]
+                replace_cell $name $master
+            }
+                lassign [repair_slew $round] round slew_reverted
+            lassign [repair_round $round $setup_margin] round setup_reverted
+            foreach name [dict keys $round] {
+                lassign [dict get $open $name] outputs master flavour
+                set kind [expr {$flavour eq "L" ? "LVT" : "SLVT"}]_to_[expr {$target eq "R" ? "RVT" : "LVT"}]
+                dict incr kinds $kind
+                lappend swaps [list $name ${master} $flavour]
+            }
+            # Try each cell once, so that a cell undone here is not picked again
+            foreach name $picked {
+                dict unset open $name
+            }
+            progress [format "to %sVT, margin over %d ps: %d swapped, %d undone for slew, %d for setup, setup SS %.1f ps" \
+                $target $step [dict size $round] $slew_reverted $setup_reverted [worst max]]
+        }
+    }
+
+    # Check timing after the swaps
+    progress "timing after the swaps"
+    set setup_after [worst max]
+    set violations_after [llength [violators]]
+    set failures {}
+    if {$setup_after < $signoff_margin} {
+        lappend failures [format "setup at SS is %.1f ps, under the margin of %s ps" $setup_after $signoff_margin]
+    }
+    if {$violations_after > $violations_before} {
+        lappend failures "$violations_after pins over their slew or capacitance limit at SS, $violations_before as routed"
+    }
+
+    # Write the swap list, DEF and netlist
+    set listing [open $out/swaps.tsv w]
+    puts $listing "instance\tfrom\tto"
+    foreach swap $swaps {
+        lassign $swap name master flavour
+        puts $listing "$name\t[regsub {_(R|L)$} $master _$flavour]\t$master"
+    }
+    close $listing
+    progress "writing $out/final.def"
+    write_def $out/final.def
+
+    # Check both layouts in fresh sessions, side by side
+    progress "checking $start_def and $out/final.def in fresh sessions"
+    set threads [expr {max(1, [setting ECO_THREADS 8] / 2)}]
+    set routed_check [start_check $start_def $threads]
+    set final_check [start_check $out/final.def $threads]
+
+    set physical {}
+    foreach library [$db getLibs] {
+        foreach master [$library getMasters] {
+            if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $out/final.v
+
+    # Stream the GDS as the flow does. The flow's layer file names its LEFs relative to the flow's DEF folder,
+    # so a copy with absolute paths is used, or the vias would be lost with only a warning.
+    progress "writing $out/final.gds"
+    set lyt_text [read [set input [open $flow_lyt]]]
+    close $input
+    set flow_results [file normalize [setting ECO_FLOW_RESULTS]]
+    set rewritten ""
+    set last 0
+    foreach {range path} [regexp -all -indices -inline {<lef-files>([^<]*)</lef-files>} $lyt_text] {
+        lassign $path first end
+        set name [string range $lyt_text $first $end]
+        append rewritten [string range $lyt_text $last [expr {$first - 1}]] [need_file [file normalize [file join $flow_results $name]]]
+        set last [expr {$end + 1}]
+    }
+    append rewritten [string range $lyt_text $last end]
+    set lyt [open $out/klayout.lyt w]
+    puts -nonewline $lyt $rewritten
+    close $lyt
+    set cell_gds {}
+    foreach vt {L R SL} {
+        lappend cell_gds [need_file $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds]
+    }
+    set ::env(GDS_ALLOW_EMPTY) fakeram.*
+    exec klayout -zz -rd design_name=[$block getName] -rd in_def=$out/final.def -rd in_files=[join $cell_gds] \
+        -rd seal_file= -rd out_file=$out/final.gds -rd tech_file=$out/klayout.lyt -rd layer_map= \
+        -r $flow_home/util/def2stream.py > $out/gds.log 2>@1
+    if {[regexp -line {^.*(ERROR|Error).*$} [read [set log [open $out/gds.log]]] line]} {
+        lappend failures "GDS merge reported: $line"
+    }
+    close $log
+
+    lassign [finish_check $routed_check "routed" $out/check_routed.log] setup_routed pins_routed tt_before ss_before
+    lassign [finish_check $final_check "final" $out/check_final.log] setup_final pins_final tt_after ss_after status
+    set leakage_before [dict create tt $tt_before ss $ss_before]
+    set leakage_after [dict create tt $tt_after ss $ss_after]
+    if {$setup_final < 0} {
+        lappend failures [format "setup at SS is %.1f ps in a fresh session" $setup_final]
+    }
+    if {$pins_final} {
+        lappend failures "$pins_final pins over their slew or capacitance limit at SS in a fresh session"
+    }
+    if {$status && ![llength $failures]} {
+        lappend failures "the fresh check failed, see $out/check_final.log"
+    }
+
+    # Results
+    set lines {}
+    lappend lines "Start $start_def, parasitics $parasitics, setup margin $setup_margin ps while swapping"
+    lappend lines [format "swaps: %d LVT to RVT, %d SLVT to RVT, %d SLVT to LVT" \
+        [dict get $kinds LVT_to_RVT] [dict get $kinds SLVT_to_RVT] [dict get $kinds SLVT_to_LVT]]
+    lappend lines [format "%-30s %10s %10s" "" before after]
+    lappend lines [format "%-30s %10.1f %10.1f" "setup SS (ps)" $setup_before $setup_after]
+    lappend lines [format "%-30s %10.1f %10.1f" "setup SS, fresh session (ps)" $setup_routed $setup_final]
+    lappend lines [format "%-30s %10d %10d" "slew or cap violators SS" $pins_routed $pins_final]
+    foreach corner {tt ss} {
+        lassign [dict get $leakage_before $corner] total_before macro_before
+        lassign [dict get $leakage_after $corner] total_after macro_after
+        set label [string toupper $corner]
+        lappend lines [format "%-30s %10.4f %10.4f" "leakage $label cells (mW)" \
+            [expr {$total_before - $macro_before}] [expr {$total_after - $macro_after}]]
+        lappend lines [format "%-30s %10.4f %10.4f  estimate, typical-only memory model" "leakage $label macros (mW)" \
+            $macro_before $macro_after]
+        lappend lines [format "%-30s %10.4f %10.4f  estimate" "leakage $label total (mW)" $total_before $total_after]
+    }
+    foreach failure $failures {
+        lappend lines "FAIL $failure"
+    }
+    if {![llength $failures]} {
+        lappend lines "PASS"
+    }
+    lappend lines "run time [expr {[clock seconds] - $started}] s"
+    set report [open $out/leakage_recovery.txt w]
+    puts $report [join $lines "\n"]
+    close $report
+    puts [join $lines "\n"]
+    progress "report in $out/leakage_recovery.txt"
+    expr {[llength $failures] ? 1 : 0}
+}
+
+set script [file normalize [info script]]
+if {[info exists ::env(ECO_CHECK_DEF)]} {
+    if {[catch {check} status]} {
+        puts "leakage_recovery: FAIL, $status"
+        exit 2
+    }
+    exit $status
+}
+if {[catch {run} status]} {
+    puts "leakage_recovery: FAIL, $status"
+    exit 2
+}
+exit $status
