@@ -50,3 +50,13 @@ run and is written by the sign-off command's ``--record`` option.
      - 0
      - 84,717
      - 13,196 of cells in a core of 82,153
+   * - `r04 leakage recovery <r04_leakage_recovery.rst>`_
+     - e2c9e1a
+     - ECO, sign-off subset passed
+     - +28.7
+     - 0.0
+     - +9.4 at FF
+     - no change of routing
+     - 0
+     - 84,717
+     - 13,196 of cells in a core of 82,153
