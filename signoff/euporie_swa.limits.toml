@@ -81,3 +81,9 @@ max = 76000
 figure = "group_cycles_at_two_lanes"
 value = "bench_group_cycles * bench_lanes / 2"
 max = 16384
+
+# Outline fixed at RTL freeze: die 356.352 x 239.490 um, core 1.5:1 at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 85342
+max = 85343.5
