@@ -28,6 +28,10 @@ if {$mode ne "shift"} {
 }
 create_clock -name ctl_clk -period $control_period [get_ports ctl_clk]
 
+# Clock transition at every pin of both trees, at every corner. The tree builder aims its sinks below it too.
+set clock_transition 70.0
+set_max_transition -clock_path $clock_transition [all_clocks]
+
 # Uncertainty
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -374,6 +374,21 @@ synchronizers, the block and its return path (up to four ``ctl_clk`` periods),
 a clear of every pipeline (one cycle, since the gates are open) and the
 handshake returning to idle.
 
+The clock transition must stay within 70 ps at every pin of both clock trees
+(buffers, inverters, clock gates, and register and memory clock pins) at every
+corner. The limit is 10% of the core period (74 ps), rounded down, and it keeps
+the register's own cost of a slow edge small: at SS, ``SDFHx2_ASAP7_75t_R``
+takes 107.6 ps from CLK to QN with a 20 ps edge, 114.5 ps with 40 ps and
+125.1 ps with 80 ps, into 5.76 fF. The memories' 25 fF clock pins are
+characterized from 9 to 227 ps in a typical-only view, so the limit also keeps
+them well inside their tables. The constraints set it with
+``set_max_transition -clock_path``, and the tree builder aims the register
+clock pins below it. Each memory hangs on the register tree through a copy of
+the leaf buffer nearest to its clock pin, placed beside that buffer. A memory
+further than 45 um gets a second buffer at its clock pin, and one more for each
+further 100 um, because the pin's load at the end of a long wire would
+otherwise break the limit.
+
 Clock gating is used wherever a register bank has an enable (Q registers,
 accumulators, pipeline stages, configuration), through ``swa_clock_gate``,
 which instantiates the kit ICG ``ICGx1_ASAP7_75t_R`` as ``u_icg`` (pins ENA,
@@ -550,8 +565,8 @@ Routing layers and the M7 reservation
 Signals route from M1 to M7. M8 and M9 carry only the power grid, and the
 block's supply pins are its M9 straps. One third of the M7 tracks over the
 block is reserved for the SoC's cluster bus. M7 runs vertically at a 64 nm
-pitch, 5,664 tracks across the die. The reservation is a vertical M7 routing
-blockage in 59 bands of 32 tracks (2.048 um) on a period of 96 tracks (6.144
+pitch, 5,568 tracks across the die. The reservation is a vertical M7 routing
+blockage in 58 bands of 32 tracks (2.048 um) on a period of 96 tracks (6.144
 um), aligned to the M7 track grid, which reserves exactly one third. Spreading
 the reservation in narrow bands leaves every part of the block the same M7
 capacity, and every gap has room for the power grid's via stacks.

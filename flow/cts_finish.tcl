@@ -29,7 +29,13 @@ proc tree_nets {net} {
 }
 
 # Hang each memory on the register tree under its own clock, through a copy of the leaf buffer nearest to its clock pin.
-# The copy shares that buffer's input, so the memory is clocked with the registers, and its large clock pin loads no leaf.
+# The copy stands beside that buffer and shares its input, so that the leaf's input wire stays as the tree builder made it.
+# A memory further than 45 um gets a second buffer at its clock pin, because the pin's 25 fF at the end of a long wire
+# breaks the clock transition limit, and one more buffer for each further 100 um.
+set microns [$block getDbUnitsPerMicron]
+set single_reach 45.0
+set stage_length 100.0
+set pin_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set index 0
 foreach entry $::memory_clocks {
     lassign $entry name net_name
@@ -57,18 +63,35 @@ foreach entry $::memory_clocks {
         puts "Clock tree: $name on $net_name, which has no tree"
         continue
     }
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_memory_$index]
+
+    # Spread the chain evenly from the leaf buffer to the pin, for detailed placement to legalize
+    set length [expr {double($best_distance) / $microns}]
+    set stages 1
+    if {$length > $single_reach} {
+        set stages [expr {2 + int(($length - $single_reach) / $stage_length)}]
+    }
     set core [$block getCoreArea]
-    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clknet_memory_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    puts "Clock tree: $name beside [$leaf_buffer getName]"
+    lassign [$leaf_buffer getLocation] leaf_x leaf_y
+    set start_x [expr {$leaf_x + [[$leaf_buffer getMaster] getWidth]}]
+    set input [[$leaf_buffer findITerm A] getNet]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set master [expr {$stage ? $pin_buffer : [$leaf_buffer getMaster]}]
+        set fraction [expr {$stages > 1 ? double($stage) / ($stages - 1) : 0.0}]
+        set x [expr {round($start_x + $fraction * ([$pin_box xMin] - $start_x))}]
+        set y [expr {round($leaf_y + $fraction * ([$pin_box yMin] - $leaf_y))}]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        set buffer [odb::dbInst_create $block $master clkbuf_memory_${index}_$stage]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clknet_memory_${index}_$stage]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $net
+        set input $net
+    }
+    $pin connect $input
+    puts [format "Clock tree: %s by %d buffers from %s, %.1f um away" $name $stages [$leaf_buffer getName] $length]
     incr index
 }
 

@@ -3,16 +3,18 @@
 set -uo pipefail
 
 usage() {
-    echo "usage: clock_report.sh [-c 'SS FF TT'] [-p SPEF_DIR|SPEF|placement] DEF REPORT" >&2
+    echo "usage: clock_report.sh [-c 'SS FF TT'] [-m 'func shift'] [-p SPEF_DIR|SPEF|placement] DEF REPORT" >&2
     exit 2
 }
 
 project=$(cd "$(dirname "$0")/.." && pwd)
 corners="SS FF TT"
+modes="func shift"
 parasitics=""
-while getopts "c:p:" option; do
+while getopts "c:m:p:" option; do
     case $option in
         c) corners=$OPTARG ;;
+        m) modes=$OPTARG ;;
         p) parasitics=$OPTARG ;;
         *) usage ;;
     esac
@@ -47,14 +49,16 @@ spef_for() {
     fi
 }
 
-# Stop the running session too when interrupted
+# Stop the running sessions too when interrupted
 work=$(mktemp -d)
-child=""
-trap '[[ -n $child ]] && kill "$child" 2>/dev/null; rm -rf "$work"' EXIT
+children=()
+trap 'for child in "${children[@]}"; do kill "$child" 2>/dev/null; done; rm -rf "$work"' EXIT
 trap 'exit 143' INT TERM
 mkdir -p "$(dirname "$report")"
 : > "$report"
-status=0
+
+# Start one session for each corner and mode, side by side, with the tool's own chatter kept in a log
+runs=()
 for corner in $corners; do
     spef=$(spef_for "$corner")
     if [[ $spef == placement ]]; then
@@ -62,33 +66,38 @@ for corner in $corners; do
     elif [[ -f $spef && $spef -ot $def_file ]]; then
         echo "clock_report: $corner: note that $spef is older than $def_file"
     fi
+    for mode in $modes; do
+        log=${report%.*}_${corner}_$mode.log
+        echo "clock_report: $corner $mode: openroad, log in $log"
+        CLOCK_CORNER=$corner CLOCK_MODE=$mode CLOCK_DEF=$def_file CLOCK_PARASITICS=$spef CLOCK_REPORT=$work/${corner}_$mode.txt \
+            PROJECT_DIR=$project openroad -no_splash -no_init -threads 2 -exit "$project/scripts/clock_report.tcl" > "$log" 2>&1 &
+        children+=($!)
+        runs+=("$corner $mode $! $log")
+    done
+done
 
-    # Run each corner in a session of its own, with the tool's own chatter kept in a log
-    log=${report%.*}_$corner.log
-    echo "clock_report: $corner: openroad, log in $log"
-    : > "$log"
-    CLOCK_CORNER=$corner CLOCK_DEF=$def_file CLOCK_PARASITICS=$spef CLOCK_REPORT=$work/$corner.txt PROJECT_DIR=$project \
-        openroad -no_splash -no_init -threads 2 -exit "$project/scripts/clock_report.tcl" > "$log" 2>&1 &
-    child=$!
-    tail -n +1 -f --pid="$child" "$log" | grep --line-buffered '^clock_report:' &
+# Collect each session's results in order
+status=0
+for run in "${runs[@]}"; do
+    read -r corner mode child log <<< "$run"
     wait "$child"
-    corner_status=$?
-    child=""
-    wait
-    if [[ -s $work/$corner.txt ]]; then
-        tee -a "$report" < "$work/$corner.txt"
+    run_status=$?
+    grep '^clock_report:.*FAIL' "$log" || true
+    if [[ -s $work/${corner}_$mode.txt ]]; then
+        tee -a "$report" < "$work/${corner}_$mode.txt"
         echo >> "$report"
     else
-        echo "Corner $corner: FAIL, no results (see $log)" | tee -a "$report"
+        echo "Corner $corner, mode $mode: FAIL, no results (see $log)" | tee -a "$report"
         tail -5 "$log"
     fi
-    if [[ $corner_status -ne 0 ]]; then
+    if [[ $run_status -ne 0 ]]; then
         status=1
     fi
 done
+children=()
 
 if [[ $status -eq 0 ]]; then
-    echo "clock_report: PASS at $corners, results in $report"
+    echo "clock_report: PASS at $corners in $modes, results in $report"
 else
     echo "clock_report: FAIL, results in $report"
 fi

@@ -11,7 +11,7 @@ proc setting {name {default ""}} {
 }
 
 proc progress {text} {
-    puts "clock_report: $::corner: $text"
+    puts "clock_report: $::corner $::mode: $text"
     flush stdout
 }
 
@@ -29,6 +29,10 @@ proc slew_figures {pins limit} {
     set where ""
     foreach pin $pins {
         set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= 0.0} {
+            incr ::untimed
+            continue
+        }
         if {$slew > $worst} {
             set worst $slew
             set where [get_full_name $pin]
@@ -72,6 +76,65 @@ proc port_registers {net_name forward registers} {
     dict keys $found
 }
 
+# Return the clock arrival at each register of a clock, midway between early and late
+proc register_arrivals {clock} {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set inst [$pin instance]
+        set name [get_full_name $inst]
+        if {[dict exists $::macros $name] || [get_property $inst is_clock_gate]} continue
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e9 || abs($late) > 1e9} {
+            incr ::unreached
+            continue
+        }
+        dict set arrivals $name [expr {($early + $late) / 2.0}]
+    }
+    return $arrivals
+}
+
+# Return the input pins of a clock tree from a net, by the kind of cell they are on
+proc walk_tree {net_name} {
+    set groups {buffers {} inverters {} gates {} registers {} macros {} other {}}
+    set pending [list $net_name]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net_name]
+        if {[dict exists $seen $net_name]} continue
+        dict set seen $net_name 1
+        foreach pin [get_pins -quiet -of_objects [get_nets $net_name]] {
+            if {[get_property $pin direction] ne "input"} continue
+            set inst [$pin instance]
+            set name [get_full_name $inst]
+            set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
+            if {[dict exists $::macros $name]} {
+                dict lappend groups macros $pin
+            } elseif {[get_property $inst is_clock_gate]} {
+                dict lappend groups gates $pin
+            } elseif {[get_property $pin is_register_clock]} {
+                dict lappend groups registers $pin
+                continue
+            } elseif {[get_property $inst is_inverter]} {
+                dict lappend groups inverters $pin
+            } elseif {[get_property $inst is_buffer]} {
+                dict lappend groups buffers $pin
+            } else {
+                dict lappend groups other $pin
+            }
+            foreach output $outputs {
+                if {[sta::is_clock $output]} {
+                    set net [get_nets -quiet -of_objects $output]
+                    if {$net ne ""} {
+                        lappend pending [get_full_name $net]
+                    }
+                }
+            }
+        }
+    }
+    return $groups
+}
+
 proc run {} {
     set ::corner [string toupper [setting CLOCK_CORNER]]
     if {$::corner ni {SS FF TT}} {
@@ -84,7 +147,7 @@ proc run {} {
     set report_file [setting CLOCK_REPORT]
     set clock_name clk
     set port_limit 30.0
-    set slew_limit 60.0
+    set register_limit 60.0
     set memories {fakeram7_256x256 fakeram7_256x32 fakeram7_64x256 fakeram_256x128}
 
     # Read the kit's views
@@ -133,79 +196,54 @@ proc run {} {
     }
 
     # Read the constraints against the built tree
-    progress "reading the constraints"
-    set ::env(SDC_MODE) [setting CLOCK_MODE func]
+    progress "reading the constraints in $::mode mode"
+    set ::env(SDC_MODE) $::mode
     set ::clock_tree_built 1
     source [need_file $project/constraints/euporie_swa.sdc]
     set_propagated_clock [all_clocks]
+    if {![info exists clock_transition]} {
+        error "the constraints set no clock transition limit (clock_transition)"
+    }
+    set slew_limit $clock_transition
     set clock [get_clocks -quiet $clock_name]
     if {$clock eq ""} {
         error "no clock $clock_name in the constraints"
     }
     set period [get_property $clock period]
 
-    # Walk the tree from the clock port
-    progress "walking the tree of $clock_name"
-    set bterm [$block findBTerm $clock_name]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        error "no net on port $clock_name"
-    }
-    set groups {buffers {} gates {} registers {} macros {} other {}}
-    set buffer_count 0
-    set pending [list [[$bterm getNet] getName]]
-    set seen {}
-    while {[llength $pending]} {
-        set pending [lassign $pending net_name]
-        if {[dict exists $seen $net_name]} continue
-        dict set seen $net_name 1
-        foreach pin [get_pins -quiet -of_objects [get_nets $net_name]] {
-            if {[get_property $pin direction] ne "input"} continue
-            set inst [$pin instance]
-            set name [get_full_name $inst]
-            set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
-            if {[dict exists $::macros $name]} {
-                dict lappend groups macros $pin
-            } elseif {[get_property $inst is_clock_gate]} {
-                dict lappend groups gates $pin
-            } elseif {[get_property $pin is_register_clock]} {
-                dict lappend groups registers $pin
-                continue
-            } elseif {[get_property $inst is_buffer] || [get_property $inst is_inverter]} {
-                dict lappend groups buffers $pin
-                incr buffer_count
-            } else {
-                dict lappend groups other $pin
-            }
-            foreach output $outputs {
-                if {[sta::is_clock $output]} {
-                    set net [get_nets -quiet -of_objects $output]
-                    if {$net ne ""} {
-                        lappend pending [get_full_name $net]
-                    }
-                }
-            }
+    # Walk each tree from its clock port, and sort its pins by the kind of cell
+    set trees {}
+    foreach tree_clock [all_clocks] {
+        set name [get_name $tree_clock]
+        progress "walking the tree of $name"
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "no net on port $name"
         }
+        dict set trees $name [walk_tree [[$bterm getNet] getName]]
     }
+    set groups [dict get $trees $clock_name]
+    set buffer_count [expr {[llength [dict get $groups buffers]] + [llength [dict get $groups inverters]]}]
     set built [expr {$buffer_count > 0}]
 
-    # Insertion delay at the registers, midway between early and late
+    # Insertion delay at the registers of each clock, midway between early and late
     progress "measuring the clock arrival at the registers"
-    set registers {}
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        set inst [$pin instance]
-        set name [get_full_name $inst]
-        if {[dict exists $::macros $name] || [get_property $inst is_clock_gate]} continue
-        set early [get_property $pin arrival_min_rise]
-        set late [get_property $pin arrival_max_rise]
-        dict set registers $name [expr {($early + $late) / 2.0}]
+    set insertion {}
+    set ::unreached 0
+    foreach tree_clock [all_clocks] {
+        set name [get_name $tree_clock]
+        set arrivals [register_arrivals $tree_clock]
+        if {![dict size $arrivals]} {
+            error "no register is clocked by $name"
+        }
+        dict set insertion $name $arrivals
     }
-    if {![dict size $registers]} {
-        error "no register is clocked by $clock_name"
+    if {$::unreached} {
+        progress "$::unreached register clock pins have no arrival in this mode"
     }
+    set registers [dict get $insertion $clock_name]
     set arrivals [dict values $registers]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set earliest [tcl::mathfunc::min {*}$arrivals]
-    set latest [tcl::mathfunc::max {*}$arrivals]
 
     # Registers on port paths
     progress "finding the registers on port paths"
@@ -236,38 +274,70 @@ proc run {} {
 
     # Results
     set lines {}
-    lappend lines "Corner $::corner, layout $def_file"
+    lappend lines "Corner $::corner, mode $::mode, layout $def_file"
     lappend lines "parasitics [expr {$parasitics eq "placement" ? "estimated from placement" : $parasitics}]"
-    lappend lines [format "clock %s, period %.1f ps, %s, %d buffers and inverters, %d clock gates" $clock_name $period \
-        [expr {$built ? "tree built" : "NO TREE (ideal clock)"}] $buffer_count [llength [dict get $groups gates]]]
-    lappend lines [format "  %-26s %8s %8s %8s %8s" "" count mean min max]
-    lappend lines [format "  %-26s %8d %8.1f %8.1f %8.1f" "insertion delay (ps)" [llength $arrivals] $mean $earliest $latest]
-    lappend lines [format "  %-26s %8s %8.1f" "skew (ps)" "" [expr {$latest - $earliest}]]
-    lappend lines [format "  %-26s %8d %8s %8.1f %8.1f   limit +-%.0f" "port registers from mean" [dict size $on_ports] "" \
-        $port_low $port_high $port_limit]
-    lappend lines [format "  %-26s %8s %8s %8s   %s" "clock slew (ps)" pins worst "> [format %.0f $slew_limit]" "worst pin"]
-    set slew_worst 0.0
+    set ::untimed 0
     set slew_over {}
     set register_over 0
     set register_worst 0.0
-    foreach {group label} {buffers "buffer inputs" gates "clock gate inputs" registers "register clock pins" macros "memory clock pins" other "other cells"} {
-        lassign [slew_figures [dict get $groups $group] $slew_limit] count worst over where
-        if {!$count} continue
-        lappend lines [format "  %-26s %8d %8.1f %8d   %s" "  $label" $count $worst [llength $over] $where]
-        set slew_worst [expr {max($slew_worst, $worst)}]
-        lappend slew_over {*}$over
-        if {$group eq "registers"} {
-            set register_over [llength $over]
-            set register_worst $worst
+    set slew_worst 0.0
+    set figures {}
+    dict for {name groups} $trees {
+        set period [get_property [get_clocks $name] period]
+        set count [expr {[llength [dict get $groups buffers]] + [llength [dict get $groups inverters]]}]
+        set values [dict values [dict get $insertion $name]]
+        set clock_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set earliest [tcl::mathfunc::min {*}$values]
+        set latest [tcl::mathfunc::max {*}$values]
+        lappend lines [format "clock %s, period %.1f ps, %s, %d buffers and inverters, %d clock gates" $name $period \
+            [expr {$count ? "tree built" : "NO TREE (ideal clock)"}] $count [llength [dict get $groups gates]]]
+        lappend lines [format "  %-26s %8s %8s %8s %8s" "" count mean min max]
+        lappend lines [format "  %-26s %8d %8.1f %8.1f %8.1f" "insertion delay (ps)" [llength $values] $clock_mean $earliest $latest]
+        lappend lines [format "  %-26s %8s %8.1f" "skew (ps)" "" [expr {$latest - $earliest}]]
+        if {$name eq $clock_name} {
+            lappend lines [format "  %-26s %8d %8s %8.1f %8.1f   limit +-%.0f" "port registers from mean" [dict size $on_ports] "" \
+                $port_low $port_high $port_limit]
         }
+        lappend lines [format "  %-26s %8s %8s %8s   %s" "clock slew (ps)" pins worst "> [format %.0f $slew_limit]" "worst pin"]
+        set clock_worst 0.0
+        foreach {group label} {buffers "buffer inputs" inverters "inverter inputs" gates "clock gate inputs" \
+                registers "register clock pins" macros "memory clock pins" other "other cells"} {
+            lassign [slew_figures [dict get $groups $group] $slew_limit] count worst over where
+            if {!$count} continue
+            lappend lines [format "  %-26s %8d %8.1f %8d   %s" "  $label" $count $worst [llength $over] $where]
+            set clock_worst [expr {max($clock_worst, $worst)}]
+            lappend slew_over {*}$over
+            if {$group eq "registers"} {
+                set register_worst [expr {max($register_worst, $worst)}]
+                foreach pin [dict get $groups registers] {
+                    if {[get_property $pin slew_max] > $register_limit} {
+                        incr register_over
+                    }
+                }
+            }
+        }
+        set slew_worst [expr {max($slew_worst, $clock_worst)}]
+        lappend figures [format "%s insertion_ps %.1f min_ps %.1f max_ps %.1f skew_ps %.1f tree_slew_ps %.1f" \
+            $name $clock_mean $earliest $latest [expr {$latest - $earliest}] $clock_worst]
     }
-    lappend lines [format "figures %s insertion_ps %.1f min_ps %.1f max_ps %.1f skew_ps %.1f port_spread_ps %.1f slew_ps %.1f tree_slew_ps %.1f" \
-        $::corner $mean $earliest $latest [expr {$latest - $earliest}] [expr {max(-$port_low, $port_high)}] $register_worst $slew_worst]
+    lappend lines [format "figures %s %s port_spread_ps %.1f slew_ps %.1f tree_slew_ps %.1f limit_ps %.1f" \
+        $::corner $::mode [expr {max(-$port_low, $port_high)}] $register_worst $slew_worst $slew_limit]
+    foreach figure $figures {
+        lappend lines "figures $::corner $::mode $figure"
+    }
+    # OpenSTA passes no edge through a clock gate whose test enable is held high, as in shift mode, so the pins behind
+    # such a gate carry no slew there. Their nets and drivers are those of func mode, where the same slews are read.
+    if {$::unreached} {
+        lappend lines "NOTE $::unreached register clock pins have no clock arrival in this mode, where OpenSTA passes no edge through a clock gate held open, so the insertion figures leave them out"
+    }
+    if {$::untimed} {
+        lappend lines "NOTE $::untimed clock tree pins carry no slew in this mode, where no edge reaches them"
+    }
     foreach entry [lrange $ranked 0 4] {
         lassign $entry name offset
         lappend lines [format "  port register %+7.1f ps  %s" $offset $name]
     }
-    foreach entry [lrange [lsort -real -decreasing -index 1 [expr {$::corner eq "TT" ? $slew_over : {}}]] 0 9] {
+    foreach entry [lrange [lsort -real -decreasing -index 1 $slew_over] 0 19] {
         lassign $entry name slew
         lappend lines [format "  clock slew %7.1f ps  %s" $slew $name]
     }
@@ -283,12 +353,12 @@ proc run {} {
     if {[llength $port_failures]} {
         lappend failures "[expr {[llength $port_failures] / 2}] port registers are more than [format %.0f $port_limit] ps from the mean arrival"
     }
-    # Hold only the register clock pins to the slew limit, at the typical corner, as sign-off does.
-    if {$::corner eq "TT" && $register_over} {
-        lappend failures "$register_over register clock pins have a slew above [format %.0f $slew_limit] ps"
+    if {[llength $slew_over]} {
+        lappend failures "[llength $slew_over] clock tree pins have a transition above the limit of [format %.0f $slew_limit] ps"
     }
-    if {$::corner eq "TT" && [llength $slew_over] > $register_over} {
-        lappend lines "NOTE [expr {[llength $slew_over] - $register_over}] buffer, gate or memory pins are above [format %.0f $slew_limit] ps, where the limit holds for register clock pins only"
+    # Register clock pins have a tighter limit at the typical corner, which sign-off judges too.
+    if {$::corner eq "TT" && $register_over} {
+        lappend failures "$register_over register clock pins have a slew above [format %.0f $register_limit] ps"
     }
     foreach failure $failures {
         lappend lines "FAIL $failure"
@@ -305,8 +375,9 @@ proc run {} {
 }
 
 set ::corner "-"
+set ::mode [setting CLOCK_MODE func]
 if {[catch {run} status]} {
-    puts "clock_report: $::corner: FAIL, $status"
+    puts "clock_report: $::corner $::mode: FAIL, $status"
     exit 2
 }
 exit $status
