@@ -13,6 +13,7 @@ from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parent.parent
 MARGIN = 256
+CLOCKS = ("clk", "ctl_clk")
 RESULT = re.compile(r"^scan_shift: chain (\d+) length (\S+) inversion (\S+) (PASS|FAIL)")
 
 
@@ -149,6 +150,8 @@ def main():
         if absent:
             problems.append(f"chain {index}: {len(absent)} flops not found as scan flops in the netlist, "
                             f"first {absent[0]}")
+        if chains[index]["clock"] not in CLOCKS:
+            problems.append(f"chain {index} is on {chains[index]['clock']}, which the testbench does not drive")
     for index in range(width):
         if index not in chains:
             problems.append(f"scan_in[{index}] has no chain in the list")
@@ -157,23 +160,32 @@ def main():
             say(problem)
         fail("chain list and netlist disagree")
 
+    # Shift each clock's chains alone, so that a flop on the other clock holds its value and breaks its chain
+    shifts = []
+    for clock in CLOCKS:
+        group = [chain["length"] for chain in chains.values() if chain["clock"] == clock]
+        shifts.append(max(group) + MARGIN if group else 0)
+
     # Write the generated sources and the file list
     variants = write_cell_variants(cells, model_files, work / "cell_variants.v")
-    cycles = max(chain["length"] for chain in chains.values()) + MARGIN
     lengths = ", ".join(str(chains[index]["length"]) for index in range(width))
     inversions = ", ".join(str(chains[index]["inverted"]) for index in range(width))
+    clocks = ", ".join(str(CLOCKS.index(chains[index]["clock"])) for index in range(width))
     (work / "scan_chain_list.sv").write_text(
         "package scan_chain_list;\n"
         f"  localparam int CHAINS = {width};\n"
-        f"  localparam int CYCLES = {cycles};\n"
+        f"  localparam int CYCLES = {max(shifts)};\n"
+        f"  localparam int SHIFTS [2] = '{{{shifts[0]}, {shifts[1]}}};\n"
         f"  localparam int unsigned SEED = {args.seed};\n"
         f"  localparam int LENGTH [CHAINS] = '{{{lengths}}};\n"
         f"  localparam bit INVERTED [CHAINS] = '{{{inversions}}};\n"
+        f"  localparam int CLOCK [CHAINS] = '{{{clocks}}};\n"
         "endpackage\n")
     files = [*map(str, model_files), str(work / "cell_variants.v"), *map(str, macro_files),
              str(work / "netlist.v"), str(work / "scan_chain_list.sv"), str(PROJECT / "tb/scan_shift_tb.sv")]
     (work / "files.f").write_text("\n".join(files) + "\n")
-    say(f"{variants} cell variants wrapped, {cycles} shift cycles")
+    say(f"{variants} cell variants wrapped, "
+        + ", ".join(f"{count} shift cycles on {clock}" for clock, count in zip(CLOCKS, shifts)))
 
     # Simulate, keeping the log
     command = [*shlex.split(simulator), list_option, str(work / "files.f"), top_option, "scan_shift_tb"]

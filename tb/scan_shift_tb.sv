@@ -8,6 +8,7 @@ module scan_shift_tb;
   localparam real HALF_PERIOD = 5.0;
   localparam int PREFIX = 64;
   localparam int MIN_WINDOW = 64;
+  localparam string CLOCK_NAME [2] = '{"clk", "ctl_clk"};
 
   logic               clk = 1'b0;
   logic               ctl_clk = 1'b0;
@@ -53,8 +54,18 @@ module scan_shift_tb;
     .scan_out  (scan_out)
   );
 
-  always #(HALF_PERIOD) clk = !clk;
-  always #(HALF_PERIOD) ctl_clk = !ctl_clk;
+  // Pulse one clock while the other stays low
+  task automatic pulse(input int clock);
+    #(HALF_PERIOD);
+    if (clock == 0) begin
+      clk = 1'b1;
+    end else begin
+      ctl_clk = 1'b1;
+    end
+    #(HALF_PERIOD);
+    clk = 1'b0;
+    ctl_clk = 1'b0;
+  endtask
 
   // Return the next state of a 32-bit xorshift generator
   function automatic int unsigned xorshift(input int unsigned state);
@@ -66,7 +77,7 @@ module scan_shift_tb;
 
   // Return whether a chain's output repeats its input after a delay, inverted or not
   function automatic bit repeats_input(input int chain, input int delay, input bit inverted);
-    for (int cycle = delay; cycle < CYCLES; cycle++) begin
+    for (int cycle = delay; cycle < SHIFTS[CLOCK[chain]]; cycle++) begin
       if (captured[chain][cycle] !== (stimulus[chain][cycle - delay] ^ inverted)) begin
         return 1'b0;
       end
@@ -89,23 +100,31 @@ module scan_shift_tb;
       end
     end
 
-    // Shift on every rising edge, driving and sampling on the falling one
-    $display("scan_shift: shifting %0d chains for %0d cycles at 100 MHz", CHAINS, CYCLES);
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      @(negedge clk);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        captured[chain][cycle] = scan_out[chain];
-        scan_in[chain] = stimulus[chain][cycle];
+    // Shift the chains of one clock at a time, sampling and driving while it is low
+    for (int clock = 0; clock < 2; clock++) begin
+      if (SHIFTS[clock] == 0) begin
+        continue;
       end
-      if (cycle % 256 == 255) begin
-        $display("scan_shift: %0d of %0d cycles", cycle + 1, CYCLES);
+      $display("scan_shift: shifting the chains on %s for %0d cycles at 100 MHz, %s held low",
+               CLOCK_NAME[clock], SHIFTS[clock], CLOCK_NAME[1 - clock]);
+      for (int cycle = 0; cycle < SHIFTS[clock]; cycle++) begin
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          if (CLOCK[chain] == clock) begin
+            captured[chain][cycle] = scan_out[chain];
+            scan_in[chain] = stimulus[chain][cycle];
+          end
+        end
+        pulse(clock);
+        if (cycle % 256 == 255) begin
+          $display("scan_shift: %0d of %0d cycles", cycle + 1, SHIFTS[clock]);
+        end
       end
     end
 
     // Find the delay and polarity at which each output repeats its input
     for (int chain = 0; chain < CHAINS; chain++) begin
       found = 1'b0;
-      for (int delay = 1; delay <= CYCLES - MIN_WINDOW && !found; delay++) begin
+      for (int delay = 1; delay <= SHIFTS[CLOCK[chain]] - MIN_WINDOW && !found; delay++) begin
         for (int polarity = 0; polarity < 2 && !found; polarity++) begin
           if (repeats_input(chain, delay, polarity[0])) begin
             found = 1'b1;
