@@ -54,7 +54,8 @@ FINISH_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,finish.mk final_report.tcl scan
 
 .PHONY: all synth outline place cts global-route route gds report-place check-floorplan check-layout early ci signoff clean check-tools FORCE \
 	check-four-state check-four-state-fault check-scan-shift check-scan-shift-fault check-vt-mix check-vt-mix-fault check-clocks \
-	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault eco signoff-eco
+	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault eco signoff-eco \
+	check-clocks-fault check-scan-shift-clock-fault check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco
 .DEFAULT_GOAL := all
 all: place
 
@@ -219,6 +220,12 @@ check-scan-shift-fault: $(FINAL_DEF)
 	status=0; python3 scripts/scan_shift.py --netlist $(SCAN_SHIFT_DIR)_fault/final.v --chains $(SCAN_CHAINS) \
 		--work $(SCAN_SHIFT_DIR)_fault || status=$$?; test $$status -eq 1
 
+# The same with a ctl_clk flop stitched into a clk chain, which must fail on that chain (exit 1)
+check-scan-shift-clock-fault: $(FINAL_DEF)
+	python3 tests/cases/scan_shift_wrong_clock.py $(FINAL_NETLIST) $(SCAN_CHAINS) $(SCAN_SHIFT_DIR)_clock_fault/case
+	status=0; python3 scripts/scan_shift.py --netlist $(SCAN_SHIFT_DIR)_clock_fault/case/final.v \
+		--chains $(SCAN_SHIFT_DIR)_clock_fault/case/scan_chains.txt --work $(SCAN_SHIFT_DIR)_clock_fault || status=$$?; test $$status -eq 1
+
 # Threshold-voltage mix of the routed block
 check-vt-mix: $(FINAL_DEF)
 	python3 scripts/vt_mix.py $(FINAL_DEF) --max-slvt 28
@@ -228,7 +235,16 @@ check-vt-mix-fault:
 
 # Clock insertion delay, skew, port register spread and clock slew, on the parasitics that sign-off extracted
 check-clocks: $(FINAL_DEF)
-	scripts/clock_report.sh $(FINAL_DEF) $(BUILD)/clock_report.txt
+	scripts/clock_report.sh -p build/signoff/$(SIGNOFF_NAME)/parasitics $(FINAL_DEF) $(BUILD)/clock_report.txt
+
+# The same with a weak leaf buffer in the tree, which must fail on the clock transition (exit 1), not for want of a tool (exit 2)
+check-clocks-fault: $(FINAL_DEF)
+	mkdir -p $(BUILD)/clock_report_fault
+	python3 tests/cases/clock_slew_weak_buffer.py $(FINAL_DEF) $(BUILD)/clock_report_fault/final.def
+	status=0; scripts/clock_report.sh -c SS -m func -p build/signoff/$(SIGNOFF_NAME)/parasitics $(BUILD)/clock_report_fault/final.def \
+		$(BUILD)/clock_report_fault/clock_report.txt > $(BUILD)/clock_report_fault/run.log 2>&1 || status=$$?; \
+	grep '^FAIL' $(BUILD)/clock_report_fault/clock_report.txt; \
+	test $$status -eq 1 && grep -q 'have a transition above the limit' $(BUILD)/clock_report_fault/clock_report.txt
 
 # Equivalence of the last netlist of the flow with the RTL
 equivalence: $(FINAL_DEF)
@@ -312,28 +328,62 @@ check-handoff-fault: handoff $(ROUTED_DEF)
 	cat $(HANDOFF_WORK)/fault/check.log; \
 	test $$status -eq 1 && grep -q 'enters the band' $(HANDOFF_WORK)/fault/check.log && grep -q 'is not below' $(HANDOFF_WORK)/fault/check.log
 
-# Leakage recovery on the routed layout, timed with the parasitics that sign-off extracted from it, so it follows make signoff
+# Whole sign-off of the routed layout. The run's exit status is kept, so that the recovery after it, which takes
+# its extraction, goes on and make signoff fails at the end.
+SIGNOFF_STATUS = $(BUILD)/signoff_$(SIGNOFF_NAME).status
+$(SIGNOFF_STATUS): $(FINAL_GDS) $(FINAL_DEF)
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=$$?; echo $$status > $@
+
+# Leakage recovery on the routed layout, timed with the parasitics that sign-off extracted from it
 ECO_DIR = build/eco
 ECO_DEF = $(ECO_DIR)/final.def
-ECO_PARASITICS ?= build/signoff/$(SIGNOFF_NAME)/parasitics
+ECO_NETLIST = $(ECO_DIR)/final.v
+ECO_PARASITICS = build/signoff/$(SIGNOFF_NAME)/parasitics
 ECO_SETUP_MARGIN ?= 20
-$(ECO_DEF): $(FINAL_DEF) $(FINAL_GDS) $(PROJECT_DIR)/flow/leakage_recovery.tcl $(SDC_FILE)
+$(ECO_DEF): $(SIGNOFF_STATUS) $(FINAL_DEF) $(FINAL_GDS) $(PROJECT_DIR)/flow/leakage_recovery.tcl $(SDC_FILE)
 	mkdir -p $(ECO_DIR)
 	ECO_START_DEF=$(FINAL_DEF) ECO_PARASITICS=$(ECO_PARASITICS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_DIR=$(ECO_DIR) \
 	ECO_KLAYOUT_TECH=$(BUILD)/objects/asap7/$(DESIGN_NICKNAME)/base/klayout.lyt ECO_FLOW_RESULTS=$(FLOW_RESULTS) \
 	openroad -exit -no_splash -no_init -threads $(THREADS) $(PROJECT_DIR)/flow/leakage_recovery.tcl 2>&1 | tee $(ECO_DIR)/leakage_recovery.log
 
-# Vt mix after recovery, then the recovered layout's own sign-off
 eco: $(ECO_DEF)
-	python3 $(PROJECT_DIR)/scripts/vt_mix.py $(ECO_DEF) --max-slvt 28 --min-rvt 35
 
-signoff-eco: eco
-	signoff run signoff/euporie_swa_eco.toml -j $(THREADS)
+# Whole sign-off of the recovered layout, with its status kept as above
+ECO_SIGNOFF_CONFIG = signoff/euporie_swa_eco.toml
+ECO_SIGNOFF_NAME = $(basename $(notdir $(ECO_SIGNOFF_CONFIG)))
+ECO_SIGNOFF_STATUS = $(ECO_DIR)/signoff_$(ECO_SIGNOFF_NAME).status
+$(ECO_SIGNOFF_STATUS): $(ECO_DEF)
+	status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) || status=$$?; echo $$status > $@
+
+signoff-eco: $(ECO_SIGNOFF_STATUS)
+	test "$$(cat $<)" = 0
+
+# The project's checks on the recovered layout: Vt mix, equivalence, scan shift, clock tree and filled-band timing
+check-vt-mix-eco: $(ECO_DEF)
+	python3 scripts/vt_mix.py $(ECO_DEF) --max-slvt 28 --min-rvt 35
+
+equivalence-eco: $(ECO_DEF)
+	tools/equivalence.sh $(ECO_NETLIST) $(ECO_DIR)/equivalence
+
+check-scan-shift-eco: $(ECO_DEF)
+	python3 scripts/scan_shift.py --netlist $(ECO_NETLIST) --chains $(SCAN_CHAINS) --work $(ECO_DIR)/scan_shift
+
+check-clocks-eco: $(ECO_SIGNOFF_STATUS)
+	scripts/clock_report.sh -p build/signoff/$(ECO_SIGNOFF_NAME)/parasitics $(ECO_DEF) $(ECO_DIR)/clock_report.txt
+
+ECO_M7_FILL_DIR = $(ECO_DIR)/m7_fill
+ECO_M7_FILL_SPEF = $(ECO_M7_FILL_DIR)/filled.spef
+$(ECO_M7_FILL_SPEF): $(ECO_DEF) $(ROUTED_DEF)
+	mkdir -p $(ECO_M7_FILL_DIR)
+	M7_FILL_ROUTED_DEF=$(ROUTED_DEF) M7_FILL_DEF=$(ECO_DEF) M7_FILL_WORK=$(ECO_M7_FILL_DIR) $(M7_FILL) 2>&1 | tee $(ECO_M7_FILL_DIR)/run.log
+
+check-m7-fill-eco: $(ECO_M7_FILL_SPEF)
 
 # Continuous integration: the function checks, the flow through detailed routing, the constraints on the placed
 # layout, the layout rules, equivalence, and the project's checks with their faults
 CI_CHECKS = check-floorplan check-layout equivalence check-four-state check-four-state-fault check-scan-shift \
-	check-scan-shift-fault check-vt-mix check-vt-mix-fault check-m7-fill check-m7-fill-fault check-handoff check-handoff-fault
+	check-scan-shift-fault check-scan-shift-clock-fault check-vt-mix check-vt-mix-fault check-m7-fill check-m7-fill-fault \
+	check-handoff check-handoff-fault
 ci: check-tools
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 	$(MAKE) route
@@ -341,13 +391,22 @@ ci: check-tools
 	$(MAKE) $(CI_CHECKS)
 	@echo "ci: $(words function-checks route early $(CI_CHECKS)) passed, 0 failed"
 
-# Sign-off of the whole layout, then the project's own checks, which are make targets; add yours to the list
-SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check-scan-shift check-vt-mix check-clocks check-m7-fill \
-	check-handoff
-signoff: check-tools gds
+# Sign-off: the layout to GDS, the whole sign-off of the routed layout, the leakage recovery on its extraction, the
+# whole sign-off of the recovered layout, then the project's own checks on both layouts. Both sign-off runs are
+# made afresh, and the target fails when any part fails.
+SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check-scan-shift check-vt-mix check-clocks \
+	check-clocks-fault check-m7-fill
+ECO_CHECKS = check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco check-handoff
+signoff: check-tools
+	$(MAKE) gds
+	rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) -k $(ECO_SIGNOFF_STATUS) $(SIGNOFF_CHECKS) $(ECO_CHECKS) || status=1; \
+	for file in $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS); do \
+		if [[ ! -s $$file ]]; then echo "signoff: no result in $$file"; status=1; \
+		elif [[ $$(cat $$file) != 0 ]]; then echo "signoff: $$file holds exit status $$(cat $$file)"; status=1; \
+		else echo "signoff: $$file passed"; fi; \
+	done; \
 	exit $$status
 
 clean:
