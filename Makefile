@@ -330,9 +330,11 @@ check-handoff-fault: handoff $(ROUTED_DEF)
 
 # Whole sign-off of the routed layout. The run's exit status is kept, so that the recovery after it, which takes
 # its extraction, goes on and make signoff fails at the end.
+# SIGNOFF_OPTIONS=--record renews the figures in runs/signoff.csv.
 SIGNOFF_STATUS = $(BUILD)/signoff_$(SIGNOFF_NAME).status
+SIGNOFF_OPTIONS ?=
 $(SIGNOFF_STATUS): $(FINAL_GDS) $(FINAL_DEF)
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=$$?; echo $$status > $@
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=$$?; echo $$status > $@
 
 # Leakage recovery on the routed layout, timed with the parasitics that sign-off extracted from it
 ECO_DIR = build/eco
@@ -353,7 +355,7 @@ ECO_SIGNOFF_CONFIG = signoff/euporie_swa_eco.toml
 ECO_SIGNOFF_NAME = $(basename $(notdir $(ECO_SIGNOFF_CONFIG)))
 ECO_SIGNOFF_STATUS = $(ECO_DIR)/signoff_$(ECO_SIGNOFF_NAME).status
 $(ECO_SIGNOFF_STATUS): $(ECO_DEF)
-	status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) || status=$$?; echo $$status > $@
+	status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=$$?; echo $$status > $@
 
 signoff-eco: $(ECO_SIGNOFF_STATUS)
 	test "$$(cat $<)" = 0
