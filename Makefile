@@ -54,7 +54,7 @@ FINISH_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,finish.mk final_report.tcl scan
 
 .PHONY: all synth outline place cts global-route route gds report-place check-floorplan check-layout early ci signoff clean check-tools FORCE \
 	check-four-state check-four-state-fault check-scan-shift check-scan-shift-fault check-vt-mix check-vt-mix-fault check-clocks \
-	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault eco signoff-eco \
+	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault check-handoff-arcs-fault eco signoff-eco \
 	check-clocks-fault check-scan-shift-clock-fault check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco
 .DEFAULT_GOAL := all
 all: place
@@ -270,64 +270,6 @@ check-m7-fill-fault: $(FINAL_DEF)
 		$(M7_FILL) > $(M7_FILL_DIR)_fault/run.log 2>&1 || status=$$?; grep '^m7_filled_timing:' $(M7_FILL_DIR)_fault/run.log; \
 	test $$status -eq 1 && grep -q 'no M7 obstruction' $(M7_FILL_DIR)_fault/run.log
 
-# Views for the top: abstract, a timing view for each corner, netlist, parasitics, constraints and layout
-HANDOFF_DIR = build/handoff
-HANDOFF_WORK = $(HANDOFF_DIR)/work
-HANDOFF_CORNERS = SS FF
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.lef .v .sdc .gds $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
-HANDOFF_SCRIPT = $(PROJECT_DIR)/flow/handoff.tcl
-HANDOFF_RUN = HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_CELL=$(DESIGN_NAME) HANDOFF_WORK=$(HANDOFF_WORK) $(OPENROAD_EXE) -exit $(HANDOFF_SCRIPT)
-
-# Cell libraries of one corner as the flow reads them, and the memories' typical view
-HANDOFF_LIB_GROUPS = AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz
-handoff_libs = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,$(HANDOFF_LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group)))) $(ADDITIONAL_LIBS)
-
-
-handoff: $(HANDOFF_VIEWS)
-
-$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(FINAL_DEF) $(HANDOFF_SCRIPT)
-	mkdir -p $(HANDOFF_WORK)
-	HANDOFF_VIEW=lef HANDOFF_OUTPUT=$@ $(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_WORK)/lef.log
-
-# One session for each corner, because with both loaded the fast view gets the slow clock-to-output
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef $(FINAL_DEF) $(SDC_FILE) $(HANDOFF_SCRIPT)
-	mkdir -p $(HANDOFF_WORK)
-	HANDOFF_VIEW=liberty HANDOFF_CORNER=$* HANDOFF_LIBS='$(call handoff_libs,$*)' HANDOFF_SDC=$(SDC_FILE) \
-	HANDOFF_SPEF=$< HANDOFF_OUTPUT=$@ $(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_WORK)/liberty_$*.log
-
-# Parasitics with the M7 bands filled, as the top level will see them; ASAP7 has one set of RC rules for both corners
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(M7_FILL_SPEF)
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(FINAL_DEF)
-	mkdir -p $(@D)
-	cp $(FINAL_NETLIST) $@
-
-$(HANDOFF_DIR)/$(DESIGN_NAME).sdc: $(SDC_FILE)
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(FINAL_GDS)
-	mkdir -p $(@D)
-	cp $< $@
-
-# Views against the RTL, the M7 bands and each other
-CHECK_HANDOFF = python3 $(PROJECT_DIR)/scripts/check_handoff.py --cell $(DESIGN_NAME) --rtl $(PROJECT_DIR)/rtl/$(DESIGN_NAME).sv \
-	--tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef --bands $(ROUTED_DEF)
-check-handoff: handoff $(ROUTED_DEF)
-	$(CHECK_HANDOFF) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --slow $(HANDOFF_DIR)/$(DESIGN_NAME)_SS.lib \
-		--fast $(HANDOFF_DIR)/$(DESIGN_NAME)_FF.lib --work $(HANDOFF_WORK)/check
-
-# The same with M7 blocked over the whole die and the corners swapped, which must fail on both (exit 1), not for want of a tool (exit 2)
-check-handoff-fault: handoff $(ROUTED_DEF)
-	mkdir -p $(HANDOFF_WORK)/fault
-	sed '/^  OBS/a\    LAYER M7 ;\n      RECT $(DIE_AREA) ;' $(HANDOFF_DIR)/$(DESIGN_NAME).lef > $(HANDOFF_WORK)/fault/$(DESIGN_NAME).lef
-	status=0; $(CHECK_HANDOFF) --lef $(HANDOFF_WORK)/fault/$(DESIGN_NAME).lef --slow $(HANDOFF_DIR)/$(DESIGN_NAME)_FF.lib \
-		--fast $(HANDOFF_DIR)/$(DESIGN_NAME)_SS.lib --work $(HANDOFF_WORK)/fault > $(HANDOFF_WORK)/fault/check.log 2>&1 || status=$$?; \
-	cat $(HANDOFF_WORK)/fault/check.log; \
-	test $$status -eq 1 && grep -q 'enters the band' $(HANDOFF_WORK)/fault/check.log && grep -q 'is not below' $(HANDOFF_WORK)/fault/check.log
-
 # Whole sign-off of the routed layout. The run's exit status is kept, so that the recovery after it, which takes
 # its extraction, goes on and make signoff fails at the end.
 # SIGNOFF_OPTIONS=--record renews the figures in runs/signoff.csv.
@@ -340,6 +282,7 @@ $(SIGNOFF_STATUS): $(FINAL_GDS) $(FINAL_DEF)
 ECO_DIR = build/eco
 ECO_DEF = $(ECO_DIR)/final.def
 ECO_NETLIST = $(ECO_DIR)/final.v
+ECO_GDS = $(ECO_DIR)/final.gds
 ECO_PARASITICS = build/signoff/$(SIGNOFF_NAME)/parasitics
 ECO_SETUP_MARGIN ?= 20
 $(ECO_DEF): $(SIGNOFF_STATUS) $(FINAL_DEF) $(FINAL_GDS) $(PROJECT_DIR)/flow/leakage_recovery.tcl $(SDC_FILE)
@@ -381,11 +324,80 @@ $(ECO_M7_FILL_SPEF): $(ECO_DEF) $(ROUTED_DEF)
 
 check-m7-fill-eco: $(ECO_M7_FILL_SPEF)
 
+# Views for the top from the recovered layout: abstract, a timing view for each corner, netlist, parasitics,
+# constraints and layout
+HANDOFF_DIR = build/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_CORNERS = SS FF
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.lef .v .sdc .gds $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+HANDOFF_SCRIPT = $(PROJECT_DIR)/flow/handoff.tcl
+HANDOFF_RUN = HANDOFF_DEF=$(ECO_DEF) HANDOFF_LEFS='$(SYNTH_LEFS)' HANDOFF_CELL=$(DESIGN_NAME) HANDOFF_WORK=$(HANDOFF_WORK) \
+	$(OPENROAD_EXE) -exit $(HANDOFF_SCRIPT)
+
+# Cell libraries of one corner as the flow reads them, and the memories' typical view
+HANDOFF_LIB_GROUPS = AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz
+handoff_libs = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,$(HANDOFF_LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group)))) $(ADDITIONAL_LIBS)
+
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(ECO_DEF) $(HANDOFF_SCRIPT)
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_VIEW=lef HANDOFF_OUTPUT=$@ $(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_WORK)/lef.log
+
+# One session for each corner, because with both loaded the fast view gets the slow clock-to-output
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef $(ECO_DEF) $(SDC_FILE) $(HANDOFF_SCRIPT)
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_VIEW=liberty HANDOFF_CORNER=$* HANDOFF_LIBS='$(call handoff_libs,$*)' HANDOFF_SDC=$(SDC_FILE) \
+	HANDOFF_SPEF=$< HANDOFF_OUTPUT=$@ $(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_WORK)/liberty_$*.log
+
+# Parasitics with the M7 bands filled, as the top level will see them; ASAP7 has one set of RC rules for both corners
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(ECO_M7_FILL_SPEF)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(ECO_DEF)
+	mkdir -p $(@D)
+	cp $(ECO_NETLIST) $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).sdc: $(SDC_FILE)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(ECO_DEF)
+	mkdir -p $(@D)
+	cp $(ECO_GDS) $@
+
+# Views against the RTL, the M7 bands and each other
+CHECK_HANDOFF = python3 $(PROJECT_DIR)/scripts/check_handoff.py --cell $(DESIGN_NAME) --rtl $(PROJECT_DIR)/rtl/$(DESIGN_NAME).sv \
+	--tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef --bands $(ROUTED_DEF) --def $(ECO_DEF) --sdc $(SDC_FILE) \
+	--layout-lefs '$(SYNTH_LEFS)' --slow-libs '$(call handoff_libs,SS)' --fast-libs '$(call handoff_libs,FF)' \
+	--slow-spef $(HANDOFF_DIR)/$(DESIGN_NAME)_SS.spef --fast-spef $(HANDOFF_DIR)/$(DESIGN_NAME)_FF.spef
+check-handoff: handoff $(ROUTED_DEF)
+	$(CHECK_HANDOFF) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --slow $(HANDOFF_DIR)/$(DESIGN_NAME)_SS.lib \
+		--fast $(HANDOFF_DIR)/$(DESIGN_NAME)_FF.lib --work $(HANDOFF_WORK)/check
+
+# The same with M7 blocked over the whole die and the corners swapped, which must fail on both (exit 1), not for want of a tool (exit 2)
+check-handoff-fault: handoff $(ROUTED_DEF)
+	mkdir -p $(HANDOFF_WORK)/fault
+	sed '/^  OBS/a\    LAYER M7 ;\n      RECT $(DIE_AREA) ;' $(HANDOFF_DIR)/$(DESIGN_NAME).lef > $(HANDOFF_WORK)/fault/$(DESIGN_NAME).lef
+	status=0; $(CHECK_HANDOFF) --lef $(HANDOFF_WORK)/fault/$(DESIGN_NAME).lef --slow $(HANDOFF_DIR)/$(DESIGN_NAME)_FF.lib \
+		--fast $(HANDOFF_DIR)/$(DESIGN_NAME)_SS.lib --work $(HANDOFF_WORK)/fault > $(HANDOFF_WORK)/fault/check.log 2>&1 || status=$$?; \
+	cat $(HANDOFF_WORK)/fault/check.log; \
+	test $$status -eq 1 && grep -q 'enters the band' $(HANDOFF_WORK)/fault/check.log && grep -q 'is not below' $(HANDOFF_WORK)/fault/check.log
+
+# The same with the slow view's clock-to-output arcs taken back to nominal, which must fail on the port arcs (exit 1)
+check-handoff-arcs-fault: handoff $(ROUTED_DEF)
+	python3 tests/cases/handoff_nominal_outputs.py $(HANDOFF_DIR)/$(DESIGN_NAME)_SS.lib $(HANDOFF_WORK)/arcs_fault/$(DESIGN_NAME)_SS.lib
+	status=0; $(CHECK_HANDOFF) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --slow $(HANDOFF_WORK)/arcs_fault/$(DESIGN_NAME)_SS.lib \
+		--fast $(HANDOFF_DIR)/$(DESIGN_NAME)_FF.lib --work $(HANDOFF_WORK)/arcs_fault > $(HANDOFF_WORK)/arcs_fault/check.log 2>&1 \
+		|| status=$$?; cat $(HANDOFF_WORK)/arcs_fault/check.log; \
+	test $$status -eq 1 && grep -q 'ps optimistic' $(HANDOFF_WORK)/arcs_fault/check.log
+
 # Continuous integration: the function checks, the flow through detailed routing, the constraints on the placed
 # layout, the layout rules, equivalence, and the project's checks with their faults
 CI_CHECKS = check-floorplan check-layout equivalence check-four-state check-four-state-fault check-scan-shift \
-	check-scan-shift-fault check-scan-shift-clock-fault check-vt-mix check-vt-mix-fault check-m7-fill check-m7-fill-fault \
-	check-handoff check-handoff-fault
+	check-scan-shift-fault check-scan-shift-clock-fault check-vt-mix check-vt-mix-fault check-m7-fill check-m7-fill-fault
 ci: check-tools
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 	$(MAKE) route
@@ -398,7 +410,8 @@ ci: check-tools
 # made afresh, and the target fails when any part fails.
 SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check-scan-shift check-vt-mix check-clocks \
 	check-clocks-fault check-m7-fill
-ECO_CHECKS = check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco check-handoff
+ECO_CHECKS = check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco check-handoff \
+	check-handoff-fault check-handoff-arcs-fault
 signoff: check-tools
 	$(MAKE) gds
 	rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS)

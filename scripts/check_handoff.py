@@ -26,6 +26,26 @@ PROBE_TOOLS = {
     "openroad": ["openroad", "-no_init", "-no_splash", "-exit"],
 }
 
+# Port arcs timed on the block and on each view, by clock
+ARCS = [
+    ("clk", "out_valid"), ("clk", "out_data[0]"), ("clk", "in_ready"),
+    ("clk", "in_valid"), ("clk", "in_data[0]"), ("clk", "out_ready"),
+    ("ctl_clk", "csr_ack"), ("ctl_clk", "csr_rdata[0]"), ("ctl_clk", "csr_req"), ("ctl_clk", "csr_wdata[0]"),
+]
+ARC_TRANSITION = 20.0
+ARC_LOAD = 5.0
+ARC_SECONDS = 1800
+
+# The views carry the block's derates, so the top level applies none to the macro (early, late)
+VIEW_DERATE = (1.0, 1.0)
+
+# The views follow the block to 0.7 ps (table rounding and interpolation at 5 fF), and a missing or doubled
+# 5% derate moves a port arc by 5.5 ps or more, so a view more than 2 ps optimistic fails. A pessimistic view
+# hides nothing from the top and only costs it margin: the writer's in_valid hold time is 4.9 ps above the
+# block's at SS, so pessimism fails only beyond 6 ps.
+OPTIMISM_LIMIT = 2.0
+PESSIMISM_LIMIT = 6.0
+
 
 class CannotRun(Exception):
     pass
@@ -188,15 +208,18 @@ def check_lef(args, ports, failures):
             failures.append(f"LEF has no obstruction on {layer}")
     progress("obstruction shapes: " + ", ".join(f"{layer} {layers.get(layer, 0)}" for layer in OBSTRUCTED_LAYERS))
 
-    # Band tracks free on M7
+    # Reserved tracks free on M7
+    pitch = layer_rule(args.tech_lef, BAND_LAYER, "PITCH")
+    width = layer_rule(args.tech_lef, BAND_LAYER, "WIDTH")
     bands = [(low / units, high / units) for low, high in bands_of(args.bands)]
     if not bands:
         raise CannotRun(f"{args.bands} has no M7 obstructions to take the bands from")
+    reserved = [(low + pitch, high - pitch) for low, high in bands]
     shapes = [("OBS", rect) for layer, rect in obstructions if layer == BAND_LAYER]
     shapes += [(name, rect) for name, pin in pins.items() for layer, rect in pin[2] if layer == BAND_LAYER]
     intruders = []
     for owner, rect in shapes:
-        for low, high in bands:
+        for low, high in reserved:
             if rect[0] < high - tolerance and low + tolerance < rect[2]:
                 intruders.append((owner, rect, low, high))
                 break
@@ -204,7 +227,42 @@ def check_lef(args, ports, failures):
         failures.append(f"{owner} on {BAND_LAYER} at x {rect[0]:.3f} to {rect[2]:.3f} enters the band {low:.3f} to {high:.3f}")
     if len(intruders) > 10:
         failures.append(f"{len(intruders)} {BAND_LAYER} shapes enter a band")
-    progress(f"{len(shapes)} {BAND_LAYER} shapes against {len(bands)} bands from {args.bands}, {len(intruders)} inside a band")
+    progress(f"{len(shapes)} {BAND_LAYER} shapes against {len(bands)} bands from {args.bands}, "
+             f"{len(intruders)} inside the reserved tracks")
+
+    # Guard track beside each band blocked over the die height
+    blocked = [rect for layer, rect in obstructions if layer == BAND_LAYER]
+    open_guards = []
+    for low, high in bands:
+        for left, right in ((low, low + width), (high - width, high)):
+            spans = sorted((rect[1], rect[3]) for rect in blocked
+                           if rect[0] <= left + tolerance and rect[2] >= right - tolerance)
+            reach = 0.0
+            for bottom, top in spans:
+                if bottom > reach + tolerance:
+                    break
+                reach = max(reach, top)
+            if reach < size[1] - tolerance:
+                open_guards.append((left, right, reach))
+    for left, right, reach in open_guards[:10]:
+        failures.append(f"guard track at x {left:.3f} to {right:.3f} is open on {BAND_LAYER} above y {reach:.3f}")
+    if len(open_guards) > 10:
+        failures.append(f"{len(open_guards)} of {2 * len(bands)} guard tracks are open on {BAND_LAYER}")
+    progress(f"{2 * len(bands) - len(open_guards)} of {2 * len(bands)} guard tracks blocked on {BAND_LAYER}")
+
+
+def layer_rule(path, layer, keyword):
+    """One value, such as PITCH or WIDTH, of a routing layer in a technology LEF."""
+    inside = False
+    for line in read_text(path).splitlines():
+        words = line.replace(";", " ").split()
+        if words[:2] == ["LAYER", layer]:
+            inside = True
+        elif words[:2] == ["END", layer]:
+            break
+        elif inside and words and words[0] == keyword:
+            return float(words[1])
+    raise CannotRun(f"no {keyword} of layer {layer} in {path}")
 
 
 def probe_liberty(args, corner, path, tool, ports, failures):
@@ -245,6 +303,124 @@ def probe_liberty(args, corner, path, tool, ports, failures):
     return delays
 
 
+def arc_environment(args, side, corner):
+    environment = dict(os.environ)
+    environment.update({
+        "HANDOFF_ARCS_SIDE": side,
+        "HANDOFF_ARCS": " ".join(f"{clock} {port}" for clock, port in ARCS),
+        "HANDOFF_ARCS_TRANSITION": str(ARC_TRANSITION),
+        "HANDOFF_ARCS_LOAD": str(ARC_LOAD),
+        "HANDOFF_ARCS_WORK": os.path.join(args.work, f"arcs_{corner}_{side}"),
+    })
+    return environment
+
+
+def parse_arcs(output, label):
+    """{(clock, port, kind): ps or None} and {clock: period} of one session's output."""
+    arcs = {}
+    periods = {}
+    for line in output.splitlines():
+        words = line.split()
+        if len(words) == 3 and words[0] == "period":
+            periods[words[1]] = words[2]
+        elif len(words) >= 5 and words[0] == "arc":
+            try:
+                value = None if words[4] == "none" else float(words[4])
+            except ValueError:
+                raise CannotRun(f"{label}: unparsed line '{line}'")
+            arcs[words[1], words[2], words[3]] = value
+    if len(arcs) != 2 * len(ARCS):
+        tail = "\n".join(output.strip().splitlines()[-5:])
+        raise CannotRun(f"{label} gave {len(arcs)} of {2 * len(ARCS)} arcs:\n{tail}")
+    return arcs, periods
+
+
+def start_block_arcs(args, corner, spef, libraries):
+    """Start the block's own timing of the port arcs in openroad, in the background."""
+    for path in [args.def_file, args.sdc, spef] + libraries.split() + args.layout_lefs.split():
+        if not os.path.isfile(path):
+            raise CannotRun(f"cannot read {path}")
+    environment = arc_environment(args, "block", corner)
+    environment.update({
+        "HANDOFF_ARCS_DEF": args.def_file,
+        "HANDOFF_ARCS_SPEF": spef,
+        "HANDOFF_ARCS_SDC": args.sdc,
+        "HANDOFF_ARCS_LIBS": libraries,
+        "HANDOFF_ARCS_LEFS": args.layout_lefs,
+    })
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_arcs.tcl")
+    command = ["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit", script]
+    log = open(os.path.join(args.work, f"arcs_{corner}_block.log"), "w")
+    progress(f"{corner}: timing the block's port arcs in openroad, log in {log.name}")
+    return subprocess.Popen(command, env=environment, stdout=log, stderr=subprocess.STDOUT, text=True), log
+
+
+def finish_block_arcs(corner, process, log):
+    try:
+        process.wait(timeout=ARC_SECONDS)
+    except subprocess.TimeoutExpired:
+        process.kill()
+        raise CannotRun(f"the {corner} block timing took over {ARC_SECONDS} s")
+    log.close()
+    output = read_text(log.name)
+    if process.returncode != 0:
+        tail = "\n".join(output.strip().splitlines()[-5:])
+        raise CannotRun(f"the {corner} block timing failed:\n{tail}")
+    return parse_arcs(output, f"the {corner} block timing")
+
+
+def view_arcs(args, corner, path, periods):
+    """Time the port arcs of one view in sta, derated as the top level is told to."""
+    environment = arc_environment(args, "view", corner)
+    environment.update({
+        "HANDOFF_ARCS_LIBERTY": path,
+        "HANDOFF_ARCS_CELL": args.cell,
+        "HANDOFF_ARCS_PERIODS": " ".join(f"{clock} {period}" for clock, period in periods.items()),
+        "HANDOFF_ARCS_DERATE": " ".join(str(factor) for factor in VIEW_DERATE),
+    })
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_arcs.tcl")
+    run = subprocess.run(PROBE_TOOLS["sta"] + [script], env=environment, capture_output=True, text=True,
+                         timeout=ARC_SECONDS)
+    output = run.stdout + run.stderr
+    with open(os.path.join(args.work, f"arcs_{corner}_view.log"), "w") as log:
+        log.write(output)
+    if run.returncode != 0:
+        tail = "\n".join(output.strip().splitlines()[-5:])
+        raise CannotRun(f"sta could not time the {corner} view {path}:\n{tail}")
+    return parse_arcs(output, f"the {corner} view")[0]
+
+
+def compare_arcs(corner, block, view, failures):
+    """Fail each arc where the view is more optimistic or pessimistic than the block allows."""
+    progress(f"{corner} port arcs in ps, view against block (+ is pessimistic):")
+    worst = 0.0
+    for clock, port in ARCS:
+        for kind in ("late", "early", "setup", "hold"):
+            key = (clock, port, kind)
+            if key not in block:
+                continue
+            if block[key] is None and view[key] is None:
+                continue
+            if block[key] is None or view[key] is None:
+                failures.append(f"{corner} {kind} arc of {port} from {clock}: block {block[key]}, view {view[key]}")
+                continue
+            difference = view[key] - block[key]
+            pessimism = -difference if kind == "early" else difference
+            verdict = "ok"
+            if pessimism < -OPTIMISM_LIMIT:
+                verdict = "FAIL"
+                failures.append(f"{corner} {kind} arc of {port} from {clock}: view {view[key]:.2f} ps, block "
+                                f"{block[key]:.2f} ps, {-pessimism:.2f} ps optimistic (limit {OPTIMISM_LIMIT} ps)")
+            elif pessimism > PESSIMISM_LIMIT:
+                verdict = "FAIL"
+                failures.append(f"{corner} {kind} arc of {port} from {clock}: view {view[key]:.2f} ps, block "
+                                f"{block[key]:.2f} ps, {pessimism:.2f} ps pessimistic (limit {PESSIMISM_LIMIT} ps)")
+            worst = max(worst, abs(difference))
+            print(f"  {verdict:4s}  {corner} {clock:8s} {port:14s} {kind:6s} block {block[key]:9.2f}  "
+                  f"view {view[key]:9.2f}  {pessimism:+7.2f}", flush=True)
+    progress(f"{corner} port arcs: largest difference {worst:.2f} ps")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cell", required=True)
@@ -254,22 +430,50 @@ def main():
     parser.add_argument("--bands", required=True, help="routed DEF with the M7 band obstructions")
     parser.add_argument("--slow", required=True, help="slow corner's Liberty")
     parser.add_argument("--fast", required=True, help="fast corner's Liberty")
+    parser.add_argument("--def", dest="def_file", required=True, help="layout DEF the views were written from")
+    parser.add_argument("--sdc", required=True, help="the block's constraints")
+    parser.add_argument("--layout-lefs", required=True, help="technology, cell and memory LEFs")
+    parser.add_argument("--slow-spef", required=True, help="parasitics the slow view was written with")
+    parser.add_argument("--fast-spef", required=True, help="parasitics the fast view was written with")
+    parser.add_argument("--slow-libs", required=True, help="slow corner's cell and memory Liberty files")
+    parser.add_argument("--fast-libs", required=True, help="fast corner's cell and memory Liberty files")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
     failures = []
+    sessions = {}
     try:
         os.makedirs(args.work, exist_ok=True)
         ports = rtl_ports(args.rtl, args.cell)
         progress(f"{len(ports)} ports in {args.rtl}")
         check_lef(args, ports, failures)
+        corners = (("slow", args.slow, args.slow_spef, args.slow_libs),
+                   ("fast", args.fast, args.fast_spef, args.fast_libs))
+        if shutil.which("openroad") is None:
+            raise CannotRun("openroad is not on PATH")
+        for corner, _, spef, libraries in corners:
+            sessions[corner] = start_block_arcs(args, corner, spef, libraries)
         delays = {}
-        for corner, path in (("slow", args.slow), ("fast", args.fast)):
+        for corner, path, _, _ in corners:
             for tool in PROBE_TOOLS:
                 delays[corner, tool] = probe_liberty(args, corner, path, tool, ports, failures)
+
+        # Port arcs of each view against the block's own timing
+        for corner, path, _, _ in corners:
+            block, periods = finish_block_arcs(corner, *sessions[corner])
+            compare_arcs(corner, block, view_arcs(args, corner, path, periods), failures)
     except CannotRun as error:
         progress(f"cannot run: {error}")
         return 2
+    except subprocess.TimeoutExpired as error:
+        progress(f"cannot run: {error}")
+        return 2
+    finally:
+        for process, log in sessions.values():
+            if process.poll() is None:
+                process.kill()
+                process.wait()
+            log.close()
 
     # Fast clock-to-output under the slow one, on both sides
     for side in ("max", "min"):
