@@ -49,7 +49,7 @@ PLACE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk macro_place.tcl m7_ban
 	scan_swap.tcl tapcell.tcl scan_stitch.tcl scan_chains.tcl)
 CTS_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,cts.mk cts_prepare.tcl cts_finish.tcl)
 GLOBAL_ROUTE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,global_route.mk global_route_prepare.tcl global_route_finish.tcl)
-DETAIL_ROUTE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,detail_route.mk route_summary.tcl)
+DETAIL_ROUTE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,detail_route.mk detail_route_finish.tcl route_summary.tcl)
 FINISH_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,finish.mk final_report.tcl scan_chains.tcl)
 
 .PHONY: all synth outline place cts global-route route gds report-place check-floorplan check-layout early ci signoff clean check-tools FORCE \

@@ -7,5 +7,5 @@ export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -s
 
 # Repair after the SDC is read again with the built tree, at both corners
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 25
 export HOLD_SLACK_MARGIN = 10

@@ -71,11 +71,28 @@ foreach entry $::memory_clocks {
         set stages [expr {2 + int(($length - $single_reach) / $stage_length)}]
     }
     set core [$block getCoreArea]
-    lassign [$leaf_buffer getLocation] leaf_x leaf_y
-    set start_x [expr {$leaf_x + [[$leaf_buffer getMaster] getWidth]}]
+    set start_buffer $leaf_buffer
     set input [[$leaf_buffer findITerm A] getNet]
+
+    # A chain of two or more starts one level further up the tree, beside the leaf buffer's own driver, so that the
+    # memory's clock passes as many buffers as the registers' and its hold is not spent on a late clock
+    if {$stages > 1} {
+        set driver [$input getFirstOutput]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set upper [[[$driver getInst] findITerm A] getNet]
+            if {$upper ne "NULL"} {
+                set start_buffer [$driver getInst]
+                set input $upper
+                lassign [$start_buffer getLocation] upper_x upper_y
+                set length [expr {double(abs($upper_x - [$pin_box xMin]) + abs($upper_y - [$pin_box yMin])) / $microns}]
+                set stages [expr {2 + int(max(0.0, $length - $single_reach) / $stage_length)}]
+            }
+        }
+    }
+    lassign [$start_buffer getLocation] leaf_x leaf_y
+    set start_x [expr {$leaf_x + [[$start_buffer getMaster] getWidth]}]
     for {set stage 0} {$stage < $stages} {incr stage} {
-        set master [expr {$stage ? $pin_buffer : [$leaf_buffer getMaster]}]
+        set master [expr {$stage ? $pin_buffer : [$start_buffer getMaster]}]
         set fraction [expr {$stages > 1 ? double($stage) / ($stages - 1) : 0.0}]
         set x [expr {round($start_x + $fraction * ([$pin_box xMin] - $start_x))}]
         set y [expr {round($leaf_y + $fraction * ([$pin_box yMin] - $leaf_y))}]
@@ -91,7 +108,7 @@ foreach entry $::memory_clocks {
         set input $net
     }
     $pin connect $input
-    puts [format "Clock tree: %s by %d buffers from %s, %.1f um away" $name $stages [$leaf_buffer getName] $length]
+    puts [format "Clock tree: %s by %d buffers from %s, %.1f um away" $name $stages [$start_buffer getName] $length]
     incr index
 }
 
