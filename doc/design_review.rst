@@ -4,9 +4,10 @@ Euporie-SWA design review
 The plan was reviewed before design work against the Euporie-SWA requirements,
 by working concrete cases through it and recomputing its budgets. Rows 1 to 13
 are the findings of that review. Rows 14 to 17 are cases found later by reading
-the plan again. Each row gives the failing case in the plan as it stood, the
-fix now in the Euporie-SWA specification or interface, and the test that covers
-it. Bench runs are named as ``+test=NAME``. A check that does not exist yet is
+the plan again, and rows 18 and 19 are gaps in the bench found by the mutant
+check and by the one-lane run. Each row gives the failing case in the plan as
+it stood, the fix now in the Euporie-SWA specification or interface, and the
+test that covers it. Bench runs are named as ``+test=NAME``. A check that does not exist yet is
 marked planned.
 
 +-----+-------------------------------+----------+--------------------------+------------------------------+
@@ -161,6 +162,20 @@ marked planned.
 |     | slack and then miss setup at  |          | on parasitics extracted  |                              |
 |     | the top level once the        |          | with the band tracks     |                              |
 |     | cluster bus filled the band.  |          | filled by grounded wire. |                              |
++-----+-------------------------------+----------+--------------------------+------------------------------+
+| 18  | No run applied a core reset   | low      | The minimum-reset run    | ``+test=min_resets``, with   |
+|     | shorter than the interface    |          | ends with one cycle of   | the drain's read in flight   |
+|     | minimum, so the clear of the  |          | raw core reset in test   | during the reset             |
+|     | drain's reads in flight was   |          | mode during a drain, and |                              |
+|     | never checked, and a mutant   |          | checks that no stale     |                              |
+|     | without it survived.          |          | beat leaves afterwards.  |                              |
++-----+-------------------------------+----------+--------------------------+------------------------------+
+| 19  | ``LANES`` = 1 is legal but    | medium   | A one-lane run with a    | ``make check-one-lane``,     |
+|     | was never simulated, because  |          | simulator build of its   | bit-exact against the model  |
+|     | the sign-off bench may not    |          | own runs a full and a    | and the group time against   |
+|     | override parameters and its   |          | short region and checks  | 32,768 cycles                |
+|     | mutant check runs a netlist   |          | every beat and the group |                              |
+|     | without them.                 |          | time.                    |                              |
 +-----+-------------------------------+----------+--------------------------+------------------------------+
 
 Four lesser points went into the plan without a row of their own. A Q fetch or

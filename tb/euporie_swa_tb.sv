@@ -27,7 +27,15 @@ module euporie_swa_tb;
   logic [16:0] scan_in = '0;
   wire [16:0] scan_out;
 
+  // The one-lane bench sets LANES through a define, because the main bench
+  // must build the top at its default size.
+`ifdef EUPORIE_SWA_LANES
+  euporie_swa #(
+    .LANES (`EUPORIE_SWA_LANES)
+  ) dut (
+`else
   euporie_swa dut (
+`endif
     .clk       (clk),
     .rst_n     (rst_n),
     .ctl_clk   (ctl_clk),
@@ -1329,6 +1337,23 @@ module euporie_swa_tb;
     configure(1, 1'b1, 1'b1);
     closing = queue_job(make_region(1, CoordRandom), 100);
     wait_finished(closing);
+
+    // One cycle of core reset must clear every pipeline, here the drain's
+    // reads in flight, because every clock gate is open during it.
+    note("test mode: one cycle of raw core reset during a drain");
+    configure(64, 1'b0, 1'b1);
+    job = queue_job(make_region(64, CoordRandom), 100);
+    wait_started(job);
+    while ((expected.size() > 40 * RowBeats || out_valid !== 1'b1) && cycle < 400000)
+      @(negedge clk);
+    if (expected.size() == 0 || out_valid !== 1'b1)
+      error("bench: no drain in progress for the one-cycle reset");
+    #0.05;
+    core_reset_pulse(period_ns);
+    wait_core_ready();
+    configure(1, 1'b1, 1'b1);
+    closing = queue_job(make_region(1, CoordRandom), 100);
+    wait_finished(closing);
     wait_cycles(10);
     test_mode = 1'b0;
     wait_cycles(10);
@@ -1391,6 +1416,32 @@ module euporie_swa_tb;
     finish_idle();
   endtask
 
+  // One lane: a full region and a short odd one, at the one-lane group time
+  task automatic run_one_lane();
+    int full;
+    int odd;
+    longint group_cycles;
+    check_release = 1'b1;
+    full = queue_job(make_region(256, CoordRandom), 100);
+    power_on_release();
+    read_lanes();
+    if (lanes != 1)
+      error($sformatf("test one_lane needs a one-lane build, ID gives %0d lanes", lanes));
+    wait_started(full);
+    configure(71, 1'b1, 1'b1);
+    odd = queue_job(make_region(71, CoordFew), 100);
+    wait_finished(full);
+    wait_finished(odd);
+    csr_check(AddrCount);
+
+    group_cycles = (job_group_done[full][3] - job_group_done[full][0] + 1) / 3;
+    figure("one_lane_region_cycles", job_end[full] - job_start[full]);
+    figure("one_lane_group_cycles", group_cycles);
+    if (group_cycles > GroupWork)
+      error($sformatf("groups completed every %0d cycles at one lane, over %0d", group_cycles, GroupWork));
+    finish_idle();
+  endtask
+
   // Test selection
   initial begin
     clear_state();
@@ -1404,6 +1455,7 @@ module euporie_swa_tb;
       "workload": watchdog_cycles = 420000;
       "regions": watchdog_cycles = 520000;
       "stalls": watchdog_cycles = 260000;
+      "one_lane": watchdog_cycles = 300000;
       default: watchdog_cycles = 200000;
     endcase
 
@@ -1418,6 +1470,7 @@ module euporie_swa_tb;
       "min_resets": run_min_resets();
       "long_stall": run_long_stall();
       "held_valid": run_held_valid();
+      "one_lane": run_one_lane();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -1,0 +1,19 @@
+// Kit clock gate for RTL simulation outside the sign-off
+
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE
+);
+
+  logic enabled;
+
+  always_latch begin
+    if (!CLK)
+      enabled = ENA | SE;
+  end
+
+  assign GCLK = CLK & enabled;
+
+endmodule
