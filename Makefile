@@ -397,7 +397,8 @@ check-handoff-arcs-fault: handoff $(ROUTED_DEF)
 # Continuous integration: the function checks, the flow through detailed routing, the constraints on the placed
 # layout, the layout rules, equivalence, and the project's checks with their faults
 CI_CHECKS = check-floorplan check-layout equivalence check-four-state check-four-state-fault check-scan-shift \
-	check-scan-shift-fault check-scan-shift-clock-fault check-vt-mix check-vt-mix-fault check-m7-fill check-m7-fill-fault
+	check-scan-shift-fault check-scan-shift-clock-fault check-vt-mix check-vt-mix-fault check-m7-fill check-m7-fill-fault \
+	check-one-lane check-one-lane-fault
 ci: check-tools
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 	$(MAKE) route
@@ -409,7 +410,7 @@ ci: check-tools
 # whole sign-off of the recovered layout, then the project's own checks on both layouts. Both sign-off runs are
 # made afresh, and the target fails when any part fails.
 SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check-scan-shift check-vt-mix check-clocks \
-	check-clocks-fault check-m7-fill
+	check-clocks-fault check-m7-fill check-one-lane
 ECO_CHECKS = check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco check-handoff \
 	check-handoff-fault check-handoff-arcs-fault
 signoff: check-tools
