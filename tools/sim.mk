@@ -10,6 +10,11 @@ export NETLIST_SIM_LIST = -f
 export NETLIST_SIM_TOP = --top
 
 # Bench run at one lane, with a simulator build of its own
+export BENCH_SIM = poppy sim --threads 4 --timescale 1ns/1ps
+export BENCH_SIM_DEFINE = -D
+export BENCH_SIM_TOP = --top
+export BENCH_SIM_INCLUDE = -I
+
 check-one-lane:
 	ONE_LANE_DIR=$(BUILD)/one_lane scripts/bench_one_lane.sh
 
