@@ -167,7 +167,9 @@ builds the bench with ``LANES`` = 1 and runs ``+test=one_lane +seed=11``
 
 ``make check-one-lane-fault`` applies ``tests/cases/one_lane_short_group.patch``
 (one query step fewer per head) and must fail; it gave ``BENCH FAIL: 10
-errors``. Both were run through ``scripts/bench_one_lane.sh`` directly.
+errors``. Both were first run through ``scripts/bench_one_lane.sh`` directly
+with a Verilator build, and then through make on the simulator that
+``tools/sim.mk`` names, with the same figures and the same failure.
 
 Not checked
 -----------
