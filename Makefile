@@ -284,12 +284,12 @@ ECO_DEF = $(ECO_DIR)/final.def
 ECO_NETLIST = $(ECO_DIR)/final.v
 ECO_GDS = $(ECO_DIR)/final.gds
 ECO_PARASITICS = build/signoff/$(SIGNOFF_NAME)/parasitics
-ECO_SETUP_MARGIN ?= 20
+ECO_SETUP_MARGIN ?= 2
 $(ECO_DEF): $(SIGNOFF_STATUS) $(FINAL_DEF) $(FINAL_GDS) $(PROJECT_DIR)/flow/leakage_recovery.tcl $(SDC_FILE)
 	mkdir -p $(ECO_DIR)
-	ECO_START_DEF=$(FINAL_DEF) ECO_PARASITICS=$(ECO_PARASITICS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_DIR=$(ECO_DIR) \
+	ECO_START_DEF=$(FINAL_DEF) ECO_PARASITICS=$(ECO_PARASITICS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_THREADS=$(THREADS) ECO_DIR=$(ECO_DIR) \
 	ECO_KLAYOUT_TECH=$(BUILD)/objects/asap7/$(DESIGN_NICKNAME)/base/klayout.lyt ECO_FLOW_RESULTS=$(FLOW_RESULTS) \
-	openroad -exit -no_splash -no_init -threads $(THREADS) $(PROJECT_DIR)/flow/leakage_recovery.tcl 2>&1 | tee $(ECO_DIR)/leakage_recovery.log
+	$(OPENROAD_EXE) -exit -no_splash -no_init -threads $(THREADS) $(PROJECT_DIR)/flow/leakage_recovery.tcl 2>&1 | tee $(ECO_DIR)/leakage_recovery.log
 
 eco: $(ECO_DEF)
 

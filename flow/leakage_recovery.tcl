@@ -48,18 +48,113 @@ proc cell_slack {name} {
     return $slack
 }
 
-# Return the pins over their slew or capacitance limit at SS
+# Return 1 if a library cell has a timing arc that starts at an output, such as CON to SN of FAx1 and HAxp5
+proc output_arcs {master} {
+    if {![dict exists $::output_arcs $master]} {
+        set found 0
+        foreach cell [get_lib_cells -quiet */$master] {
+            foreach arcs [$cell timing_arc_sets] {
+                set from [$arcs from]
+                if {$from ne "NULL" && [sta::liberty_port_direction $from] eq "output"} {
+                    set found 1
+                }
+            }
+        }
+        dict set ::output_arcs $master $found
+    }
+    dict get $::output_arcs $master
+}
+set output_arcs [dict create]
+
+# Swap the masters of {instance master ...}, and rebuild the timing graph where a swap needs it.
+# OpenROAD's timer moves a swapped cell's arcs to the new master only from its input pins, so an arc that
+# starts at an output pin keeps the old flavour's tables: a full adder swapped from SLVT to RVT kept its SLVT
+# CON to SN delay, and paths through adders read up to 37 ps optimistic. Rebuilding the graph mends that but
+# drops every net's parasitics, so the SPEF is read again.
+proc swap_cells {changes} {
+    set rebuild 0
+    dict for {name master} $changes {
+        set from [get_property [get_cells $name] ref_name]
+        if {![replace_cell $name $master]} {
+            error "the timer refused to swap $name from $from to $master"
+        }
+        if {[output_arcs $from] || [output_arcs $master]} {
+            set rebuild 1
+        }
+    }
+    if {$rebuild} {
+        sta::network_changed_non_sdc
+        read_spef -corner ss $::spef
+        incr ::rebuilds
+    }
+}
+set rebuilds 0
+
+# Write the setup slack in ps of every constrained endpoint
+proc write_endpoints {path} {
+    set file [open $path w]
+    foreach pin [sta::endpoints] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+            puts $file "[get_full_name $pin]\t$slack"
+        }
+    }
+    close $file
+}
+
+# Return the endpoint slacks of a file written by write_endpoints
+proc read_endpoints {path} {
+    set slacks [dict create]
+    set file [open [need_file $path]]
+    while {[gets $file line] >= 0} {
+        lassign [split $line \t] name slack
+        dict set slacks $name $slack
+    }
+    close $file
+    return $slacks
+}
+
+# Return the pins over their slew or capacitance limit at SS, and those within the slew margin of it
 proc violators {} {
     with_output_to_variable text {
         report_check_types -max_slew -max_capacitance -violators -scenes ss -max_count 1000000
     }
-    set pins {}
+    set names {}
     foreach line [split $text "\n"] {
         if {[string match "*VIOLATED*" $line]} {
-            set pin [get_pins -quiet [lindex $line 0]]
-            if {$pin ne ""} {
-                lappend pins $pin
+            lappend names [lindex $line 0]
+        }
+    }
+
+    # Count slews near the limit as over, because timers differ: the router read up to 0.54 ps less than
+    # sign-off's timer at pins near the 320 ps limit. The report lists pins from the least slack, so it is
+    # taken again, longer, until it reaches past the margin.
+    set margin [setting ECO_SLEW_MARGIN 1]
+    set count 100
+    while 1 {
+        with_output_to_variable text {
+            report_check_types -max_slew -scenes ss -max_count $count
+        }
+        set listed 0
+        set last ""
+        foreach line [split $text "\n"] {
+            if {[regexp {^(\S+)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> name slack]} {
+                incr listed
+                set last $slack
+                if {$slack < $margin} {
+                    lappend names $name
+                }
             }
+        }
+        if {$listed < $count || $last >= $margin} break
+        set count [expr {$count * 4}]
+    }
+
+    set pins {}
+    foreach name [lsort -unique $names] {
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+            lappend pins $pin
         }
     }
     return $pins
@@ -110,13 +205,37 @@ proc repair_slew {round} {
             }
         }
         if {![dict size $undo]} break
+        set changes [dict create]
         dict for {name unused} $undo {
-            replace_cell $name [dict get $round $name]
+            dict set changes $name [dict get $round $name]
             dict unset round $name
             incr reverted
         }
+        swap_cells $changes
     }
     return [list $round $reverted]
+}
+
+# Return the instances that load the nets of the given pins or drive the inputs of their instances
+proc neighbours {pins} {
+    set names {}
+    foreach pin $pins {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                lappend names [get_full_name [$load instance]]
+            }
+        }
+        if {[$pin is_top_level_port]} continue
+        foreach input [get_pins -quiet -of_objects [$pin instance] -filter "direction == input"] {
+            set side [get_nets -quiet -of_objects $input]
+            if {$side eq ""} continue
+            foreach driver [get_pins -quiet -of_objects $side -filter "direction == output"] {
+                lappend names [get_full_name [$driver instance]]
+            }
+        }
+    }
+    lsort -unique $names
 }
 
 # Undo swaps of this round on setup paths under the margin, until none is left
@@ -124,43 +243,51 @@ proc repair_round {round setup_margin} {
     set reverted 0
     while {[dict size $round]} {
         set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 100000 -endpoint_path_count 1 \
-            -slack_max [expr {$setup_margin - 0.001}]]
+            -slack_max $setup_margin]
         set undo {}
         foreach end $ends {
-            set loads {}
-            foreach pin [[$end path] pins] {
+            set pins [[$end path] pins]
+            set found 0
+            foreach pin $pins {
                 set name [get_full_name [$pin instance]]
                 if {[dict exists $round $name]} {
                     dict set undo $name 1
-                }
-                set net [get_nets -quiet -of_objects $pin]
-                if {$net ne ""} {
-                    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-                        lappend loads [get_full_name [$load instance]]
-                    }
+                    set found 1
                 }
             }
-            # A path that no swapped cell lies on was slowed by the pin load of one beside it
-            if {![dict size $undo]} {
-                foreach name $loads {
+            # A path that no swapped cell lies on was slowed by one near it, through a pin load or the slew at a
+            # side input, which can come from two cells back
+            set near {}
+            while {!$found && [llength $near] < 2} {
+                if {![llength $near]} {
+                    set names [neighbours $pins]
+                } else {
+                    set names [neighbours [get_pins -quiet -of_objects [get_cells -quiet [lindex $near end]] \
+                        -filter "direction == output"]]
+                }
+                lappend near $names
+                foreach name $names {
                     if {[dict exists $round $name]} {
                         dict set undo $name 1
+                        set found 1
                     }
                 }
             }
         }
         if {![dict size $undo]} break
+        set changes [dict create]
         dict for {name unused} $undo {
-            replace_cell $name [dict get $round $name]
+            dict set changes $name [dict get $round $name]
             dict unset round $name
             incr reverted
         }
+        swap_cells $changes
     }
     return [list $round $reverted]
 }
 
-# Read the cell and memory Liberty of the given corners, the layout, the SS parasitics and the constraints
-proc read_design {corners def_file} {
+# Read the cell and memory Liberty of the given corners, the layout, the SS parasitics if asked and the constraints
+proc read_design {corners def_file {parasitics 1}} {
     set project [file normalize [file join [file dirname $::script] ..]]
     set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
     set memories {fakeram7_256x256 fakeram7_256x32 fakeram7_64x256 fakeram_256x128}
@@ -194,9 +321,11 @@ proc read_design {corners def_file} {
     read_def $def_file
 
     # Read parasitics, then the constraints, whose port budgets follow the extracted clock tree
-    set ::spef [need_file [file normalize [setting ECO_PARASITICS]]/SS.spef]
-    progress "reading $::spef"
-    read_spef -corner ss $::spef
+    if {$parasitics} {
+        set ::spef [need_file [file normalize [setting ECO_PARASITICS]]/SS.spef]
+        progress "reading $::spef"
+        read_spef -corner ss $::spef
+    }
     progress "reading the constraints in func mode"
     set ::env(SDC_MODE) func
     set ::clock_tree_built 1
@@ -204,27 +333,35 @@ proc read_design {corners def_file} {
     set_propagated_clock [all_clocks]
 }
 
-# Time a written layout in a session of its own, and print one line for the run to read
+# Time a written layout at SS, or take its leakage at TT, in a session of its own, and print lines for the
+# run to read. Each corner has a session of its own, as in sign-off, because the port budgets follow the clock
+# arrival over every corner loaded: with TT loaded as well, port paths moved by 3.1 ps.
 proc check {} {
-    read_design {ss SS tt TT} [need_file [file normalize [setting ECO_CHECK_DEF]]]
-    set setup [worst max]
-    set pins [llength [violators]]
-    puts [format "check: setup %.2f violators %d leakage_tt %.6f %.6f leakage_ss %.6f %.6f" \
-        $setup $pins {*}[leakage tt] {*}[leakage ss]]
-    if {$setup < 0 || $pins} {
-        return 1
+    set def_file [need_file [file normalize [setting ECO_CHECK_DEF]]]
+    if {[setting ECO_CHECK_CORNER] eq "tt"} {
+        read_design {tt TT} $def_file 0
+        puts [format "check: leakage_tt %.6f %.6f" {*}[leakage tt]]
+        return 0
     }
-    return 0
+    read_design {ss SS} $def_file
+    set setup [worst max]
+    set pins [lsort -unique [lmap pin [violators] {get_full_name $pin}]]
+    write_endpoints [setting ECO_CHECK_ENDPOINTS]
+    foreach pin $pins {
+        puts "check: over $pin"
+    }
+    puts [format "check: setup %.4f violators %d leakage_ss %.6f %.6f" $setup [llength $pins] {*}[leakage ss]]
+    expr {$setup < 0}
 }
 
-# Start a check of one layout in its own openroad process
-proc start_check {def_file threads} {
-    set command [list env ECO_CHECK_DEF=$def_file [info nameofexecutable] -exit -no_splash -no_init \
-        -threads $threads $::script]
+# Start a check of one layout at one corner in its own process
+proc start_check {def_file corner endpoints threads} {
+    set command [list env ECO_CHECK_DEF=$def_file ECO_CHECK_CORNER=$corner ECO_CHECK_ENDPOINTS=$endpoints \
+        [info nameofexecutable] -exit -no_splash -no_init -threads $threads $::script]
     open "|$command 2>@1" r
 }
 
-# Wait for a check and return {setup violators leakage_tt leakage_ss status}
+# Wait for a check and return {setup over_limit leakage_ss status} at SS, or {leakage_tt status} at TT
 proc finish_check {channel label log_file} {
     set text [read $channel]
     set status 0
@@ -234,11 +371,17 @@ proc finish_check {channel label log_file} {
     set log [open $log_file w]
     puts -nonewline $log $text
     close $log
-    if {![regexp -line {^check: setup (\S+) violators (\d+) leakage_tt (\S+ \S+) leakage_ss (\S+ \S+)$} \
-            $text -> setup pins tt ss]} {
-        error "the check of the $label layout gave no result, see $log_file"
+    if {[regexp -line {^check: setup (\S+) violators (\d+) leakage_ss (\S+ \S+)$} $text -> setup count ss]} {
+        set pins [lmap {line pin} [regexp -all -line -inline {^check: over (\S+)$} $text] {set pin}]
+        if {[llength $pins] != $count} {
+            error "the check of the $label layout listed [llength $pins] of $count pins over a limit, see $log_file"
+        }
+        return [list $setup $pins $ss $status]
     }
-    list $setup $pins $tt $ss $status
+    if {[regexp -line {^check: leakage_tt (\S+ \S+)$} $text -> tt]} {
+        return [list $tt $status]
+    }
+    error "the check of the $label layout gave no result, see $log_file"
 }
 
 proc run {} {
@@ -251,10 +394,10 @@ proc run {} {
     set out [file normalize [setting ECO_DIR]]
     file mkdir $out
 
-    # Swap to a margin well above the sign-off margin. Timing after many swaps in one session came out
-    # about 33 ps better than a fresh session of the written layout, and the fresh check below decides.
-    set signoff_margin [setting ECO_SETUP_MARGIN 10]
-    set setup_margin [expr {$signoff_margin + [setting ECO_SESSION_MARGIN 50]}]
+    # Swap down to the setup margin. It covers the 1 ps that the agreement check below lets pass, and the
+    # timer's own optimism against sign-off, at most 0.7 ps at any endpoint of the layouts compared.
+    set setup_margin [setting ECO_SETUP_MARGIN 2]
+    set agreement [setting ECO_AGREEMENT 1]
 
     # Decide the swaps at SS only. Slower flavours only slow data paths, and the clock tree and flip-flops
     # are not swapped, so hold cannot get worse.
@@ -266,8 +409,8 @@ proc run {} {
     progress "timing as routed"
     set setup_before [worst max]
     progress [format "as routed: setup SS %.1f ps" $setup_before]
-    if {$setup_before < $signoff_margin} {
-        progress "FAIL, setup at SS is [format %.1f $setup_before] ps as routed, under the margin of $signoff_margin ps"
+    if {$setup_before < $setup_margin} {
+        progress "FAIL, setup at SS is [format %.1f $setup_before] ps as routed, under the margin of $setup_margin ps"
         return 1
     }
     set violations_before [llength [violators]]
@@ -324,12 +467,14 @@ proc run {} {
                 }
             }
             set round [dict create]
+            set changes [dict create]
             foreach name $picked {
                 lassign [dict get $open $name] outputs master flavour
                 dict set round $name [get_property [get_cells $name] ref_name]
-                replace_cell $name $master
+                dict set changes $name $master
             }
-                lassign [repair_slew $round] round slew_reverted
+            swap_cells $changes
+            lassign [repair_slew $round] round slew_reverted
             lassign [repair_round $round $setup_margin] round setup_reverted
             foreach name [dict keys $round] {
                 lassign [dict get $open $name] outputs master flavour
@@ -341,8 +486,8 @@ proc run {} {
             foreach name $picked {
                 dict unset open $name
             }
-            progress [format "to %sVT, margin over %d ps: %d swapped, %d undone for slew, %d for setup, setup SS %.1f ps" \
-                $target $step [dict size $round] $slew_reverted $setup_reverted [worst max]]
+            progress [format "to %sVT, margin over %d ps: %d swapped, %d undone for slew, %d for setup, setup SS %.1f ps, %d graph rebuilds" \
+                $target $step [dict size $round] $slew_reverted $setup_reverted [worst max] $::rebuilds]
         }
     }
 
@@ -350,9 +495,10 @@ proc run {} {
     progress "timing after the swaps"
     set setup_after [worst max]
     set violations_after [llength [violators]]
+    write_endpoints $out/endpoints_session.tsv
     set failures {}
-    if {$setup_after < $signoff_margin} {
-        lappend failures [format "setup at SS is %.1f ps, under the margin of %s ps" $setup_after $signoff_margin]
+    if {$setup_after < $setup_margin} {
+        lappend failures [format "setup at SS is %.1f ps, under the margin of %s ps" $setup_after $setup_margin]
     }
     if {$violations_after > $violations_before} {
         lappend failures "$violations_after pins over their slew or capacitance limit at SS, $violations_before as routed"
@@ -369,11 +515,11 @@ proc run {} {
     progress "writing $out/final.def"
     write_def $out/final.def
 
-    # Check both layouts in fresh sessions, side by side
-    progress "checking $start_def and $out/final.def in fresh sessions"
+    # Time both layouts at SS in fresh sessions, side by side
+    progress "timing $start_def and $out/final.def in fresh sessions"
     set threads [expr {max(1, [setting ECO_THREADS 8] / 2)}]
-    set routed_check [start_check $start_def $threads]
-    set final_check [start_check $out/final.def $threads]
+    set routed_check [start_check $start_def ss $out/endpoints_routed.tsv $threads]
+    set final_check [start_check $out/final.def ss $out/endpoints_final.tsv $threads]
 
     set physical {}
     foreach library [$db getLibs] {
@@ -416,15 +562,53 @@ proc run {} {
     }
     close $log
 
-    lassign [finish_check $routed_check "routed" $out/check_routed.log] setup_routed pins_routed tt_before ss_before
-    lassign [finish_check $final_check "final" $out/check_final.log] setup_final pins_final tt_after ss_after status
+    lassign [finish_check $routed_check "routed" $out/check_routed.log] setup_routed pins_routed ss_before
+    lassign [finish_check $final_check "final" $out/check_final.log] setup_final pins_final ss_after status
+
+    # Take the TT leakage of both layouts
+    progress "taking the TT leakage of both layouts in fresh sessions"
+    set routed_check [start_check $start_def tt "" $threads]
+    set final_check [start_check $out/final.def tt "" $threads]
+    lassign [finish_check $routed_check "routed" $out/check_routed_tt.log] tt_before
+    lassign [finish_check $final_check "final" $out/check_final_tt.log] tt_after
     set leakage_before [dict create tt $tt_before ss $ss_before]
     set leakage_after [dict create tt $tt_after ss $ss_after]
+
+    # Compare the session's endpoint slacks with the fresh session's, over the worst 100 there and over all
+    set session [read_endpoints $out/endpoints_session.tsv]
+    set fresh [read_endpoints $out/endpoints_final.tsv]
+    set ranked {}
+    set unmatched 0
+    dict for {name slack} $fresh {
+        if {[dict exists $session $name]} {
+            lappend ranked [list $name $slack [expr {[dict get $session $name] - $slack}]]
+        } else {
+            incr unmatched
+        }
+    }
+    if {$unmatched || [dict size $session] != [dict size $fresh]} {
+        lappend failures "the session times [dict size $session] endpoints and the fresh session [dict size $fresh], $unmatched unmatched"
+    }
+    set ranked [lsort -real -index 1 $ranked]
+    set worst_gap 0.0
+    foreach entry [lrange $ranked 0 99] {
+        set worst_gap [expr {max($worst_gap, abs([lindex $entry 2]))}]
+    }
+    set optimism [tcl::mathfunc::max 0.0 {*}[lmap entry $ranked {lindex $entry 2}]]
+    set apart [llength [lmap entry $ranked {if {abs([lindex $entry 2]) <= $agreement} continue; set entry}]]
+    if {$worst_gap > $agreement} {
+        lappend failures [format "the session's slack is %.2f ps off the fresh session's at one of the worst 100 endpoints" $worst_gap]
+    }
+
     if {$setup_final < 0} {
         lappend failures [format "setup at SS is %.1f ps in a fresh session" $setup_final]
     }
-    if {$pins_final} {
-        lappend failures "$pins_final pins over their slew or capacitance limit at SS in a fresh session"
+    # Judge limits against the routed layout, because the clock tree, which is not swapped, may hold pins that
+    # the timer counts over a limit and sign-off does not
+    set new_pins [lmap pin $pins_final {if {$pin in $pins_routed} continue; set pin}]
+    if {[llength $new_pins]} {
+        lappend failures "[llength $new_pins] pins over their slew or capacitance limit at SS in a fresh session\
+            that were not over as routed, [lindex $new_pins 0] first"
     }
     if {$status && ![llength $failures]} {
         lappend failures "the fresh check failed, see $out/check_final.log"
@@ -438,7 +622,11 @@ proc run {} {
     lappend lines [format "%-30s %10s %10s" "" before after]
     lappend lines [format "%-30s %10.1f %10.1f" "setup SS (ps)" $setup_before $setup_after]
     lappend lines [format "%-30s %10.1f %10.1f" "setup SS, fresh session (ps)" $setup_routed $setup_final]
-    lappend lines [format "%-30s %10d %10d" "slew or cap violators SS" $pins_routed $pins_final]
+    lappend lines [format "%-30s %10d %10d" "slew or cap violators SS" [llength $pins_routed] [llength $pins_final]]
+    lappend lines "  (over a limit, or within [setting ECO_SLEW_MARGIN 1] ps of the slew limit)"
+    lappend lines [format "session against fresh: worst 100 endpoints within %.4f ps, all within %.4f ps optimistic, %d over %s ps" \
+        $worst_gap $optimism $apart $agreement]
+    lappend lines "graph rebuilds after swaps: $::rebuilds"
     foreach corner {tt ss} {
         lassign [dict get $leakage_before $corner] total_before macro_before
         lassign [dict get $leakage_after $corner] total_after macro_after
