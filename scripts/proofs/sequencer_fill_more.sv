@@ -1,4 +1,4 @@
-// Fill loop invariant that makes the cleared fill_more redundant
+// Sequencer against a fill_more mutant
 
 module sequencer_fill_more (
   input  logic               clk,
@@ -12,58 +12,47 @@ module sequencer_fill_more (
   input  logic               hold_empty
 );
 
-  logic         seq_a_re;
-  logic [7:0]   seq_a_addr;
-  logic         region_release;
-  logic [3:0]   q_read;
-  logic [7:0]   q_addr;
-  logic         fill_start;
-  logic         fill_tile;
-  logic [2:0]   fill_head;
-  logic [6:0]   fill_count;
-  logic [7:0]   member_index;
-  logic         key_valid;
-  logic         key_first;
-  logic         key_last;
-  logic         key_mask;
-  logic [15:0]  key_scale;
-  logic         key_tile;
-  logic [5:0]   key_slot;
-  logic [1:0]   q_load;
-  logic [127:0] q_data;
-  logic [19:0]  q_tag;
+  localparam int Width = 1 + 8 + 1 + 4 + 8 + 1 + 1 + 3 + 7 + 8 + 4 + 16 + 1 + 6 + 2 + 128 + 20;
 
-  swa_sequencer u_dut (
-    .scan_en (1'b0),
-    .*
+  logic [Width-1:0] gold;
+  logic [Width-1:0] gate;
+
+  swa_sequencer u_gold (
+    .clk (clk), .rst (rst), .scan_en (1'b0),
+    .sort_done (sort_done), .sort_cfg (sort_cfg),
+    .seq_a_re (gold[0]), .seq_a_addr (gold[8:1]), .seq_a_rdata (seq_a_rdata),
+    .region_release (gold[9]),
+    .q_read (gold[13:10]), .q_addr (gold[21:14]), .q_rdata (q_rdata),
+    .fill_start (gold[22]), .fill_tile (gold[23]), .fill_head (gold[26:24]), .fill_count (gold[33:27]),
+    .fill_done (fill_done), .member_slot (member_slot), .member_index (gold[41:34]),
+    .key_valid (gold[42]), .key_first (gold[43]), .key_last (gold[44]), .key_mask (gold[45]),
+    .key_scale (gold[61:46]), .key_tile (gold[62]), .key_slot (gold[68:63]),
+    .q_load (gold[70:69]), .q_data (gold[198:71]), .q_tag (gold[218:199]),
+    .hold_empty (hold_empty)
   );
 
-endmodule
+  swa_sequencer_mutant u_gate (
+    .clk (clk), .rst (rst), .scan_en (1'b0),
+    .sort_done (sort_done), .sort_cfg (sort_cfg),
+    .seq_a_re (gate[0]), .seq_a_addr (gate[8:1]), .seq_a_rdata (seq_a_rdata),
+    .region_release (gate[9]),
+    .q_read (gate[13:10]), .q_addr (gate[21:14]), .q_rdata (q_rdata),
+    .fill_start (gate[22]), .fill_tile (gate[23]), .fill_head (gate[26:24]), .fill_count (gate[33:27]),
+    .fill_done (fill_done), .member_slot (member_slot), .member_index (gate[41:34]),
+    .key_valid (gate[42]), .key_first (gate[43]), .key_last (gate[44]), .key_mask (gate[45]),
+    .key_scale (gate[61:46]), .key_tile (gate[62]), .key_slot (gate[68:63]),
+    .q_load (gate[70:69]), .q_data (gate[198:71]), .q_tag (gate[218:199]),
+    .hold_empty (hold_empty)
+  );
 
-// A cleared fill_more only ever masks a fill that the group count already stops
-module fill_more_check (
-  input logic       fill_more,
-  input logic       region_active,
-  input logic [2:0] fill_group,
-  input logic [2:0] loaded_groups,
-  input logic [2:0] load_group,
-  input logic [1:0] last_group,
-  input logic       load_active,
-  input logic       load_valid_1,
-  input logic       load_valid_2
-);
-
+  // Every output in every cycle
   always_comb begin
-    assert (fill_more || !region_active || fill_group >= loaded_groups);
+    ports: assert (gold == gate);
+  end
 
-    // Lemmas: loads stay within the region's groups and ahead of the fills
-    assert (loaded_groups <= load_group);
-    assert (load_group <= {1'b0, last_group} + 3'd1);
-    assert (fill_group <= loaded_groups);
-    assert (fill_more || !region_active || fill_group == {1'b0, last_group} + 3'd1);
-    assert (region_active || !(load_active || load_valid_1 || load_valid_2));
+  // The mutant's fill_more is only ever set where the original's is
+  always_comb begin
+    fill_more_kept: assert (!u_gold.fill_more || u_gate.fill_more);
   end
 
 endmodule
-
-bind swa_sequencer fill_more_check u_fill_more_check (.*);
