@@ -60,3 +60,33 @@ run and is written by the sign-off command's ``--record`` option.
      - 0
      - 84,717
      - 13,196 of cells in a core of 82,153
+   * - `r05 timing of the leakage recovery <r05_eco_timing.rst>`_
+     - 9df1a64
+     - ECO on the layout of r03, no sign-off
+     - +2.0 (recovery's fresh session)
+     - 0.0
+     - not timed
+     - no change of routing
+     - not run
+     - 84,717
+     - 13,196 of cells in a core of 82,153
+   * - `r06 surviving mutants and the one-lane run <r06_mutants.rst>`_
+     - 2b9b030
+     - bench and proofs, no layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `r07 clock transition, closure margins and make signoff <r07_closure.rst>`_
+     - 142cb52
+     - make signoff, SIGNOFF PASS for both configurations
+     - +24.9 routed, +2.1 recovered
+     - 0.0
+     - +14.0 at FF
+     - 0 router violations
+     - 0
+     - 86,907
+     - 13,299 of cells in a core of 82,153
