@@ -9,12 +9,13 @@ clocks, resets, streams and register port. The ports themselves are described
 in the Euporie-SWA interface, and the design behind them in the Euporie-SWA
 specification.
 
-Every figure below names the run that produced it. Run r03 is the routed layout
-before leakage recovery, and run r04 is the leakage recovery applied to it. The
+Every figure below names the run that produced it. Run r07 is the routed
+layout, and the recovery of run r07 is the leakage recovery applied to it. The
 recovery swaps threshold-voltage flavours of logic cells only. Every placement,
-pin and wire of r03 stays as it was, and the clock tree cells and flip-flops
-are left alone, so clock figures taken on r03 hold for r04. The hand-off views
-are those of r04.
+pin and wire of the routed layout stays as it was, and the clock tree cells and
+flip-flops are left alone. The sign-off of the recovered layout gives the same
+clock arrival at every register as that of the routed layout, at every corner.
+The hand-off views are those of the recovery of run r07.
 
 Outline and pins
 ----------------
@@ -22,14 +23,14 @@ Outline and pins
 +---------------------------+------------------------------------------+------+
 | item                      | value                                    | run  |
 +===========================+==========================================+======+
-| die                       | 356.352 x 239.490 um                     | r03  |
+| die                       | 356.352 x 239.490 um                     | r07  |
 +---------------------------+------------------------------------------+------+
-| core                      | 350.946 x 234.090 um, 2.7 um inside the  | r03  |
+| core                      | 350.946 x 234.090 um, 2.7 um inside the  | r07  |
 |                           | die on every side                        |      |
 +---------------------------+------------------------------------------+------+
 
 Each pin is a rectangle 0.084 um deep and 0.024 um wide at the die edge, as the
-LEF of run r04 gives them.
+LEF of the recovery of run r07 gives them.
 
 +------------+-----------------------------------------+-------+-------+--------------------------+
 | edge       | ports                                   | pins  | layer | span                     |
@@ -37,7 +38,7 @@ LEF of run r04 gives them.
 | west       | ``in_valid``, ``in_ready``,             | 162   | M4    | y = 88.704 to 150.744 um |
 |            | ``in_data``, ``in_coord``               |       |       |                          |
 +------------+-----------------------------------------+-------+-------+--------------------------+
-| east       | ``out_valid``, ``out_ready``,           | 138   | M4    | y = 101.280 to           |
+| east       | ``out_valid``, ``out_ready``,           | 138   | M4    | y = 107.808 to           |
 |            | ``out_data``, ``out_index``             |       |       | 150.744 um               |
 +------------+-----------------------------------------+-------+-------+--------------------------+
 | north      | ``csr_*``, ``clk``, ``ctl_clk``,        | 119   | M5    | x = 63.168 to 200.760 um |
@@ -55,27 +56,27 @@ rather than blocking whole layers, together with the M7 guard tracks described
 below. The obstruction section also carries the cells' threshold-voltage
 implant layers, which routing ignores.
 
-+-------+------------------------------+
-| layer | obstruction shapes (run r04) |
-+=======+==============================+
-| M1    | 35                           |
-+-------+------------------------------+
-| M2    | 707                          |
-+-------+------------------------------+
-| M3    | 8,327                        |
-+-------+------------------------------+
-| M4    | 5,876                        |
-+-------+------------------------------+
-| M5    | 7,453                        |
-+-------+------------------------------+
-| M6    | 3,852                        |
-+-------+------------------------------+
-| M7    | 1,631                        |
-+-------+------------------------------+
-| M8    | 66                           |
-+-------+------------------------------+
-| M9    | 29                           |
-+-------+------------------------------+
++-------+------------------------------------------+
+| layer | obstruction shapes (recovery of run r07) |
++=======+==========================================+
+| M1    | 35                                       |
++-------+------------------------------------------+
+| M2    | 700                                      |
++-------+------------------------------------------+
+| M3    | 8,154                                    |
++-------+------------------------------------------+
+| M4    | 5,444                                    |
++-------+------------------------------------------+
+| M5    | 7,161                                    |
++-------+------------------------------------------+
+| M6    | 3,850                                    |
++-------+------------------------------------------+
+| M7    | 1,524                                    |
++-------+------------------------------------------+
+| M8    | 66                                       |
++-------+------------------------------------------+
+| M9    | 29                                       |
++-------+------------------------------------------+
 
 Placing the macro under the M7 reservation
 ------------------------------------------
@@ -109,19 +110,22 @@ over the die height.
 The hand-off parasitics, and the timing views written from them, were extracted
 with every reserved track filled by a grounded wire of minimum width over the
 core height and the guard tracks empty. The bus therefore adds no load that the
-views do not already carry, and the ports need no re-timing.
+views do not already carry, and the ports need no re-timing. The table gives
+the effect on the recovery of run r07, timed on the router's own extraction.
+That extraction finds 1.3 ps more setup slack with the bands empty than the
+2.1 ps of the sign-off of the recovery of run r07.
 
-+-----------------------------------------------+--------------------+------+
-| effect of the filled bands at SS              | value              | run  |
-+===============================================+====================+======+
-| capacitance added                             | 1,081.7 fF over    | r04  |
-|                                               | 9,314 nets, at     |      |
-|                                               | most 1.97 fF a net |      |
-+-----------------------------------------------+--------------------+------+
-| worst setup slack, bands empty                | 30.4 ps            | r04  |
-+-----------------------------------------------+--------------------+------+
-| worst setup slack, bands filled               | 30.1 ps            | r04  |
-+-----------------------------------------------+--------------------+------+
++-----------------------------------------------+--------------------+--------------+
+| effect of the filled bands at SS              | value              | run          |
++===============================================+====================+==============+
+| capacitance added                             | 1,101.3 fF over    | r07 recovery |
+|                                               | 10,025 nets, at    |              |
+|                                               | most 1.73 fF a net |              |
++-----------------------------------------------+--------------------+--------------+
+| worst setup slack, bands empty                | 3.4 ps             | r07 recovery |
++-----------------------------------------------+--------------------+--------------+
+| worst setup slack, bands filled               | 3.7 ps             | r07 recovery |
++-----------------------------------------------+--------------------+--------------+
 
 Power
 -----
@@ -129,15 +133,15 @@ Power
 The supply pins are the block's M9 straps, and your grid connects to them from
 above.
 
-+--------+-----------------------------------------------------------------------+------+
-| pin    | shapes                                                                | run  |
-+========+=======================================================================+======+
-| VDD    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r04  |
-|        | x = 6.5 um, each from y = 2.691 to 236.799 um                         |      |
-+--------+-----------------------------------------------------------------------+------+
-| VSS    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r04  |
-|        | x = 3.9 um, each from y = 2.691 to 236.799 um                         |      |
-+--------+-----------------------------------------------------------------------+------+
++--------+-----------------------------------------------------------------------+--------------+
+| pin    | shapes                                                                | run          |
++========+=======================================================================+==============+
+| VDD    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r07 recovery |
+|        | x = 6.5 um, each from y = 2.691 to 236.799 um                         |              |
++--------+-----------------------------------------------------------------------+--------------+
+| VSS    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r07 recovery |
+|        | x = 3.9 um, each from y = 2.691 to 236.799 um                         |              |
++--------+-----------------------------------------------------------------------+--------------+
 
 Static IR drop is limited to 3% of the supply on each rail at SS (18.9 mV of
 0.63 V), counted from your bumps to the block's cells. The block's own drop was
@@ -145,17 +149,17 @@ measured with ideal supplies on its M9 straps, so whatever your grid drops down
 to those straps comes out of what remains. Each instance draws its own current,
 so the share applies at both.
 
-+------+--------------+------------------------+-------------------------------+------+
-| rail | limit at SS  | drop inside the block  | left for your grid, bumps to  | run  |
-|      |              |                        | the block's M9 straps         |      |
-+======+==============+========================+===============================+======+
-| VDD  | 3% (18.9 mV) | 0.95% (5.97 mV)        | 2.05% (12.9 mV)               | r03  |
-+------+--------------+------------------------+-------------------------------+------+
-| VSS  | 3% (18.9 mV) | 0.89% (5.61 mV)        | 2.11% (13.3 mV)               | r03  |
-+------+--------------+------------------------+-------------------------------+------+
++------+--------------+------------------------+-------------------------------+--------------+
+| rail | limit at SS  | drop inside the block  | left for your grid, bumps to  | run          |
+|      |              |                        | the block's M9 straps         |              |
++======+==============+========================+===============================+==============+
+| VDD  | 3% (18.9 mV) | 0.92% (5.80 mV)        | 2.08% (13.1 mV)               | r07 recovery |
++------+--------------+------------------------+-------------------------------+--------------+
+| VSS  | 3% (18.9 mV) | 0.82% (5.18 mV)        | 2.18% (13.7 mV)               | r07 recovery |
++------+--------------+------------------------+-------------------------------+--------------+
 
-The drop was not measured again on r04, whose swaps lowered leakage and left
-the grid unchanged.
+The drop is that of the sign-off of the recovery of run r07, which leaves the
+grid of the routed layout unchanged.
 
 Clocks
 ------
@@ -173,22 +177,24 @@ port's among them.
 | clock       | corner            | mean (ps) | range (ps)      | spread at the port     | run  |
 |             |                   |           |                 | registers (ps)         |      |
 +=============+===================+===========+=================+========================+======+
-| ``clk``     | SS, 0.63 V, 100 C | 299.7     | 287.0 to 313.7  | -6.1 to +9.5           | r03  |
+| ``clk``     | SS, 0.63 V, 100 C | 302.1     | 291.0 to 312.9  | -11.1 to +7.7          | r07  |
 +-------------+-------------------+-----------+-----------------+------------------------+------+
-| ``clk``     | TT, 0.70 V, 25 C  | 223.5     | 212.6 to 237.3  | -5.3 to +10.8          | r03  |
+| ``clk``     | TT, 0.70 V, 25 C  | 224.3     | 214.0 to 236.1  | -8.4 to +7.3           | r07  |
 +-------------+-------------------+-----------+-----------------+------------------------+------+
-| ``clk``     | FF, 0.77 V, 0 C   | 181.6     | 171.0 to 196.6  | -6.3 to +11.6          | r03  |
+| ``clk``     | FF, 0.77 V, 0 C   | 181.7     | 171.0 to 195.8  | -7.1 to +7.1           | r07  |
 +-------------+-------------------+-----------+-----------------+------------------------+------+
-| ``ctl_clk`` | SS, 0.63 V, 100 C | 132.9     | 131.7 to 140.6  | -1.2 to +7.7           | r03  |
+| ``ctl_clk`` | SS, 0.63 V, 100 C | 128.2     | 124.5 to 136.4  | -3.6 to +8.3           | r07  |
 +-------------+-------------------+-----------+-----------------+------------------------+------+
-| ``ctl_clk`` | TT, 0.70 V, 25 C  | 96.9      | 93.6 to 106.9   | -3.3 to +10.0          | r03  |
+| ``ctl_clk`` | TT, 0.70 V, 25 C  | 92.6      | 90.6 to 101.8   | -2.0 to +9.2           | r07  |
 +-------------+-------------------+-----------+-----------------+------------------------+------+
-| ``ctl_clk`` | FF, 0.77 V, 0 C   | 77.7      | 73.2 to 88.4    | -4.5 to +10.7          | r03  |
+| ``ctl_clk`` | FF, 0.77 V, 0 C   | 73.5      | 70.9 to 83.0    | -2.6 to +9.5           | r07  |
 +-------------+-------------------+-----------+-----------------+------------------------+------+
 
 The figures come from the block's clock report in ``func`` mode on the
-sign-off parasitics. ``clk`` has 17,520 registers behind 1,047 buffers and
-inverters and 66 clock gates, and ``ctl_clk`` has 88 behind 17 and one.
+parasitics of the sign-off of run r07, and its report on the recovery of run
+r07 gives the same figures. ``clk`` has 17,520 registers and the
+18 memory clock pins behind 1,095 buffers and inverters and 66 clock gates,
+and ``ctl_clk`` has 88 registers behind 18 and one.
 
 Port budgets and margins
 ------------------------
@@ -215,38 +221,46 @@ output with 5 fF and set every minimum delay to 0.
 | and ``test_mode`` in both modes         |      | period      | period       | 22 ps                      |
 +-----------------------------------------+------+-------------+--------------+----------------------------+
 
-The table below gives the block's worst slack on the port paths under these
-budgets, with the bands filled. At an input, a hold slack is how far ahead of
-the block's mean clock arrival your data may change. At an output, it is how
-far your capturing register's clock may lag that mean. In both cases your own
-minimum path delay adds to it, and at an output your register's hold time
-comes off it.
+The table below gives the block's worst slack on the port paths of the
+recovery of run r07 under these budgets. The columns with the bands empty were
+timed on the parasitics of its sign-off, and the column with the bands filled on
+the router's own extraction with every reserved track filled, the extraction
+that the hand-off views carry. The two extractions differ by a few picoseconds
+either way, so take the lower setup figure. The sign-off's ``shift`` timing
+gives the same hold margins at the ports as ``func``. With the bands filled the
+hold margins at FF in ``func`` move by -1.4 to +3.6 ps. At an input, a hold
+slack is how far ahead of the block's mean clock arrival your data may change.
+At an output, it is how far your capturing register's clock may lag that mean.
+In both cases your own minimum path delay adds to it, and at an output your
+register's hold time comes off it.
 
-+-----------------------------------------+---------------------+--------------------+---------------------+------+
-| ports                                   | setup at SS, func   | hold at FF, func   | hold at FF, shift   | run  |
-+=========================================+=====================+====================+=====================+======+
-| ``in_valid``, ``in_data``, ``in_coord`` | 34.1 ps             | 19.9 ps            | 27.6 ps             | r04  |
-+-----------------------------------------+---------------------+--------------------+---------------------+------+
-| ``in_ready``                            | 124.7 ps            | 98.6 ps            | 90.8 ps             | r04  |
-+-----------------------------------------+---------------------+--------------------+---------------------+------+
-| ``out_ready``                           | 59.2 ps             | 20.7 ps            | 28.5 ps             | r04  |
-+-----------------------------------------+---------------------+--------------------+---------------------+------+
-| ``out_valid``, ``out_data``,            | 155.4 ps            | 50.9 ps            | 72.6 ps             | r04  |
-| ``out_index``                           |                     |                    |                     |      |
-+-----------------------------------------+---------------------+--------------------+---------------------+------+
-| ``csr_req``, ``csr_we``, ``csr_addr``,  | 2,033.8 ps          | 16.3 ps            | 16.3 ps             | r04  |
-| ``csr_wdata``                           |                     |                    |                     |      |
-+-----------------------------------------+---------------------+--------------------+---------------------+------+
-| ``csr_ack``, ``csr_rdata``              | 2,266.4 ps          | 53.1 ps            | 74.8 ps             | r04  |
-+-----------------------------------------+---------------------+--------------------+---------------------+------+
-| ``scan_in[0]`` to ``scan_in[15]``       | 58.7 ps             | 20.4 ps            | 34.5 ps             | r04  |
-+-----------------------------------------+---------------------+--------------------+---------------------+------+
-| ``scan_out[0]`` to ``scan_out[15]``     | 67.2 ps             | 96.4 ps            | 134.6 ps            | r04  |
-+-----------------------------------------+---------------------+--------------------+---------------------+------+
-| ``scan_in[16]``                         | 3,331.8 ps          | 17.4 ps            | 17.4 ps             | r04  |
-+-----------------------------------------+---------------------+--------------------+---------------------+------+
-| ``scan_out[16]``                        | 3,254.3 ps          | 81.2 ps            | 81.2 ps             | r04  |
-+-----------------------------------------+---------------------+--------------------+---------------------+------+
++-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
+| ports                                     | setup at SS,     | setup at SS,     | hold at FF,   | hold at FF,   | run            |
+|                                           | func, bands      | func, bands      | func          | shift         |                |
+|                                           | empty            | filled           |               |               |                |
++===========================================+==================+==================+===============+===============+================+
+| ``in_valid``, ``in_data``, ``in_coord``   | 7.2 ps           | 14.5 ps          | 24.5 ps       | 24.5 ps       | r07 recovery   |
++-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
+| ``in_ready``                              | 42.9 ps          | 44.0 ps          | 108.5 ps      | 108.5 ps      | r07 recovery   |
++-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
+| ``out_ready``                             | 27.1 ps          | 28.5 ps          | 30.7 ps       | 30.7 ps       | r07 recovery   |
++-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
+| ``out_valid``, ``out_data``,              | 102.9 ps         | 105.9 ps         | 53.2 ps       | 53.2 ps       | r07 recovery   |
+| ``out_index``                             |                  |                  |               |               |                |
++-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
+| ``csr_req``, ``csr_we``, ``csr_addr``,    | 2,056.4 ps       | 2,062.0 ps       | 19.3 ps       | 19.3 ps       | r07 recovery   |
+| ``csr_wdata``                             |                  |                  |               |               |                |
++-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
+| ``csr_ack``, ``csr_rdata``                | 2,251.8 ps       | 2,247.6 ps       | 57.5 ps       | 57.5 ps       | r07 recovery   |
++-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
+| ``scan_in[0]`` to ``scan_in[15]``         | 102.0 ps         | 99.8 ps          | 30.2 ps       | 30.2 ps       | r07 recovery   |
++-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
+| ``scan_out[0]`` to ``scan_out[15]``       | 44.8 ps          | 37.7 ps          | 93.9 ps       | 93.9 ps       | r07 recovery   |
++-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
+| ``scan_in[16]``                           | 3,233.5 ps       | 3,230.9 ps       | 45.6 ps       | 45.6 ps       | r07 recovery   |
++-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
+| ``scan_out[16]``                          | 3,256.8 ps       | 3,252.7 ps       | 83.9 ps       | 83.9 ps       | r07 recovery   |
++-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
 
 Resets
 ------
@@ -285,19 +299,19 @@ Every flip-flop is a scan flip-flop except the two stages of each synchronizer.
 In shift mode both clocks run at 10 ns, with ``scan_en`` and ``test_mode`` at
 1. In functional use both are tied to 0. ``test_mode`` also bypasses the reset
 synchronizers, so the resets then act directly. The chains were stitched in run
-r03 and are unchanged in r04, which swaps no flip-flop.
+r07 and are unchanged in its recovery, which swaps no flip-flop.
 
 +----------+----------------------+--------------------+-------------+----------------------------+------+
 | chains   | ports                | shift clock        | flip-flops  | ``scan_out`` against       | run  |
 |          |                      |                    | each        | ``scan_in``                |      |
 +==========+======================+====================+=============+============================+======+
-| 0 to 9   | ``scan_in[n]``,      | ``clk``            | 1,095       | inverted                   | r03  |
+| 0 to 9   | ``scan_in[n]``,      | ``clk``            | 1,095       | inverted                   | r07  |
 |          | ``scan_out[n]``      |                    |             |                            |      |
 +----------+----------------------+--------------------+-------------+----------------------------+------+
-| 10 to 15 | ``scan_in[n]``,      | ``clk``            | 1,094       | same polarity              | r03  |
+| 10 to 15 | ``scan_in[n]``,      | ``clk``            | 1,094       | same polarity              | r07  |
 |          | ``scan_out[n]``      |                    |             |                            |      |
 +----------+----------------------+--------------------+-------------+----------------------------+------+
-| 16       | ``scan_in[16]``,     | ``ctl_clk``        | 80          | same polarity              | r03  |
+| 16       | ``scan_in[16]``,     | ``ctl_clk``        | 80          | same polarity              | r07  |
 |          | ``scan_out[16]``     |                    |             |                            |      |
 +----------+----------------------+--------------------+-------------+----------------------------+------+
 
@@ -311,23 +325,23 @@ no arc for them.
 Hand-off views
 --------------
 
-+--------------------+-------------------------------------------------------------------------------------+------+
-| view               | content                                                                             | run  |
-+====================+=====================================================================================+======+
-| GDS                | the merged layout after leakage recovery                                            | r04  |
-+--------------------+-------------------------------------------------------------------------------------+------+
-| LEF                | outline, pins, the M9 supply straps and the obstructions, with the M7 reserved      | r04  |
-|                    | tracks open and the guard tracks blocked                                            |      |
-+--------------------+-------------------------------------------------------------------------------------+------+
-| gate-level netlist | the netlist after leakage recovery, with the scan chains stitched                   | r04  |
-+--------------------+-------------------------------------------------------------------------------------+------+
-| Liberty            | timing models at SS and at FF, each written in a session of its own, from           | r04  |
-|                    | parasitics extracted with the M7 bands filled                                       |      |
-+--------------------+-------------------------------------------------------------------------------------+------+
-| SPEF               | the parasitics with the M7 bands filled, one extraction for both corners            | r04  |
-+--------------------+-------------------------------------------------------------------------------------+------+
-| SDC                | the block's constraints by mode (``func`` and ``shift``)                            | r04  |
-+--------------------+-------------------------------------------------------------------------------------+------+
++--------------------+-------------------------------------------------------------------------------------+--------------+
+| view               | content                                                                             | run          |
++====================+=====================================================================================+==============+
+| GDS                | the merged layout after leakage recovery                                            | r07 recovery |
++--------------------+-------------------------------------------------------------------------------------+--------------+
+| LEF                | outline, pins, the M9 supply straps and the obstructions, with the M7 reserved      | r07 recovery |
+|                    | tracks open and the guard tracks blocked                                            |              |
++--------------------+-------------------------------------------------------------------------------------+--------------+
+| gate-level netlist | the netlist after leakage recovery, with the scan chains stitched                   | r07 recovery |
++--------------------+-------------------------------------------------------------------------------------+--------------+
+| Liberty            | timing models at SS and at FF, each written in a session of its own, from           | r07 recovery |
+|                    | parasitics extracted with the M7 bands filled                                       |              |
++--------------------+-------------------------------------------------------------------------------------+--------------+
+| SPEF               | the parasitics with the M7 bands filled, one extraction for both corners            | r07 recovery |
++--------------------+-------------------------------------------------------------------------------------+--------------+
+| SDC                | the block's constraints by mode (``func`` and ``shift``)                            | r07 recovery |
++--------------------+-------------------------------------------------------------------------------------+--------------+
 
 The timing views
 ~~~~~~~~~~~~~~~~
@@ -338,7 +352,8 @@ or early, less its clock path, derated the other way. No derate applied to the
 view's check afterwards can reproduce that, so the block's derate must be in
 the view. A nominal view derated 5% at the top came out up to 28.7 ps
 optimistic on the hold times of the ``clk`` inputs at SS and 18.2 ps at FF, and
-up to 26.9 ps on their setup times at SS (run r04).
+up to 26.9 ps on their setup times at SS. These figures are from run r04, and
+the comparison was not repeated on run r07.
 
 +------------------------------------+---------------------------------+--------------------------------------------+
 | item                               | in the views                    | what you do                                |
@@ -371,15 +386,16 @@ derate applied, and compares them with the block's own timing of the same paths
 at the same corner, on the same layout and parasitics. It fails where a view is
 more than 2 ps optimistic or 6 ps pessimistic.
 
-+--------+----------------------------------------+---------------------------------------+------+
-| corner | largest difference, view against block | exception                             | run  |
-+========+========================================+=======================================+======+
-| SS     | 0.65 ps                                | ``in_valid`` hold time, 4.86 ps       | r04  |
-|        |                                        | pessimistic                           |      |
-+--------+----------------------------------------+---------------------------------------+------+
-| FF     | 0.47 ps                                | ``in_valid`` hold time, 2.69 ps       | r04  |
-|        |                                        | pessimistic                           |      |
-+--------+----------------------------------------+---------------------------------------+------+
++--------+----------------------------------------+----------------------------------------------+--------------+
+| corner | largest difference, view against block | arc                                          | run          |
++========+========================================+==============================================+==============+
+| SS     | 0.54 ps pessimistic                    | ``csr_wdata[0]`` hold time                   | r07 recovery |
++--------+----------------------------------------+----------------------------------------------+--------------+
+| FF     | 0.60 ps pessimistic                    | ``in_ready`` late clock to output            | r07 recovery |
++--------+----------------------------------------+----------------------------------------------+--------------+
+
+Every arc was within the limits. The ``in_valid`` hold time, 4.86 ps
+pessimistic at SS in run r04, now follows the block to 0.06 ps.
 
 The SRAM macros have typical-only Liberty, so every figure in these views that
 depends on them is an estimate.

@@ -632,9 +632,12 @@ ps. Timing is met at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
 Vt plan and leakage recovery
 ----------------------------
 
-The block is closed with LVT as the base flavour, RVT where slack allows, and
-SLVT only on paths that need it, within 28% of the cells. The ASAP7 flavours
-share footprints, so a swap never moves a cell.
+Synthesis and the layout repairs choose each cell's flavour from RVT, LVT and
+SLVT by timing, so RVT is the base flavour and the faster ones stand only on
+paths that need them. SLVT must stay within 28% of the cells at closure. The
+closed block before recovery has 72.6% RVT, 14.3% LVT and 13.1% SLVT cells
+(run r07), and 86.8% RVT, 9.7% LVT and 3.4% SLVT after recovery. The ASAP7
+flavours share footprints, so a swap never moves a cell.
 
 Leakage recovery is a scripted ECO on the closed, routed database. It swaps
 cells to RVT in order of slack, keeps placement and routing, and has its own
