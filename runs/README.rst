@@ -90,3 +90,13 @@ run and is written by the sign-off command's ``--record`` option.
      - 0
      - 86,907
      - 13,299 of cells in a core of 82,153
+   * - `r08 release 1.0 <r08_release.rst>`_
+     - c99c4de
+     - make signoff with the release bars, SIGNOFF PASS for both configurations
+     - +24.9 routed, +2.1 recovered
+     - 0.0
+     - +14.0 at FF
+     - 0 router violations
+     - 0
+     - 86,907
+     - 13,299 of cells in a core of 82,153
