@@ -47,15 +47,16 @@ FLOW = SDC_MODE=$(FLOW_SDC_MODE) PROJECT_SDC=$(SDC_FILE) SCAN_CHAIN_FILE=$(abspa
 FLOW_COMMON = $(SDC_FILE) $(PROJECT_DIR)/tools/tools.mk
 PLACE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk macro_place.tcl m7_bands.tcl m7_reservation.tcl pdn.tcl pins.tcl \
 	scan_swap.tcl tapcell.tcl scan_stitch.tcl scan_chains.tcl)
-CTS_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,cts.mk cts_prepare.tcl cts_finish.tcl)
+CTS_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,cts.mk cts_prepare.tcl cts_finish.tcl scan_reorder.tcl scan_chains.tcl)
 GLOBAL_ROUTE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,global_route.mk global_route_prepare.tcl global_route_finish.tcl)
-DETAIL_ROUTE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,detail_route.mk detail_route_finish.tcl route_summary.tcl)
+DETAIL_ROUTE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,detail_route.mk detail_route_finish.tcl route_summary.tcl) $(PROJECT_DIR)/tools/routed_repair.tcl
 FINISH_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,finish.mk final_report.tcl scan_chains.tcl)
 
 .PHONY: all synth outline place cts global-route route gds report-place check-floorplan check-layout early ci signoff clean check-tools FORCE \
 	check-four-state check-four-state-fault check-scan-shift check-scan-shift-fault check-vt-mix check-vt-mix-fault check-clocks \
 	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault check-handoff-arcs-fault eco signoff-eco \
-	check-clocks-fault check-scan-shift-clock-fault check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco
+	check-clocks-fault check-scan-shift-clock-fault check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco \
+	hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault
 .DEFAULT_GOAL := all
 all: place
 

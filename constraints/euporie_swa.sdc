@@ -56,6 +56,14 @@ if {$mode eq "func"} {
     # Paths from scan_en are false there, because it is static in every mode that is signed off.
     set_case_analysis 0 [get_ports test_mode]
     set_false_path -from [get_ports scan_en]
+
+    # Aim hold repair further at the memories' inputs than at registers, because their long input wires read up to
+    # 11.5 ps better in the layout tool's extraction than in sign-off's, against 5.9 ps at registers.
+    set memory_clock_pins [get_pins *.u_macro/clk]
+    if {[llength $memory_clock_pins] != 18} {
+        error "layout mode: [llength $memory_clock_pins] memory clock pins found, expected 18"
+    }
+    set_clock_uncertainty -hold [expr {8 + $::env(LAYOUT_MEMORY_HOLD_MARGIN)}] $memory_clock_pins
 }
 
 # Board drivers and loads
@@ -121,6 +129,15 @@ set_input_delay {*}$control_clock -max $control_test_delay [get_ports {scan_in[1
 set_input_delay {*}$control_clock -min 0.0 [get_ports {scan_in[16]}]
 set_output_delay {*}$control_clock -max $control_test_delay [get_ports {scan_out[16]}]
 set_output_delay {*}$control_clock -min 0.0 [get_ports {scan_out[16]}]
+
+# Aim hold repair further at the data inputs in the layout mode, because sign-off measures their budgets from a
+# register near the final layout's mean clock arrival, which moved input hold by up to 7.6 ps against the repair
+# after routing
+if {$mode eq "layout"} {
+    set port_margin [expr {-1.0 * $::env(LAYOUT_PORT_HOLD_MARGIN)}]
+    set_input_delay {*}$core_clock -min $port_margin [concat $stream_inputs $drain_inputs $core_test_inputs]
+    set_input_delay {*}$control_clock -min $port_margin [concat $csr_inputs [get_ports {scan_in[16]}]]
+}
 
 # Both reset inputs are asynchronous and first meet a two-stage synchronizer, so their delay is bounded to one core period and hold is not checked.
 set reset_inputs [get_ports {rst_n ctl_rst_n}]

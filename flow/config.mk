@@ -68,6 +68,10 @@ export SCAN_STRIPE_WIDTH = 5.0
 export SCAN_PORT_BUFFER = BUFx4f_ASAP7_75t_R
 export SCAN_ENABLE_TREE = BUFx4f_ASAP7_75t_R 16 BUFx8_ASAP7_75t_R 16 BUFx12f_ASAP7_75t_R 16 BUFx16f_ASAP7_75t_R 16
 
+# Extra hold margins at the memories' inputs and at the data inputs in the layout mode, on top of each stage's own
+export LAYOUT_MEMORY_HOLD_MARGIN = 6
+export LAYOUT_PORT_HOLD_MARGIN = 8
+
 # Later stages
 include $(FLOW_DIR)/cts.mk
 include $(FLOW_DIR)/global_route.mk

@@ -5,7 +5,18 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
+# Memory clocks tapped so far up the tree that they arrive this lead before the nearest leaf, at the fast corner,
+# with each added buffer and its wire counted at the stage delay
+export MEMORY_CLOCK_LEAD = 25
+export MEMORY_CLOCK_STAGE_DELAY = 16
+
+# Clock buffers upsized where a load's transition on the placement estimate is above this, in ps
+export CLOCK_UPSIZE_SLEW = 52
+
 # Repair after the SDC is read again with the built tree, at both corners
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 25
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 7
+
+# Scan chains ordered after the tree, leaves within this many picoseconds of arrival taken by distance
+export SCAN_REORDER_SKEW_STEP = 5

@@ -28,15 +28,34 @@ proc tree_nets {net} {
     return $found
 }
 
-# Hang each memory on the register tree under its own clock, through a copy of the leaf buffer nearest to its clock pin.
-# The copy stands beside that buffer and shares its input, so that the leaf's input wire stays as the tree builder made it.
-# A memory further than 45 um gets a second buffer at its clock pin, because the pin's 25 fF at the end of a long wire
-# breaks the clock transition limit, and one more buffer for each further 100 um.
+# Time the built tree
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc output_arrival {inst} {
+    get_property [get_pins "[string map {\\ {}} [$inst getName]]/Y"] arrival_min_rise
+}
+
+# Hang each memory on the register tree under its own clock, through a chain that starts with a small buffer beside a
+# tree buffer, sharing its input, so that the tree's wires stay as the tree builder made them. A BUFx12f drives the
+# memory's 25 fF clock pin, and a chain longer than 45 um gets one more buffer for each further 60 um, because a long
+# wire otherwise breaks the clock transition limit.
 set microns [$block getDbUnitsPerMicron]
 set single_reach 45.0
-set stage_length 100.0
+set stage_length 60.0
 set pin_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set tap_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+proc chain_stages {length} {
+    upvar single_reach single_reach stage_length stage_length
+    expr {$length > $single_reach ? 2 + int(($length - $single_reach) / $stage_length) : 2}
+}
+set memory_lead $::env(MEMORY_CLOCK_LEAD)
+set stage_delay $::env(MEMORY_CLOCK_STAGE_DELAY)
 set index 0
+set tapped_nets {}
+set taps_per_net 3
+set most_levels 3
 foreach entry $::memory_clocks {
     lassign $entry name net_name
     set pin [[$block findInst $name] findITerm clk]
@@ -66,33 +85,37 @@ foreach entry $::memory_clocks {
 
     # Spread the chain evenly from the leaf buffer to the pin, for detailed placement to legalize
     set length [expr {double($best_distance) / $microns}]
-    set stages 1
-    if {$length > $single_reach} {
-        set stages [expr {2 + int(($length - $single_reach) / $stage_length)}]
-    }
+    set stages [chain_stages $length]
     set core [$block getCoreArea]
     set start_buffer $leaf_buffer
     set input [[$leaf_buffer findITerm A] getNet]
 
-    # A chain of two or more starts one level further up the tree, beside the leaf buffer's own driver, so that the
-    # memory's clock passes as many buffers as the registers' and its hold is not spent on a late clock
-    if {$stages > 1} {
+    # Start the chain further up the tree, beside an upper buffer, until the memory's clock is predicted to arrive the
+    # lead before the leaf's registers. The memories' 50 ps hold time at every input is then met by the launching
+    # registers' own clock-to-output delay rather than by hold buffers, and the write paths give up that lead of setup.
+    # A tree net takes at most three taps, and a further memory goes one level up, because each tap's input pin adds to
+    # the net's transition. The chain starts at most three levels above the leaf, because the upper nets are long
+    # trunks close to the transition limit.
+    set target [expr {[output_arrival $leaf_buffer] - $memory_lead}]
+    set levels 0
+    while {$levels < $most_levels && ([output_arrival $start_buffer] + ($stages - 1) * $stage_delay > $target
+           || [llength [lsearch -all -exact $tapped_nets $input]] >= $taps_per_net)} {
         set driver [$input getFirstOutput]
-        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            set upper [[[$driver getInst] findITerm A] getNet]
-            if {$upper ne "NULL"} {
-                set start_buffer [$driver getInst]
-                set input $upper
-                lassign [$start_buffer getLocation] upper_x upper_y
-                set length [expr {double(abs($upper_x - [$pin_box xMin]) + abs($upper_y - [$pin_box yMin])) / $microns}]
-                set stages [expr {2 + int(max(0.0, $length - $single_reach) / $stage_length)}]
-            }
-        }
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set upper [[[$driver getInst] findITerm A] getNet]
+        if {$upper eq "NULL"} break
+        set start_buffer [$driver getInst]
+        set input $upper
+        lassign [$start_buffer getLocation] upper_x upper_y
+        set length [expr {double(abs($upper_x - [$pin_box xMin]) + abs($upper_y - [$pin_box yMin])) / $microns}]
+        set stages [chain_stages $length]
+        incr levels
     }
+    lappend tapped_nets $input
     lassign [$start_buffer getLocation] leaf_x leaf_y
     set start_x [expr {$leaf_x + [[$start_buffer getMaster] getWidth]}]
     for {set stage 0} {$stage < $stages} {incr stage} {
-        set master [expr {$stage ? $pin_buffer : [$start_buffer getMaster]}]
+        set master [expr {$stage ? $pin_buffer : $tap_buffer}]
         set fraction [expr {$stages > 1 ? double($stage) / ($stages - 1) : 0.0}]
         set x [expr {round($start_x + $fraction * ([$pin_box xMin] - $start_x))}]
         set y [expr {round($leaf_y + $fraction * ([$pin_box yMin] - $leaf_y))}]
@@ -108,18 +131,68 @@ foreach entry $::memory_clocks {
         set input $net
     }
     $pin connect $input
-    puts [format "Clock tree: %s by %d buffers from %s, %.1f um away" $name $stages [$start_buffer getName] $length]
+    puts [format "Clock tree: %s by %d buffers from %s, %.1f um away, predicted %.1f ps against the leaf's %.1f ps" $name $stages \
+        [$start_buffer getName] $length [expr {[output_arrival $start_buffer] + ($stages - 1) * $stage_delay}] [output_arrival $leaf_buffer]]
     incr index
 }
 
-# Time the ports against the built tree
-set ::clock_tree_built 1
-source $::env(PROJECT_SDC)
-set_propagated_clock [all_clocks]
+# Upsize the clock buffers whose loads see a slow edge on the placement estimate, one size at a time. Routing and
+# extraction raised the clock transition at tree pins by up to 18 ps over this estimate (61.2 ps estimated against
+# 78.9 ps at sign-off at a gated trunk), so the estimate must stay within the 70 ps limit less that much.
+estimate_parasitics -placement
+set upsize_slew $::env(CLOCK_UPSIZE_SLEW)
+set next_size {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+for {set round 0} {$round < 3} {incr round} {
+    set upsized 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} continue
+        set driver [$output getInst]
+        set master [[$driver getMaster] getName]
+        if {![dict exists $next_size $master]} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $upsize_slew} {
+            $driver swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+            incr upsized
+        }
+    }
+    puts "Clock tree: $upsized clock buffers upsized in round $round"
+    if {!$upsized} break
+    estimate_parasitics -placement
+}
+
+# Time the memory inputs' hold and the ports against the built tree
 estimate_parasitics -placement
 
+# Order the scan chains by the built tree
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
+# Keep the buffer or inverter at each signal port out of the repairs, because sign-off wants a buffer between every port and
+# the logic, and the repairs otherwise remove or replace some of them
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "Clock tree: $port_buffers port buffers kept out of repair"
+
 # Repair and legalize
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

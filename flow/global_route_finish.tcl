@@ -1,9 +1,13 @@
 # Global route finishing
 
-# Repair slew and load once more, because hold repair can leave a small buffer on a long net, and then hold again
+# Repair limits, setup and hold against the global routes
 global_route -start_incremental
 repair_design_helper
-repair_timing_helper -hold
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

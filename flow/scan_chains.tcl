@@ -7,8 +7,8 @@ proc scan_loads {net parity} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB)} $master] || [regexp {^INV} $master]} {
-            set step [expr {[regexp {^INV} $master] ? 1 : 0}]
+        if {[regexp {^(BUF|HB)} $master] || [regexp {^(CK)?INV} $master]} {
+            set step [expr {[regexp {^(CK)?INV} $master] ? 1 : 0}]
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend loads {*}[scan_loads [$output getNet] [expr {$parity ^ $step}]]
@@ -112,7 +112,7 @@ proc scan_clock_root {net} {
         set master [[$driver getMaster] getName]
         if {[string match ICG* $master]} {
             set input CLK
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             set input A
         } else {
             error "clock net [$net getName] is driven by [$driver getName], a $master"
