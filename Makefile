@@ -271,6 +271,41 @@ check-m7-fill-fault: $(FINAL_DEF)
 		$(M7_FILL) > $(M7_FILL_DIR)_fault/run.log 2>&1 || status=$$?; grep '^m7_filled_timing:' $(M7_FILL_DIR)_fault/run.log; \
 	test $$status -eq 1 && grep -q 'no M7 obstruction' $(M7_FILL_DIR)_fault/run.log
 
+# Hold buffers of the routed layout by the paths they serve, with their hold slack at FF with and without them,
+# timed in the layout mode without its extra margins at the memories and the inputs
+HOLD_BUFFERS_DIR = $(BUILD)/hold_buffers
+HOLD_BUFFERS = LAYOUT_MEMORY_HOLD_MARGIN=0 LAYOUT_PORT_HOLD_MARGIN=0 HOLD_SCAN_CHAINS=$(SCAN_CHAINS) HOLD_PARASITICS=build/signoff/$(SIGNOFF_NAME)/parasitics \
+	$(OPENROAD_EXE) -exit -no_splash -no_init -threads $(THREADS) $(PROJECT_DIR)/scripts/hold_buffers.tcl
+hold-buffers: $(SIGNOFF_STATUS)
+	mkdir -p $(HOLD_BUFFERS_DIR)
+	HOLD_DEF=$(FINAL_DEF) HOLD_TABLE=$(HOLD_BUFFERS_DIR)/hold_buffers.tsv HOLD_SUMMARY=$(HOLD_BUFFERS_DIR)/hold_buffers.txt \
+		$(HOLD_BUFFERS) 2>&1 | tee $(HOLD_BUFFERS_DIR)/run.log
+
+# The same with a hold buffer that drives nothing, which must fail on its trace (exit 1), not for want of a tool (exit 2)
+hold-buffers-fault: $(SIGNOFF_STATUS)
+	mkdir -p $(HOLD_BUFFERS_DIR)_fault
+	python3 tests/cases/hold_buffers_dangling.py $(FINAL_DEF) $(HOLD_BUFFERS_DIR)_fault/final.def
+	status=0; HOLD_DEF=$(HOLD_BUFFERS_DIR)_fault/final.def HOLD_TABLE=$(HOLD_BUFFERS_DIR)_fault/hold_buffers.tsv \
+		HOLD_SUMMARY=$(HOLD_BUFFERS_DIR)_fault/hold_buffers.txt $(HOLD_BUFFERS) > $(HOLD_BUFFERS_DIR)_fault/run.log 2>&1 \
+		|| status=$$?; grep '^hold_buffers:' $(HOLD_BUFFERS_DIR)_fault/run.log; \
+	test $$status -eq 1 && grep -q 'cannot be traced' $(HOLD_BUFFERS_DIR)_fault/run.log
+
+# Hold slack at FF of the routed layout under the placement and global-route estimates and the router's extraction,
+# against sign-off's extraction, and whether the margin after routing covers the difference
+HOLD_MARGINS_DIR = $(BUILD)/hold_margins
+check-hold-margins: $(SIGNOFF_STATUS)
+	mkdir -p $(HOLD_MARGINS_DIR)
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/hold_margins.tcl RUN_LOG_NAME_STEM=6_hold_margins \
+		MARGIN_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb MARGIN_WINDOW=60 MARGIN_TABLE=$(abspath $(HOLD_MARGINS_DIR))/slacks.tsv \
+		MARGIN_EXTRACTIONS="flow $(abspath $(FLOW_RESULTS))/6_final.spef signoff $(abspath build/signoff/$(SIGNOFF_NAME)/parasitics/FF.spef)"
+	python3 scripts/hold_margins.py $(HOLD_MARGINS_DIR)/slacks.tsv --routed-margin $(ROUTED_HOLD_MARGIN) \
+		--memory-margin $(LAYOUT_MEMORY_HOLD_MARGIN) | tee $(HOLD_MARGINS_DIR)/margins.txt
+
+# The same on a table where the router's extraction reads a register 9 ps better than sign-off, which must fail (exit 1)
+check-hold-margins-fault:
+	status=0; python3 scripts/hold_margins.py tests/cases/hold_margins_optimistic.tsv --routed-margin $(ROUTED_HOLD_MARGIN) \
+		--memory-margin $(LAYOUT_MEMORY_HOLD_MARGIN) || status=$$?; test $$status -eq 1
+
 # Whole sign-off of the routed layout. The run's exit status is kept, so that the recovery after it, which takes
 # its extraction, goes on and make signoff fails at the end.
 # SIGNOFF_OPTIONS=--record renews the figures in runs/signoff.csv.
@@ -399,7 +434,7 @@ check-handoff-arcs-fault: handoff $(ROUTED_DEF)
 # layout, the layout rules, equivalence, and the project's checks with their faults
 CI_CHECKS = check-floorplan check-layout equivalence check-four-state check-four-state-fault check-scan-shift \
 	check-scan-shift-fault check-scan-shift-clock-fault check-vt-mix check-vt-mix-fault check-m7-fill check-m7-fill-fault \
-	check-one-lane check-one-lane-fault
+	check-one-lane check-one-lane-fault check-hold-margins-fault
 ci: check-tools
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 	$(MAKE) route
@@ -411,7 +446,7 @@ ci: check-tools
 # whole sign-off of the recovered layout, then the project's own checks on both layouts. Both sign-off runs are
 # made afresh, and the target fails when any part fails.
 SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check-scan-shift check-vt-mix check-clocks \
-	check-clocks-fault check-m7-fill check-one-lane
+	check-clocks-fault check-m7-fill check-one-lane hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault
 ECO_CHECKS = check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco check-handoff \
 	check-handoff-fault check-handoff-arcs-fault
 signoff: check-tools
