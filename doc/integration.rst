@@ -350,10 +350,35 @@ The Liberty views carry the block's own derates, and you apply none to the
 macro. A setup or hold time at an input is the block's data path, derated late
 or early, less its clock path, derated the other way. No derate applied to the
 view's check afterwards can reproduce that, so the block's derate must be in
-the view. A nominal view derated 5% at the top came out up to 28.7 ps
-optimistic on the hold times of the ``clk`` inputs at SS and 18.2 ps at FF, and
-up to 26.9 ps on their setup times at SS. These figures are from run r04, and
-the comparison was not repeated on run r07.
+the view.
+
+The table shows what a nominal view would cost you. It was written from the
+same layout and parasitics with none of the block's derates, timed with 0.95
+early and 1.05 late on the macro, and compared with the block's own timing of
+the same port arcs (``scripts/handoff_nominal.py``). Its clock-to-output arcs
+follow the block, but its setup and hold times are optimistic, most of all at
+the ``clk`` inputs. Run r04 gave similar figures (28.7 ps on the hold times at
+SS).
+
++--------+------------------------------------------------+---------------------------------+------------------+
+| corner | largest optimism of a nominal view derated 5%  | release 1.0 (run r08)           | release 1.1      |
++========+================================================+=================================+==================+
+| SS     | hold times                                     | 28.99 ps (``out_ready``)        | not run yet      |
++--------+------------------------------------------------+---------------------------------+------------------+
+| SS     | setup times                                    | 25.67 ps (``in_data[0]``)       | not run yet      |
++--------+------------------------------------------------+---------------------------------+------------------+
+| SS     | clock to output                                | 0.02 ps (``out_data[0]`` early) | not run yet      |
++--------+------------------------------------------------+---------------------------------+------------------+
+| FF     | hold times                                     | 17.57 ps (``out_ready``)        | not run yet      |
++--------+------------------------------------------------+---------------------------------+------------------+
+| FF     | setup times                                    | 15.82 ps (``out_ready``)        | not run yet      |
++--------+------------------------------------------------+---------------------------------+------------------+
+| FF     | clock to output                                | 0.01 ps (``out_data[0]`` early) | not run yet      |
++--------+------------------------------------------------+---------------------------------+------------------+
+
+At the ``ctl_clk`` inputs the nominal view was up to 9.89 ps optimistic at SS
+(``csr_wdata[0]`` hold time) and 6.57 ps at FF (``csr_req`` hold time), on
+release 1.0 (run r08).
 
 +------------------------------------+---------------------------------+--------------------------------------------+
 | item                               | in the views                    | what you do                                |
@@ -384,18 +409,27 @@ the comparison was not repeated on run r07.
 The hand-off check times the port arcs of ten ports in each view, with no
 derate applied, and compares them with the block's own timing of the same paths
 at the same corner, on the same layout and parasitics. It fails where a view is
-more than 2 ps optimistic or 6 ps pessimistic.
+more than 2 ps optimistic or 1.5 ps pessimistic. A missing or doubled derate
+moves an arc by 5.5 ps or more. The pessimism limit covers the view's tables,
+which lie up to 0.79 ps above the block at their own load points, and the
+interpolation between load points at the 5 fF of the check, up to 0.64 ps
+(release 1.0, run r08).
 
-+--------+----------------------------------------+----------------------------------------------+--------------+
-| corner | largest difference, view against block | arc                                          | run          |
-+========+========================================+==============================================+==============+
-| SS     | 0.54 ps pessimistic                    | ``csr_wdata[0]`` hold time                   | r07 recovery |
-+--------+----------------------------------------+----------------------------------------------+--------------+
-| FF     | 0.60 ps pessimistic                    | ``in_ready`` late clock to output            | r07 recovery |
-+--------+----------------------------------------+----------------------------------------------+--------------+
++--------+----------------------------------------+---------------------------------------+--------------------+
+| corner | largest difference, view against block | release 1.0 (run r08)                 | release 1.1        |
++========+========================================+=======================================+====================+
+| SS     | pessimistic                            | 0.54 ps (``csr_wdata[0]`` hold time)  | not run yet        |
++--------+----------------------------------------+---------------------------------------+--------------------+
+| SS     | optimistic                             | 0.07 ps (``out_ready`` hold time)     | not run yet        |
++--------+----------------------------------------+---------------------------------------+--------------------+
+| FF     | pessimistic                            | 0.60 ps (``in_ready`` late clock to   | not run yet        |
+|        |                                        | output)                               |                    |
++--------+----------------------------------------+---------------------------------------+--------------------+
+| FF     | optimistic                             | 0.04 ps (``in_valid`` setup time)     | not run yet        |
++--------+----------------------------------------+---------------------------------------+--------------------+
 
-Every arc was within the limits. The ``in_valid`` hold time, 4.86 ps
-pessimistic at SS in run r04, now follows the block to 0.06 ps.
+Every arc was within the limits on release 1.0 (run r08). The views of the
+new flow have not been built yet.
 
 The SRAM macros have typical-only Liberty, so every figure in these views that
 depends on them is an estimate.

@@ -39,12 +39,14 @@ ARC_SECONDS = 1800
 # The views carry the block's derates, so the top level applies none to the macro (early, late)
 VIEW_DERATE = (1.0, 1.0)
 
-# The views follow the block to 0.7 ps (table rounding and interpolation at 5 fF), and a missing or doubled
-# 5% derate moves a port arc by 5.5 ps or more, so a view more than 2 ps optimistic fails. A pessimistic view
-# hides nothing from the top and only costs it margin: the writer's in_valid hold time is 4.9 ps above the
-# block's at SS, so pessimism fails only beyond 6 ps.
+# A missing or doubled 5% derate moves a port arc by 5.5 ps or more, so a view more than 2 ps optimistic fails.
+# On release 1.0 the views were at most 0.07 ps optimistic and 0.60 ps pessimistic (in_ready late at FF). At
+# their own load points the writer's tables lie up to 0.79 ps above the block, linear interpolation at 5 fF
+# adds up to 0.64 ps on the widest load step of an early arc, and rounding to 0.01 ps adds 0.01 ps, 1.44 ps
+# in all. The setup and hold arcs are read at index points of their tables. Pessimism therefore fails beyond
+# 1.5 ps, which also catches a doubled derate.
 OPTIMISM_LIMIT = 2.0
-PESSIMISM_LIMIT = 6.0
+PESSIMISM_LIMIT = 1.5
 
 
 class CannotRun(Exception):
