@@ -383,11 +383,27 @@ takes 107.6 ps from CLK to QN with a 20 ps edge, 114.5 ps with 40 ps and
 characterized from 9 to 227 ps in a typical-only view, so the limit also keeps
 them well inside their tables. The constraints set it with
 ``set_max_transition -clock_path``, and the tree builder aims the register
-clock pins below it. Each memory hangs on the register tree through a copy of
-the leaf buffer nearest to its clock pin, placed beside that buffer. A memory
-further than 45 um gets a second buffer at its clock pin, and one more for each
-further 100 um, because the pin's load at the end of a long wire would
-otherwise break the limit.
+clock pins below it.
+
+Each memory hangs on the register tree through a chain of buffers that starts
+beside a tree buffer and ends at its clock pin. The memories have 50 ps of hold
+time at every input in their typical-only view, against 28 to 37 ps of
+clock-to-output at the registers that launch into them, so a memory clocked
+with its registers needs hold buffers on nearly every input. The chain
+therefore starts as far up the tree above the leaf nearest to the memory as it
+takes for the memory's clock to arrive at least 25 ps (the lead) before that
+leaf's output at the fast corner, with each buffer of the chain and its wire
+counted at 16 ps. The write paths give up that lead of setup, and the read
+paths gain it. The chain starts with a ``BUFx4f_ASAP7_75t_L`` beside the tree
+buffer, sharing its input, and ends with a ``BUFx12f_ASAP7_75t_L`` at the clock
+pin, with one more buffer for each 60 um beyond 45 um, because the pin's load at
+the end of a long wire would otherwise break the limit. A tree net takes at most
+three chains, and a chain starts at most three levels above the leaf, because
+each chain's input pin adds to the net's transition and the upper nets are long
+trunks. After the memories are hung, every clock buffer whose loads see more
+than 52 ps on the placement estimate is upsized by one size, up to three times,
+because routing and extraction raised the transition at a gated trunk by 18 ps
+over that estimate (r09 t10).
 
 Clock gating is used wherever a register bank has an enable (Q registers,
 accumulators, pipeline stages, configuration), through ``swa_clock_gate``,
@@ -395,7 +411,15 @@ which instantiates the kit ICG ``ICGx1_ASAP7_75t_R`` as ``u_icg`` (pins ENA,
 SE, CLK, GCLK) with its test enable on ``scan_en``. Every flop is a scan flop
 except the two stages of each synchronizer (``stage1_q`` and ``stage2_q`` in
 ``swa_sync``). The chains are stitched by location after the first global
-placement, 16 on ``clk`` and one on ``ctl_clk``. No chain crosses a clock
+placement, 16 on ``clk`` and one on ``ctl_clk``, each within its own region of
+the core. Once the clock tree is built, each chain is ordered again within its
+region by leaf clock net: the leaves are taken from the latest clock arrival
+down, and leaves whose arrivals lie within 5 ps of each other in
+nearest-neighbour order. Every register then takes its scan input from a
+register on the same leaf, from one on a leaf that arrives later, or from one
+on a leaf whose mean arrival is at most 5 ps earlier, so that shift paths need
+hold buffers only at the few steps between leaves and where a chain meets its
+ports. No chain crosses a clock
 domain or ends on a synchronizer stage, and ``scan_en`` gets a buffer tree of
 its own. The scan ports stand in the RTL with ``scan_out`` tied to 0 until the
 chains are stitched. There are two timing modes. In ``func``, ``scan_en`` and
@@ -628,6 +652,45 @@ The time left is the period less the port delay and the 22 ps of setup
 uncertainty. ``out_ready`` drives only the hold enable of the output register
 and the skid buffer, about 137 loads, which a buffer tree reaches in about 390
 ps. Timing is met at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+
+Hold margins
+~~~~~~~~~~~~
+
+The layout repairs hold three times: after the clock tree on wires estimated
+from placement, after global routing on its estimate, and after detailed routing
+on the router's own extraction. Each repair aims at a margin above the 8 ps of
+hold uncertainty, and keeps nothing beyond it at ends that already meet it.
+Each margin is derived from the change of hold slack at FF between that stage's
+estimate and sign-off's extraction, measured on the same routed netlist and the
+same endpoints, those within 30 ps of hold at sign-off (``make
+check-hold-margins``):
+
++----------------------+-----------------------+------------------------+------------------+-----------+
+| stage                | registers, 99% of     | registers, largest     | memory inputs,   | margin    |
+|                      | ends                  |                        | largest          |           |
++======================+=======================+========================+==================+===========+
+| placement estimate   | 4.8 ps (r08),         | 13.5 ps (r08),         | 43.1 ps (r08),   | 7 ps      |
+|                      | 6.7 ps (r09 t4)       | 51.3 ps (r09 t4)       | 42.9 ps (r09 t4) |           |
++----------------------+-----------------------+------------------------+------------------+-----------+
+| global-route estimate| 5.7 ps (r08),         | 10.3 ps (r08),         | 28.7 ps (r08),   | 7 ps      |
+|                      | 4.7 ps (r09 t4)       | 21.4 ps (r09 t4)       | 24.6 ps (r09 t4) |           |
++----------------------+-----------------------+------------------------+------------------+-----------+
+| router's extraction  | 2.0 ps (r08),         | 5.0 ps (r08),          | 9.8 ps (r08),    | 6 ps, and |
+|                      | 2.4 ps (r09 t4)       | 4.3 ps (r09 t4)        | 9.3 ps (r09 t4)  | 12 ps at  |
+|                      |                       |                        |                  | memories  |
++----------------------+-----------------------+------------------------+------------------+-----------+
+
+The margins before routing cover 99% of the register ends, rounded up. They
+need not cover the largest change, because the repair after routing works on
+extraction and mends the rest. That last margin must cover the largest change
+at every end, so it is 6 ps at registers and 12 ps at the memories' inputs,
+whose long input wires the router's extraction reads better than sign-off. The
+layout mode of the constraints carries the memories' extra 6 ps as hold
+uncertainty on their clock pins. It also sets the data inputs' minimum input
+delay to -8 ps, because sign-off measures the port budgets from the register
+nearest to the final layout's mean clock arrival, which moved input hold by up
+to 7.6 ps against the repair after routing (r09 t7). Neither setting is in the
+``func`` or ``shift`` mode that sign-off times.
 
 Vt plan and leakage recovery
 ----------------------------
