@@ -54,7 +54,7 @@ FINISH_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,finish.mk final_report.tcl scan
 
 .PHONY: all synth outline place cts global-route route gds report-place check-floorplan check-layout early ci signoff clean check-tools FORCE \
 	check-four-state check-four-state-fault check-scan-shift check-scan-shift-fault check-vt-mix check-vt-mix-fault check-clocks \
-	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault check-handoff-arcs-fault eco signoff-eco \
+	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault check-handoff-arcs-fault handoff-nominal eco signoff-eco \
 	check-clocks-fault check-scan-shift-clock-fault check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco \
 	hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault
 .DEFAULT_GOAL := all
@@ -430,6 +430,13 @@ check-handoff-arcs-fault: handoff $(ROUTED_DEF)
 		|| status=$$?; cat $(HANDOFF_WORK)/arcs_fault/check.log; \
 	test $$status -eq 1 && grep -q 'ps optimistic' $(HANDOFF_WORK)/arcs_fault/check.log
 
+# The views written without the block's derate against the block itself: how far a nominal view would be optimistic
+handoff-nominal: handoff $(ECO_DEF)
+	python3 $(PROJECT_DIR)/scripts/handoff_nominal.py --cell $(DESIGN_NAME) --def $(ECO_DEF) --sdc $(SDC_FILE) \
+		--layout-lefs '$(SYNTH_LEFS)' --slow-libs '$(call handoff_libs,SS)' --fast-libs '$(call handoff_libs,FF)' \
+		--slow-spef $(HANDOFF_DIR)/$(DESIGN_NAME)_SS.spef --fast-spef $(HANDOFF_DIR)/$(DESIGN_NAME)_FF.spef \
+		--layout-tool '$(OPENROAD_EXE)' --work $(HANDOFF_WORK)/nominal 2>&1 | tee $(HANDOFF_WORK)/nominal.log
+
 # Continuous integration: the function checks, the flow through detailed routing, the constraints on the placed
 # layout, the layout rules, equivalence, and the project's checks with their faults
 CI_CHECKS = check-floorplan check-layout equivalence check-four-state check-four-state-fault check-scan-shift \
@@ -448,7 +455,7 @@ ci: check-tools
 SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check-scan-shift check-vt-mix check-clocks \
 	check-clocks-fault check-m7-fill check-one-lane hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault
 ECO_CHECKS = check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco check-handoff \
-	check-handoff-fault check-handoff-arcs-fault
+	check-handoff-fault check-handoff-arcs-fault handoff-nominal
 signoff: check-tools
 	$(MAKE) gds
 	rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS)
