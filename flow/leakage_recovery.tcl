@@ -23,8 +23,8 @@ proc need_file {path} {
 }
 
 # Return the worst slack in ps at SS
-proc worst {side} {
-    expr {[sta::worst_slack_scene [sta::find_scene ss] $side] * 1e12}
+proc worst {side {scene ss}} {
+    expr {[sta::worst_slack_scene [sta::find_scene $scene] $side] * 1e12}
 }
 
 # Return {total macro} leakage in mW of one scene
@@ -40,6 +40,18 @@ proc leakage {scene} {
 proc cell_slack {name} {
     set slack 1e30
     foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        set value [get_property $pin slack_max]
+        if {[string is double -strict $value]} {
+            set slack [expr {min($slack, $value)}]
+        }
+    }
+    return $slack
+}
+
+# Return the worst setup slack in ps at a cell's data inputs
+proc input_slack {name} {
+    set slack 1e30
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
         set value [get_property $pin slack_max]
         if {[string is double -strict $value]} {
             set slack [expr {min($slack, $value)}]
@@ -181,25 +193,37 @@ proc drivers_near {pin} {
     return $names
 }
 
+# Return {timer name: database name} of a round's instances. The database keeps the escapes of names such as
+# u_normalizer.operand_acc\[0\]\[22\]$_DFF_P_ and the timer's names have none, so a swapped flip-flop was not
+# found on its own paths without this.
+proc round_index {round} {
+    set index [dict create]
+    foreach name [dict keys $round] {
+        dict set index [string map [list \\ ""] $name] $name
+    }
+    return $index
+}
+
 # Undo swaps of this round that drive a pin over its slew or capacitance limit
 proc repair_slew {round} {
     set reverted 0
     while {[dict size $round]} {
+        set index [round_index $round]
         set undo {}
         set primary 0
         foreach pin [violators] {
             set names [drivers_near $pin]
             # The driving cell itself is undone first, and the one before it only if that is not enough
             foreach name [lrange $names 0 1] {
-                if {[dict exists $round $name]} {
-                    dict set undo $name 1
+                if {[dict exists $index $name]} {
+                    dict set undo [dict get $index $name] 1
                     set primary 1
                 }
             }
             if {!$primary} {
                 foreach name $names {
-                    if {[dict exists $round $name]} {
-                        dict set undo $name 1
+                    if {[dict exists $index $name]} {
+                        dict set undo [dict get $index $name] 1
                     }
                 }
             }
@@ -244,14 +268,16 @@ proc repair_round {round setup_margin} {
     while {[dict size $round]} {
         set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 100000 -endpoint_path_count 1 \
             -slack_max $setup_margin]
+        set index [round_index $round]
         set undo {}
         foreach end $ends {
             set pins [[$end path] pins]
             set found 0
             foreach pin $pins {
+                if {[$pin is_top_level_port]} continue
                 set name [get_full_name [$pin instance]]
-                if {[dict exists $round $name]} {
-                    dict set undo $name 1
+                if {[dict exists $index $name]} {
+                    dict set undo [dict get $index $name] 1
                     set found 1
                 }
             }
@@ -267,8 +293,8 @@ proc repair_round {round setup_margin} {
                 }
                 lappend near $names
                 foreach name $names {
-                    if {[dict exists $round $name]} {
-                        dict set undo $name 1
+                    if {[dict exists $index $name]} {
+                        dict set undo [dict get $index $name] 1
                         set found 1
                     }
                 }
@@ -286,8 +312,9 @@ proc repair_round {round setup_margin} {
     return [list $round $reverted]
 }
 
-# Read the cell and memory Liberty of the given corners, the layout, the SS parasitics if asked and the constraints
-proc read_design {corners def_file {parasitics 1}} {
+# Read the cell and memory Liberty of one corner, the layout, that corner's parasitics if asked and the
+# constraints in a sign-off mode
+proc read_design {corners def_file {parasitics 1} {mode func}} {
     set project [file normalize [file join [file dirname $::script] ..]]
     set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
     set memories {fakeram7_256x256 fakeram7_256x32 fakeram7_64x256 fakeram_256x128}
@@ -322,12 +349,13 @@ proc read_design {corners def_file {parasitics 1}} {
 
     # Read parasitics, then the constraints, whose port budgets follow the extracted clock tree
     if {$parasitics} {
-        set ::spef [need_file [file normalize [setting ECO_PARASITICS]]/SS.spef]
+        lassign $corners scene corner
+        set ::spef [need_file [file normalize [setting ECO_PARASITICS]]/$corner.spef]
         progress "reading $::spef"
-        read_spef -corner ss $::spef
+        read_spef -corner $scene $::spef
     }
-    progress "reading the constraints in func mode"
-    set ::env(SDC_MODE) func
+    progress "reading the constraints in $mode mode"
+    set ::env(SDC_MODE) $mode
     set ::clock_tree_built 1
     source [need_file $project/constraints/euporie_swa.sdc]
     set_propagated_clock [all_clocks]
@@ -343,6 +371,32 @@ proc check {} {
         puts [format "check: leakage_tt %.6f %.6f" {*}[leakage tt]]
         return 0
     }
+    if {[setting ECO_CHECK_CORNER] eq "ff"} {
+        read_design {ff FF} $def_file 1 [setting ECO_CHECK_MODE]
+        set hold [worst min ff]
+        # Hold at the data inputs of the listed instances, the worst of each
+        set listed 0
+        set names [split [string trim [read [set file [open [need_file [setting ECO_CHECK_INSTANCES]]]]]] "\n"]
+        close $file
+        foreach name $names {
+            if {$name eq ""} continue
+            set cell [get_cells -quiet $name]
+            if {$cell eq ""} {
+                error "no instance $name"
+            }
+            set slack 1e30
+            foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                set value [get_property $pin slack_min]
+                if {[string is double -strict $value] && abs($value) < 1e6} {
+                    set slack [expr {min($slack, $value)}]
+                }
+            }
+            puts [format "check: hold_instance %s %.4f" $name $slack]
+            incr listed
+        }
+        puts [format "check: hold %.4f instances %d" $hold $listed]
+        return 0
+    }
     read_design {ss SS} $def_file
     set setup [worst max]
     set pins [lsort -unique [lmap pin [violators] {get_full_name $pin}]]
@@ -355,8 +409,9 @@ proc check {} {
 }
 
 # Start a check of one layout at one corner in its own process
-proc start_check {def_file corner endpoints threads} {
+proc start_check {def_file corner endpoints threads {mode func} {instances ""}} {
     set command [list env ECO_CHECK_DEF=$def_file ECO_CHECK_CORNER=$corner ECO_CHECK_ENDPOINTS=$endpoints \
+        ECO_CHECK_MODE=$mode ECO_CHECK_INSTANCES=$instances \
         [info nameofexecutable] -exit -no_splash -no_init -threads $threads $::script]
     open "|$command 2>@1" r
 }
@@ -381,6 +436,16 @@ proc finish_check {channel label log_file} {
     if {[regexp -line {^check: leakage_tt (\S+ \S+)$} $text -> tt]} {
         return [list $tt $status]
     }
+    if {[regexp -line {^check: hold (\S+) instances (\d+)$} $text -> hold count]} {
+        set slacks [dict create]
+        foreach {line name slack} [regexp -all -line -inline {^check: hold_instance (\S+) (\S+)$} $text] {
+            dict set slacks $name $slack
+        }
+        if {[dict size $slacks] != $count} {
+            error "the hold check of the $label layout listed [dict size $slacks] of $count instances, see $log_file"
+        }
+        return [list $hold $slacks $status]
+    }
     error "the check of the $label layout gave no result, see $log_file"
 }
 
@@ -399,8 +464,10 @@ proc run {} {
     set setup_margin [setting ECO_SETUP_MARGIN 2]
     set agreement [setting ECO_AGREEMENT 1]
 
-    # Decide the swaps at SS only. Slower flavours only slow data paths, and the clock tree and flip-flops
-    # are not swapped, so hold cannot get worse.
+    # Decide the swaps at SS. Slower logic only slows data paths, and the clock tree is not swapped, so hold
+    # cannot get worse through logic. A slower flip-flop also has its own hold time at its data inputs and a
+    # slightly smaller clock pin load, so its swaps are checked at FF in both modes below.
+    set hold_margin [setting ECO_HOLD_MARGIN 2]
     read_design {ss SS} $start_def
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -416,16 +483,17 @@ proc run {} {
     set violations_before [llength [violators]]
     progress "as routed: $violations_before pins over their slew or capacitance limit at SS"
 
-    # Collect LVT and SLVT logic. Physical cells, clock tree cells and flip-flops are left alone, because
-    # flip-flops load the tree and a slower one can need more hold time.
+    # Collect LVT and SLVT logic and flip-flops. Physical cells, clock tree cells, clock gates and cells kept
+    # from repair are left alone.
     set candidates [dict create]
+    set flop_candidates [dict create]
     set left_alone 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![regexp {^(\w+)_ASAP7_75t_(L|SL)$} [$master getName] -> base flavour]} continue
         if {[regexp {^(TAPCELL|FILLER|DECAP)} $base]} continue
         set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-        set in_tree [expr {[$master isSequential] || [$inst isDoNotTouch]}]
+        set in_tree [expr {[$inst isDoNotTouch] || ([$master isSequential] && ![regexp {^(SDF|DFF)} $base])}]
         foreach pin $outputs {
             if {[llength [get_property $pin clocks]]} {
                 set in_tree 1
@@ -440,55 +508,115 @@ proc run {} {
             incr left_alone
             continue
         }
-        dict set candidates [$inst getName] [list $outputs $base $flavour]
-    }
-    progress "[dict size $candidates] LVT and SLVT logic cells to try, $left_alone clock tree cells and flip-flops left alone"
-
-    # Swap by setup margin in falling steps, to RVT first and then the SLVT cells that stayed to LVT
-    set kinds [dict create LVT_to_RVT 0 SLVT_to_RVT 0 SLVT_to_LVT 0]
-    set swaps {}
-    foreach target {R L} {
-        set open [dict create]
-        dict for {name candidate} $candidates {
-            lassign $candidate outputs base flavour
-            set current [get_property [get_cells $name] ref_name]
-            if {$target eq "L" && ($flavour ne "SL" || $current ne "${base}_ASAP7_75t_SL")} continue
-            set master ${base}_ASAP7_75t_$target
-            if {[$db findMaster $master] ne "NULL"} {
-                dict set open $name [list $outputs $master $flavour]
-            }
+        if {[$master isSequential]} {
+            dict set flop_candidates [$inst getName] [list $outputs $base $flavour]
+        } else {
+            dict set candidates [$inst getName] [list $outputs $base $flavour]
         }
-        foreach step [dict get {R {150 60} L {60 20}} $target] {
-            # Pick the round before swapping, since each swap makes the next slack query retime the design
-            set picked {}
-            dict for {name entry} $open {
-                if {[cell_slack $name] - $setup_margin > $step} {
-                    lappend picked $name
+    }
+    progress "[dict size $candidates] LVT and SLVT logic cells and [dict size $flop_candidates] flip-flops to try,\
+        $left_alone clock tree cells, clock gates and kept cells left alone"
+
+    # Swap by setup margin in falling steps, to RVT first and then the SLVT cells that stayed to LVT: logic first,
+    # then flip-flops, whose swap changes only their own clock-to-output and setup time, by a few ps
+    set kinds [dict create LVT_to_RVT 0 SLVT_to_RVT 0 SLVT_to_LVT 0]
+    set flop_kinds [dict create LVT_to_RVT 0 SLVT_to_RVT 0 SLVT_to_LVT 0]
+    set swaps {}
+    set flop_swaps [dict create]
+    foreach {group pool steps} [list logic $candidates {R {150 60} L {60 20}} flip-flops $flop_candidates {R {60 20} L {20 8}}] {
+        foreach target {R L} {
+            set open [dict create]
+            dict for {name candidate} $pool {
+                lassign $candidate outputs base flavour
+                set current [get_property [get_cells $name] ref_name]
+                if {$target eq "L" && ($flavour ne "SL" || $current ne "${base}_ASAP7_75t_SL")} continue
+                set master ${base}_ASAP7_75t_$target
+                if {[$db findMaster $master] ne "NULL"} {
+                    dict set open $name [list $outputs $master $flavour]
                 }
             }
-            set round [dict create]
-            set changes [dict create]
-            foreach name $picked {
-                lassign [dict get $open $name] outputs master flavour
-                dict set round $name [get_property [get_cells $name] ref_name]
-                dict set changes $name $master
+            foreach step [dict get $steps $target] {
+                # Pick the round before swapping, since each swap makes the next slack query retime the design
+                set picked {}
+                dict for {name entry} $open {
+                    set slack [cell_slack $name]
+                    if {$group eq "flip-flops"} {
+                        set slack [expr {min($slack, [input_slack $name])}]
+                    }
+                    if {$slack - $setup_margin > $step} {
+                        lappend picked $name
+                    }
+                }
+                set round [dict create]
+                set changes [dict create]
+                foreach name $picked {
+                    lassign [dict get $open $name] outputs master flavour
+                    dict set round $name [get_property [get_cells $name] ref_name]
+                    dict set changes $name $master
+                }
+                swap_cells $changes
+                lassign [repair_slew $round] round slew_reverted
+                lassign [repair_round $round $setup_margin] round setup_reverted
+                foreach name [dict keys $round] {
+                    lassign [dict get $open $name] outputs master flavour
+                    set kind [expr {$flavour eq "L" ? "LVT" : "SLVT"}]_to_[expr {$target eq "R" ? "RVT" : "LVT"}]
+                    if {$group eq "logic"} {
+                        dict incr kinds $kind
+                        lappend swaps [list $name ${master} $flavour]
+                    } else {
+                        # Only flip-flops still in SLVT are tried for LVT, so none is swapped twice
+                        dict set flop_swaps $name [list $kind $flavour [dict get $round $name]]
+                        dict incr flop_kinds $kind
+                    }
+                }
+                # Try each cell once, so that a cell undone here is not picked again
+                foreach name $picked {
+                    dict unset open $name
+                }
+                progress [format "%s to %sVT, margin over %d ps: %d swapped, %d undone for slew, %d for setup, setup SS %.1f ps, %d graph rebuilds" \
+                    $group $target $step [dict size $round] $slew_reverted $setup_reverted [worst max] $::rebuilds]
             }
-            swap_cells $changes
-            lassign [repair_slew $round] round slew_reverted
-            lassign [repair_round $round $setup_margin] round setup_reverted
-            foreach name [dict keys $round] {
-                lassign [dict get $open $name] outputs master flavour
-                set kind [expr {$flavour eq "L" ? "LVT" : "SLVT"}]_to_[expr {$target eq "R" ? "RVT" : "LVT"}]
-                dict incr kinds $kind
-                lappend swaps [list $name ${master} $flavour]
-            }
-            # Try each cell once, so that a cell undone here is not picked again
-            foreach name $picked {
-                dict unset open $name
-            }
-            progress [format "to %sVT, margin over %d ps: %d swapped, %d undone for slew, %d for setup, setup SS %.1f ps, %d graph rebuilds" \
-                $target $step [dict size $round] $slew_reverted $setup_reverted [worst max] $::rebuilds]
         }
+    }
+
+    # Check the flip-flops' swaps for hold at FF in both modes, each in a session of its own, and undo those
+    # whose data inputs come within the hold margin
+    set threads [expr {max(1, [setting ECO_THREADS 8] / 2)}]
+    set flop_undone 0
+    if {[dict size $flop_swaps]} {
+        progress "checking hold at FF at [dict size $flop_swaps] swapped flip-flops"
+        write_def $out/flops.def
+        set listing [open $out/flops.txt w]
+        puts $listing [join [dict keys $flop_swaps] "\n"]
+        close $listing
+        set checks {}
+        foreach mode {func shift} {
+            lappend checks $mode [start_check $out/flops.def ff "" $threads $mode $out/flops.txt]
+        }
+        set undo [dict create]
+        foreach {mode channel} $checks {
+            lassign [finish_check $channel "flip-flop swap ($mode)" $out/check_flops_ff_$mode.log] hold slacks status
+            if {$status} {
+                error "the hold check of the swapped flip-flops failed in $mode mode, see $out/check_flops_ff_$mode.log"
+            }
+            dict for {name slack} $slacks {
+                if {$slack < $hold_margin} {
+                    dict set undo $name [lindex [dict get $flop_swaps $name] 2]
+                }
+            }
+        }
+        swap_cells $undo
+        dict for {name unused} $undo {
+            dict incr flop_kinds [lindex [dict get $flop_swaps $name] 0] -1
+            dict unset flop_swaps $name
+            incr flop_undone
+        }
+        progress [format "flip-flops: %d swaps kept, %d undone for hold at FF, setup SS %.1f ps" \
+            [dict size $flop_swaps] $flop_undone [worst max]]
+    }
+    dict for {name entry} $flop_swaps {
+        lassign $entry kind flavour
+        lappend swaps [list $name [get_property [get_cells $name] ref_name] $flavour]
     }
 
     # Check timing after the swaps
@@ -574,6 +702,28 @@ proc run {} {
     set leakage_before [dict create tt $tt_before ss $ss_before]
     set leakage_after [dict create tt $tt_after ss $ss_after]
 
+    # Time hold at FF of both layouts in both modes
+    progress "timing hold at FF of both layouts in fresh sessions"
+    set none [open $out/no_instances.txt w]
+    close $none
+    set hold_before [dict create]
+    set hold_after [dict create]
+    foreach mode {func shift} {
+        set routed_check [start_check $start_def ff "" $threads $mode $out/no_instances.txt]
+        set final_check [start_check $out/final.def ff "" $threads $mode $out/no_instances.txt]
+        lassign [finish_check $routed_check "routed" $out/check_routed_ff_$mode.log] hold unused routed_status
+        dict set hold_before $mode $hold
+        lassign [finish_check $final_check "final" $out/check_final_ff_$mode.log] hold unused final_status
+        dict set hold_after $mode $hold
+        if {$routed_status || $final_status} {
+            lappend failures "the hold check at FF in $mode mode failed, see $out/check_routed_ff_$mode.log and $out/check_final_ff_$mode.log"
+        }
+        set floor [expr {min([dict get $hold_before $mode], $hold_margin)}]
+        if {$hold < $floor} {
+            lappend failures [format "hold at FF in %s mode is %.1f ps, under %.1f ps" $mode $hold $floor]
+        }
+    }
+
     # Compare the session's endpoint slacks with the fresh session's, over the worst 100 there and over all
     set session [read_endpoints $out/endpoints_session.tsv]
     set fresh [read_endpoints $out/endpoints_final.tsv]
@@ -616,12 +766,19 @@ proc run {} {
 
     # Results
     set lines {}
-    lappend lines "Start $start_def, parasitics $parasitics, setup margin $setup_margin ps while swapping"
+    lappend lines "Start $start_def, parasitics $parasitics, setup margin $setup_margin ps while swapping,\
+        hold margin $hold_margin ps at swapped flip-flops"
     lappend lines [format "swaps: %d LVT to RVT, %d SLVT to RVT, %d SLVT to LVT" \
         [dict get $kinds LVT_to_RVT] [dict get $kinds SLVT_to_RVT] [dict get $kinds SLVT_to_LVT]]
+    lappend lines [format "flip-flop swaps: %d LVT to RVT, %d SLVT to RVT, %d SLVT to LVT, %d undone for hold at FF" \
+        [dict get $flop_kinds LVT_to_RVT] [dict get $flop_kinds SLVT_to_RVT] [dict get $flop_kinds SLVT_to_LVT] $flop_undone]
     lappend lines [format "%-30s %10s %10s" "" before after]
     lappend lines [format "%-30s %10.1f %10.1f" "setup SS (ps)" $setup_before $setup_after]
     lappend lines [format "%-30s %10.1f %10.1f" "setup SS, fresh session (ps)" $setup_routed $setup_final]
+    foreach mode {func shift} {
+        lappend lines [format "%-30s %10.1f %10.1f" "hold FF $mode, fresh session (ps)" \
+            [dict get $hold_before $mode] [dict get $hold_after $mode]]
+    }
     lappend lines [format "%-30s %10d %10d" "slew or cap violators SS" [llength $pins_routed] [llength $pins_final]]
     lappend lines "  (over a limit, or within [setting ECO_SLEW_MARGIN 1] ps of the slew limit)"
     lappend lines [format "session against fresh: worst 100 endpoints within %.4f ps, all within %.4f ps optimistic, %d over %s ps" \
