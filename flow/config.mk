@@ -61,7 +61,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 
 # Scan chains, stitched after global placement, and the scan enable tree as {cell fanout} from the loads up
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_finish.tcl
 export SCAN_CORE_CHAINS = 16
 export SCAN_GRID_COLUMNS = 4
 export SCAN_STRIPE_WIDTH = 5.0
