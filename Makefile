@@ -54,7 +54,7 @@ FINISH_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,finish.mk final_report.tcl scan
 
 .PHONY: all synth outline place cts global-route route gds report-place check-floorplan check-layout early ci signoff clean check-tools FORCE \
 	check-four-state check-four-state-fault check-scan-shift check-scan-shift-fault check-vt-mix check-vt-mix-fault check-clocks \
-	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault check-handoff-arcs-fault handoff-nominal eco signoff-eco \
+	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault check-handoff-arcs-fault handoff-nominal port-margins eco signoff-eco \
 	check-clocks-fault check-scan-shift-clock-fault check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco \
 	hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault
 .DEFAULT_GOAL := all
@@ -437,6 +437,23 @@ handoff-nominal: handoff $(ECO_DEF)
 		--slow-spef $(HANDOFF_DIR)/$(DESIGN_NAME)_SS.spef --fast-spef $(HANDOFF_DIR)/$(DESIGN_NAME)_FF.spef \
 		--layout-tool '$(OPENROAD_EXE)' --work $(HANDOFF_WORK)/nominal 2>&1 | tee $(HANDOFF_WORK)/nominal.log
 
+# Worst setup and hold slack at each group of ports of the recovered layout, for the integration notes: setup at
+# SS on sign-off's parasitics and with the M7 bands filled, hold at FF in both modes, one session each
+PORT_MARGINS_DIR = $(ECO_DIR)/port_margins
+PORT_MARGINS_RUNS = SS:func:build/signoff/$(ECO_SIGNOFF_NAME)/parasitics/SS.spef:ss_func \
+	SS:func:$(ECO_M7_FILL_SPEF):ss_func_filled FF:func:build/signoff/$(ECO_SIGNOFF_NAME)/parasitics/FF.spef:ff_func \
+	FF:shift:build/signoff/$(ECO_SIGNOFF_NAME)/parasitics/FF.spef:ff_shift
+port-margins: $(ECO_DEF) $(ECO_SIGNOFF_STATUS) $(ECO_M7_FILL_SPEF)
+	mkdir -p $(PORT_MARGINS_DIR)
+	pids=(); for run in $(PORT_MARGINS_RUNS); do IFS=: read -r corner mode spef name <<< "$$run"; \
+		PORT_CORNER=$$corner PORT_MODE=$$mode PORT_DEF=$(ECO_DEF) PORT_SPEF=$$spef PORT_REPORT=$(PORT_MARGINS_DIR)/$$name.txt \
+		$(OPENROAD_EXE) -no_splash -no_init -threads 2 -exit $(PROJECT_DIR)/scripts/port_margins.tcl \
+		> $(PORT_MARGINS_DIR)/$$name.log 2>&1 & pids+=($$!); done; \
+	status=0; for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
+	for run in $(PORT_MARGINS_RUNS); do IFS=: read -r corner mode spef name <<< "$$run"; \
+		grep '^port_margins:.*FAIL' $(PORT_MARGINS_DIR)/$$name.log || true; cat $(PORT_MARGINS_DIR)/$$name.txt || status=1; done; \
+	exit $$status
+
 # Continuous integration: the function checks, the flow through detailed routing, the constraints on the placed
 # layout, the layout rules, equivalence, and the project's checks with their faults
 CI_CHECKS = check-floorplan check-layout equivalence check-four-state check-four-state-fault check-scan-shift \
@@ -455,7 +472,7 @@ ci: check-tools
 SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check-scan-shift check-vt-mix check-clocks \
 	check-clocks-fault check-m7-fill check-one-lane hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault
 ECO_CHECKS = check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco check-handoff \
-	check-handoff-fault check-handoff-arcs-fault handoff-nominal
+	check-handoff-fault check-handoff-arcs-fault handoff-nominal port-margins
 signoff: check-tools
 	$(MAKE) gds
 	rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS)
