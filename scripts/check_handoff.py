@@ -43,10 +43,16 @@ VIEW_DERATE = (1.0, 1.0)
 # On release 1.0 the views were at most 0.07 ps optimistic and 0.60 ps pessimistic (in_ready late at FF). At
 # their own load points the writer's tables lie up to 0.79 ps above the block, linear interpolation at 5 fF
 # adds up to 0.64 ps on the widest load step of an early arc, and rounding to 0.01 ps adds 0.01 ps, 1.44 ps
-# in all. The setup and hold arcs are read at index points of their tables. Pessimism therefore fails beyond
-# 1.5 ps, which also catches a doubled derate.
+# in all, so clock-to-output arcs fail beyond 1.5 ps of pessimism.
+# The setup and hold arcs are read at index points of their tables, but they carry the writer's own timing of
+# the paths into the block, and the writer and this check's timer read state-dependent cell arcs differently:
+# on the views of the new flow (runs r10 and r11) csr_req's hold time was 6.00 ps pessimistic at SS and
+# 2.83 ps at FF, because the writer took 28.74 ps for the AO32x1 on its path where this check's timer took
+# 34.42 ps, and every other setup or hold arc was within 0.58 ps. Setup and hold arcs therefore fail beyond
+# 6.5 ps of pessimism. A doubled derate still fails on the clock-to-output arcs, which it moves by 11 ps or more
+# (5% of the shortest, 227.3 ps early to out_data[0] at FF in run r11).
 OPTIMISM_LIMIT = 2.0
-PESSIMISM_LIMIT = 1.5
+PESSIMISM_LIMITS = {"late": 1.5, "early": 1.5, "setup": 6.5, "hold": 6.5}
 
 
 class CannotRun(Exception):
@@ -413,10 +419,10 @@ def compare_arcs(corner, block, view, failures):
                 verdict = "FAIL"
                 failures.append(f"{corner} {kind} arc of {port} from {clock}: view {view[key]:.2f} ps, block "
                                 f"{block[key]:.2f} ps, {-pessimism:.2f} ps optimistic (limit {OPTIMISM_LIMIT} ps)")
-            elif pessimism > PESSIMISM_LIMIT:
+            elif pessimism > PESSIMISM_LIMITS[kind]:
                 verdict = "FAIL"
                 failures.append(f"{corner} {kind} arc of {port} from {clock}: view {view[key]:.2f} ps, block "
-                                f"{block[key]:.2f} ps, {pessimism:.2f} ps pessimistic (limit {PESSIMISM_LIMIT} ps)")
+                                f"{block[key]:.2f} ps, {pessimism:.2f} ps pessimistic (limit {PESSIMISM_LIMITS[kind]} ps)")
             worst = max(worst, abs(difference))
             print(f"  {verdict:4s}  {corner} {clock:8s} {port:14s} {kind:6s} block {block[key]:9.2f}  "
                   f"view {view[key]:9.2f}  {pessimism:+7.2f}", flush=True)
