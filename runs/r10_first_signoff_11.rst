@@ -5,8 +5,9 @@ A clean clone of commit 08d09b6 (the flow of trial t11 in
 ``runs/r09_hold_buffers.rst``), with ``build/`` empty, ran ``make signoff
 SIGNOFF_OPTIONS=--record`` from 15:08 to 16:06, 58 minutes on eight threads.
 Both whole sign-offs passed; the make target failed on the hand-off check; and
-the leakage recovery missed the TT leakage target of release 1.1. Both causes
-were fixed in the next two commits, and run r11 repeats the whole sign-off.
+the leakage recovery missed the TT leakage target of release 1.1. The next two
+commits changed the recovery and the port buffers, and run r11 repeats the
+whole sign-off.
 This run's ``runs/signoff.csv`` was not kept.
 
 Sign-off
@@ -116,6 +117,11 @@ control port (up to 92 um at ``csr_rdata[21]``). The flow now moves each
 buffer or inverter that is alone on a port's net back to its pin after
 global placement (``flow/port_buffers.tcl``), and the repair after placement
 buffers the net behind it.
+
+Correction from run r11: that diagnosis was wrong. With the buffer at its pin
+(2.8 fF) the same arc was still 6.00 ps pessimistic. The cause is the two
+timers' reading of a state-dependent AO32x1 arc on the path
+(``runs/r11_record_11.rst``), and the check's limits were derived again.
 
 Other checks
 ------------
