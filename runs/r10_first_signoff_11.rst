@@ -118,10 +118,12 @@ buffer or inverter that is alone on a port's net back to its pin after
 global placement (``flow/port_buffers.tcl``), and the repair after placement
 buffers the net behind it.
 
-Correction from run r11: that diagnosis was wrong. With the buffer at its pin
-(2.8 fF) the same arc was still 6.00 ps pessimistic. The cause is the two
-timers' reading of a state-dependent AO32x1 arc on the path
-(``runs/r11_record_11.rst``), and the check's limits were derived again.
+Correction from run r11: the buffer's distance does not explain the arc. With
+the buffer at its pin (2.8 fF) the same arc was still 6.00 ps pessimistic, and
+there the cause was the two timers' reading of a state-dependent AO32x1 arc on
+the path (``runs/r11_record_11.rst``); the check's limits were derived again.
+This run's arc was not timed again with the layout tool, so its own cause is
+not confirmed.
 
 Other checks
 ------------

@@ -206,7 +206,8 @@ the layout tool, which writes the views, gives -12.00 ps, the view's figure;
 the check's own timer gives -18.00 ps. On the path's AO32x1 the two read
 28.74 ps and 34.42 ps, from different state-dependent arcs. The view is
 pessimistic by that difference, on the safe side for the top level. Every
-other arc of both views was within 0.58 ps. The check's limits were derived
+other arc of both views was within 0.81 ps (``out_valid`` early at SS), and
+every other setup or hold arc within 0.31 ps. The check's limits were derived
 again from these views: setup and hold arcs fail beyond 6.5 ps of pessimism,
 and clock-to-output arcs keep 1.5 ps, so that a doubled derate, which moves
 them by 11 ps or more, still fails. With those limits the check passed on this
