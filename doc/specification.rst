@@ -680,9 +680,14 @@ check-hold-margins``):
 |                      |                       |                        |                  | memories  |
 +----------------------+-----------------------+------------------------+------------------+-----------+
 
-The margins before routing cover 99% of the register ends, rounded up. They
-need not cover the largest change, because the repair after routing works on
-extraction and mends the rest. That last margin must cover the largest change
+The margins before routing cover 99% of the register ends, rounded up, on the
+layouts they were derived from. On the layout of release 1.1 (run r11) 99% of
+the register ends moved by up to 7.4 ps from the placement estimate and 8.3 ps
+from the global-route estimate, above the 7 ps margins, while the margin after
+routing still covered the largest change (4.5 ps at registers, 10.7 ps at
+memory inputs) and sign-off's hold passed. The earlier margins need not cover
+the largest change, because the repair after routing works on extraction and
+mends the rest. That last margin must cover the largest change
 at every end, so it is 6 ps at registers and 12 ps at the memories' inputs,
 whose long input wires the router's extraction reads better than sign-off. The
 layout mode of the constraints carries the memories' extra 6 ps as hold
@@ -698,12 +703,13 @@ Vt plan and leakage recovery
 Synthesis and the layout repairs choose each cell's flavour from RVT, LVT and
 SLVT by timing, so RVT is the base flavour and the faster ones stand only on
 paths that need them. SLVT must stay within 28% of the cells at closure. The
-closed block before recovery has 72.6% RVT, 14.3% LVT and 13.1% SLVT cells
-(run r07), and 86.8% RVT, 9.7% LVT and 3.4% SLVT after recovery. The ASAP7
-flavours share footprints, so a swap never moves a cell.
+closed block before recovery has 70.1% RVT, 20.9% LVT and 9.0% SLVT cells
+(release 1.1, run r11), and 83.2% RVT, 14.7% LVT and 2.2% SLVT after recovery.
+The ASAP7 flavours share footprints, so a swap never moves a cell.
 
 Leakage recovery is a scripted ECO on the closed, routed database. It swaps
-cells to RVT in order of slack, keeps placement and routing, and has its own
+logic cells and then flip-flops to RVT in order of slack, times every swapped
+flip-flop for hold at FF, keeps placement and routing, and has its own
 sign-off configuration with the same limits and a frozen table. It must reach
 at least 35% RVT cells with SLVT still within 28%, and no new setup or hold
 violation at either corner. TT leakage and the Vt mix are recorded before and

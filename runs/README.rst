@@ -100,3 +100,33 @@ run and is written by the sign-off command's ``--record`` option.
      - 0
      - 86,907
      - 13,299 of cells in a core of 82,153
+   * - `r09 hold buffers at their cause <r09_hold_buffers.rst>`_
+     - 08d09b6
+     - trials t1 to t11 to GDS, sign-off's slack and electrical checks on t4, t7 to t11
+     - +35.2 (t11, sign-off)
+     - 0.0
+     - +5.1 at FF (t11)
+     - 0 router violations
+     - not run
+     - 77,535 (t11)
+     - not recorded
+   * - `r10 first whole sign-off of the new flow <r10_first_signoff_11.rst>`_
+     - 08d09b6
+     - make signoff, SIGNOFF PASS for both configurations, hand-off check failed, TT leakage target missed
+     - +35.2 routed, +2.4 recovered
+     - 0.0
+     - +5.1 routed, +4.7 recovered, at FF
+     - 0 router violations
+     - 0
+     - 77,535
+     - 12,606 of cells in a core of 82,153
+   * - `r11 release 1.1 flow, figures recorded <r11_record_11.rst>`_
+     - bfe00da
+     - make signoff with --record, SIGNOFF PASS for both configurations, hand-off check failed on the old limit
+     - +27.1 routed, +2.1 recovered
+     - 0.0
+     - +5.5 routed, +5.4 recovered, at FF
+     - 0 router violations
+     - 0
+     - 76,914
+     - 12,482 of cells in a core of 82,153

@@ -67,15 +67,15 @@ Leakage: flip-flops in SLVT
 The per-instance power of sign-off (``power/instances.tsv``) of both routed
 layouts, SS leakage in mW:
 
-=====================  ============  ============
-cells                  r08, routed   r10, routed
-=====================  ============  ============
-flip-flops, SLVT       625, 0.131    1,147, 0.242
-flip-flops, LVT        1,421, 0.044  1,371, 0.039
-logic, SLVT            10,724, 0.602 10,102, 0.580
-logic, LVT             9,919, 0.086  11,201, 0.097
-hold buffers (RVT)     10,863, 0.011 1,187, 0.002
-=====================  ============  ============
+=====================  ==============  ==============
+cells                  r08, routed     r10, routed
+=====================  ==============  ==============
+flip-flops, SLVT       625, 0.131      1,147, 0.242
+flip-flops, LVT        1,421, 0.044    1,371, 0.039
+logic, SLVT            10,724, 0.602   10,102, 0.580
+logic, LVT             9,919, 0.086    11,201, 0.097
+hold buffers (RVT)     10,863, 0.011   1,187, 0.002
+=====================  ==============  ==============
 
 The repair had put twice as many flip-flops in SLVT (lane query, key, value and
 accumulator registers, normalizer operands), and the recovery left every
