@@ -10,7 +10,8 @@ in the Euporie-SWA interface, and the design behind them in the Euporie-SWA
 specification.
 
 Every figure below names the run that produced it. The figures are those of
-release 1.1. Run r11 is its routed layout, and the recovery of run r11 is the
+release 1.1, whose release run r12 repeated every one of them. Run r11 is its
+routed layout, and the recovery of run r11 is the
 leakage recovery applied to it. The recovery swaps threshold-voltage flavours
 of logic cells and flip-flops. Every placement, pin and wire of the routed
 layout stays as it was, and the clock tree cells are left alone. The clock

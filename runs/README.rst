@@ -130,3 +130,13 @@ run and is written by the sign-off command's ``--record`` option.
      - 0
      - 76,914
      - 12,482 of cells in a core of 82,153
+   * - `r12 release 1.1 <r12_release_11.rst>`_
+     - 7b103ed
+     - make signoff with the release bars, SIGNOFF PASS for both configurations
+     - +27.1 routed, +2.1 recovered
+     - 0.0
+     - +5.5 routed, +5.4 recovered, at FF
+     - 0 router violations
+     - 0
+     - 76,914
+     - 12,482 of cells in a core of 82,153
