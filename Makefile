@@ -46,7 +46,7 @@ FLOW = SDC_MODE=$(FLOW_SDC_MODE) PROJECT_SDC=$(SDC_FILE) SCAN_CHAIN_FILE=$(abspa
 # Inputs of each stage, apart from the stage before
 FLOW_COMMON = $(SDC_FILE) $(PROJECT_DIR)/tools/tools.mk
 PLACE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk macro_place.tcl m7_bands.tcl m7_reservation.tcl pdn.tcl pins.tcl \
-	scan_swap.tcl tapcell.tcl global_place_finish.tcl scan_stitch.tcl port_buffers.tcl scan_chains.tcl)
+	scan_swap.tcl tapcell.tcl global_place_finish.tcl scan_stitch.tcl port_buffers.tcl spare_cells.tcl scan_chains.tcl)
 CTS_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,cts.mk cts_prepare.tcl cts_finish.tcl scan_reorder.tcl scan_chains.tcl)
 GLOBAL_ROUTE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,global_route.mk global_route_prepare.tcl global_route_finish.tcl)
 DETAIL_ROUTE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,detail_route.mk detail_route_finish.tcl route_summary.tcl) $(PROJECT_DIR)/tools/routed_repair.tcl

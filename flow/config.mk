@@ -68,6 +68,24 @@ export SCAN_STRIPE_WIDTH = 5.0
 export SCAN_PORT_BUFFER = BUFx4f_ASAP7_75t_R
 export SCAN_ENABLE_TREE = BUFx4f_ASAP7_75t_R 16 BUFx8_ASAP7_75t_R 16 BUFx12f_ASAP7_75t_R 16 BUFx16f_ASAP7_75t_R 16
 
+# Spare cells after global placement, as the specification's spare plan sets them ("Spare cells"): a staggered grid
+# with its columns on the pin channels' centres and a row on the corridor's centre line. Each island entry is
+# kind, master, count and the level its inputs are tied to.
+export SPARE_PITCH_X = 42.43
+export SPARE_PITCH_Y = 21.0
+export SPARE_ORIGIN_X = 44.05
+export SPARE_ORIGIN_Y = 119.745
+export SPARE_NUDGE = 4.0
+export SPARE_ISLAND_ROWS = 3
+export SPARE_PLANNED_ISLANDS = 47
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R L
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R H
+export SPARE_ISLAND = ff SDFHx1_ASAP7_75t_R 2 lo  tielo TIELOx1_ASAP7_75t_R 1 -  tiehi TIEHIx1_ASAP7_75t_R 1 - \
+	nand NAND2x1_ASAP7_75t_R 4 lo  nor NOR2x1_ASAP7_75t_R 4 hi  inv INVx1_ASAP7_75t_R 4 hi \
+	ao AO21x1_ASAP7_75t_R 2 hi  oa OA21x2_ASAP7_75t_R 2 lo  xor XOR2x1_ASAP7_75t_R 1 hi  buf BUFx2_ASAP7_75t_R 1 lo
+# Reach from a register's centre to an island's centre, in um, as the sum of the x and y distances
+export SPARE_REACH = 42.5
+
 # Extra hold margins at the memories' inputs and at the data inputs in the layout mode, on top of each stage's own
 export LAYOUT_MEMORY_HOLD_MARGIN = 6
 export LAYOUT_PORT_HOLD_MARGIN = 8
