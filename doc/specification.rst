@@ -714,3 +714,94 @@ sign-off configuration with the same limits and a frozen table. It must reach
 at least 35% RVT cells with SLVT still within 28%, and no new setup or hold
 violation at either corner. TT leakage and the Vt mix are recorded before and
 after, and the SRAM part of each leakage figure is marked as an estimate.
+
+Spare cells
+-----------
+
+The base layers hold spare cells, so that a logic fix found after they are made
+can be built by new metal and via masks alone. The plan covers one fix at a
+time of up to two flip-flops and about 20 gates inside one unit. Typical fixes
+are a new status bit with its set, clear and read logic in the control port,
+or a changed decode in the sequencer, the sorter or the control port. A fix
+that needs more cells, cells from two distant places, or a faster flavour
+than the spares have is a respin.
+
+An island holds the cells of one such fix:
+
++------------------------+-------+--------------+--------------------------------------------+
+| cell                   | count | inputs tied  | use in a fix                               |
++========================+=======+==============+============================================+
+| ``SDFHx1_ASAP7_75t_R`` | 2     | low          | the fix's registers                        |
++------------------------+-------+--------------+--------------------------------------------+
+| ``NAND2x1_ASAP7_75t_R``| 4     | low          | decode terms, the reset term of a register |
++------------------------+-------+--------------+--------------------------------------------+
+| ``NOR2x1_ASAP7_75t_R`` | 4     | high         | decode terms                               |
++------------------------+-------+--------------+--------------------------------------------+
+| ``INVx1_ASAP7_75t_R``  | 4     | high         | polarity                                   |
++------------------------+-------+--------------+--------------------------------------------+
+| ``AO21x1_ASAP7_75t_R`` | 2     | high         | set and hold terms, a read mux             |
++------------------------+-------+--------------+--------------------------------------------+
+| ``OA21x2_ASAP7_75t_R`` | 2     | low          | clear and enable terms                     |
++------------------------+-------+--------------+--------------------------------------------+
+| ``XOR2x1_ASAP7_75t_R`` | 1     | high         | a compare or a changed polarity            |
++------------------------+-------+--------------+--------------------------------------------+
+| ``BUFx2_ASAP7_75t_R``  | 1     | low          | a longer net, or a hold fix                |
++------------------------+-------+--------------+--------------------------------------------+
+| ``TIELOx1_ASAP7_75t_R``| 1     |              | ties the island's low inputs, a constant 0 |
++------------------------+-------+--------------+--------------------------------------------+
+| ``TIEHIx1_ASAP7_75t_R``| 1     |              | ties the island's high inputs, a constant 1|
++------------------------+-------+--------------+--------------------------------------------+
+
+That is 22 cells, 18 of them gates. The flip-flop is the design's own kind,
+which most of its registers use. The gates have the smallest drive, because a
+fix's nets stay within the reach given below and small gates load the fix's
+fan-in least. The kit has OA21 at x2 only. Every
+spare is RVT, because a metal fix cannot change a flavour later, unused spares
+leak for the life of the part, and RVT is the product's base flavour. A fix
+whose path needs LVT or SLVT speed is therefore not a metal fix. Each gate's
+inputs are tied to the level at which the cell leaks least in the kit's TT
+library (a NAND2x1 leaks 54 pW with both inputs low and 101 pW with both high,
+a NOR2x1 31 pW with both high and 107 pW with both low). A flip-flop's data,
+scan and clock pins are tied low, which keeps it out of every clock tree and
+gives the timer a constant clock pin. All outputs are left open.
+
+The islands stand on a staggered grid over the standard-cell area. Its columns
+are 42.43 um apart, half the pitch of the region-buffer pairs, so that they run
+down the middle of the three pin channels. Its rows are 21.0 um apart, one on
+the corridor's centre line, and every other row is offset by half a column. In
+open areas this grid puts every point within 21.2 um of an island, measured as
+the sum of the x and y distances. A grid point whose island would fall on a
+macro or its halo is dropped, and an island may move up to 4 um to clear a tap
+cell or a halo. Of the 88 points over the core, 47 hold an island, which makes
+1,034 spare cells, about 1.3% of the placed cells. An island is 2.862 um wide
+and four rows tall.
+
+A fix takes its cells from islands within 42.5 um of the registers it changes,
+measured from cell centre to island centre as the sum of the x and y
+distances. That is the distance between neighbouring grid points (42.2 um),
+rounded up, so that a register standing where the grid lost its island
+beside a macro still reaches the islands around that point. Every register of
+the block must have an island within that reach.
+A spare flip-flop that a fix uses gets its clock by moving its clock pin from
+the tie net to the nearest leaf net of its unit's clock tree. The leaves'
+sink clusters are at most 40 um across, so one lies within reach. Its scan
+input and scan enable stay tied low, so the new register is outside the scan
+chains. All logic takes the synchronized reset synchronously (section Clocks,
+resets and test), so the fix gates the new register's data with its unit's
+reset net through a spare NAND2 or OA21. The changed layout must then meet
+every target of this specification again: setup at SS and hold at SS and FF
+in both modes, the 70 ps clock transition at the leaf that takes the new clock
+pin, the port budgets where the fix touches a port register, and a sign-off
+whose frozen table keeps the base layers. A hold miss on the fix is mended with
+the island's buffer.
+
+The layout creates the islands after global placement, locked in place. The
+logic spares, the tie cells and their nets are dont_touch, so that repair,
+resizing and buffer removal leave them alone. The spare flip-flops are left
+free of dont_touch, because the tree builder stops on a dont_touch flip-flop,
+and they stay out of the tree by their tied clock pins. The scan chains are
+stitched before the islands exist and are ordered again only along their own
+registers, the hold buffer census counts only the hold repair's buffers, and
+the leakage recovery swaps only LVT and SLVT cells. ``make check-spares``
+compares every spare of the routed and the recovered layout with the placed
+layout and reports each unit's reach.
