@@ -22,9 +22,19 @@ capacitance limit. A slower flip-flop has its own hold time and a slightly
 smaller clock pin, so every swapped flip-flop is then timed for hold at FF in
 the func and shift modes, each in a session of its own, and its swap is undone
 if a data input comes within 2 ps of hold. The written layout is timed again in
-fresh sessions: setup at SS, which must agree with the recovery's own timing
-within 1 ps at each of the worst 100 endpoints, and hold at FF in both modes,
-which must stay at or above the lower of 2 ps and the routed layout's. The run
+fresh sessions. Its setup at SS must agree with the recovery's own timing
+within 1 ps at every endpoint whose slack is within 12 ps of the worst, which
+is the 2 ps setup margin and 10 ps more. Its hold at FF in both modes must stay
+at or above the lower of 2 ps and the routed layout's hold. The port budgets
+count from the register nearest the mean clock arrival, and a flip-flop swap
+can move that to another register on another branch of the tree, so the
+recovery reads the constraints again after every flip-flop swap. You can run
+either final check by itself on written files: with ``ECO_VERIFY=hold`` the
+script times ``ECO_VERIFY_DEF`` against ``ECO_START_DEF`` at FF, and with
+``ECO_VERIFY=agreement`` it compares the endpoint files ``ECO_VERIFY_SESSION``
+and ``ECO_VERIFY_FRESH``. ``make check-eco-hold-fault`` and ``make
+check-eco-agreement-fault`` run them on bad inputs made from the recovered
+layout, and both must fail. The run
 record ``runs/r05_eco_timing.rst`` derives the 2 ps setup margin. Release 1.0
 swapped no flip-flop; the recovery took them in from release 1.1 on, when the
 layout repairs had left twice as many flip-flops in SLVT

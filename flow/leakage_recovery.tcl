@@ -85,6 +85,7 @@ set output_arcs [dict create]
 # drops every net's parasitics, so the SPEF is read again.
 proc swap_cells {changes} {
     set rebuild 0
+    set flops 0
     dict for {name master} $changes {
         set from [get_property [get_cells $name] ref_name]
         if {![replace_cell $name $master]} {
@@ -93,14 +94,28 @@ proc swap_cells {changes} {
         if {[output_arcs $from] || [output_arcs $master]} {
             set rebuild 1
         }
+        if {[[[ord::get_db] findMaster $master] isSequential]} {
+            set flops 1
+        }
     }
     if {$rebuild} {
         sta::network_changed_non_sdc
         read_spef -corner ss $::spef
         incr ::rebuilds
     }
+
+    # Read the constraints again after a flip-flop swap, because the port budgets count from the register
+    # nearest the mean clock arrival, and a flip-flop's clock pin moves that arrival. With the routed layout's
+    # register kept, the session read scan outputs from 10.5 ps worse to 7.4 ps better than a fresh session of
+    # the recovered layout, whose register sits on another branch of the tree and so has another reconvergence
+    # credit.
+    if {$flops} {
+        read_constraints $::env(SDC_MODE)
+        incr ::constraint_reads
+    }
 }
 set rebuilds 0
+set constraint_reads 0
 
 # Write the setup slack in ps of every constrained endpoint
 proc write_endpoints {path} {
@@ -120,6 +135,10 @@ proc read_endpoints {path} {
     set file [open [need_file $path]]
     while {[gets $file line] >= 0} {
         lassign [split $line \t] name slack
+        if {[llength [split $line \t]] != 2 || ![string is double -strict $slack]} {
+            close $file
+            error "cannot read the line '$line' of $path"
+        }
         dict set slacks $name $slack
     }
     close $file
@@ -315,7 +334,6 @@ proc repair_round {round setup_margin} {
 # Read the cell and memory Liberty of one corner, the layout, that corner's parasitics if asked and the
 # constraints in a sign-off mode
 proc read_design {corners def_file {parasitics 1} {mode func}} {
-    set project [file normalize [file join [file dirname $::script] ..]]
     set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
     set memories {fakeram7_256x256 fakeram7_256x32 fakeram7_64x256 fakeram_256x128}
     set lib_dir $platform/lib/NLDM
@@ -355,9 +373,14 @@ proc read_design {corners def_file {parasitics 1} {mode func}} {
         read_spef -corner $scene $::spef
     }
     progress "reading the constraints in $mode mode"
+    read_constraints $mode
+}
+
+# Read the constraints in a sign-off mode
+proc read_constraints {mode} {
     set ::env(SDC_MODE) $mode
     set ::clock_tree_built 1
-    source [need_file $project/constraints/euporie_swa.sdc]
+    source [need_file [file normalize [file join [file dirname $::script] .. constraints euporie_swa.sdc]]]
     set_propagated_clock [all_clocks]
 }
 
@@ -394,6 +417,16 @@ proc check {} {
             puts [format "check: hold_instance %s %.4f" $name $slack]
             incr listed
         }
+
+        # List the worst hold paths, from the worst
+        set ends [find_timing_paths -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1]
+        set ranked [lsort -real -index 0 [lmap end $ends {
+            list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+                [get_full_name [get_property $end endpoint]]
+        }]]
+        foreach entry [lrange $ranked 0 9] {
+            puts [format "check: hold_path %.4f %s %s" {*}$entry]
+        }
         puts [format "check: hold %.4f instances %d" $hold $listed]
         return 0
     }
@@ -416,7 +449,8 @@ proc start_check {def_file corner endpoints threads {mode func} {instances ""}} 
     open "|$command 2>@1" r
 }
 
-# Wait for a check and return {setup over_limit leakage_ss status} at SS, or {leakage_tt status} at TT
+# Wait for a check and return {setup over_limit leakage_ss status} at SS, {leakage_tt status} at TT, or
+# {hold instance_slacks status worst_path} at FF
 proc finish_check {channel label log_file} {
     set text [read $channel]
     set status 0
@@ -444,9 +478,144 @@ proc finish_check {channel label log_file} {
         if {[dict size $slacks] != $count} {
             error "the hold check of the $label layout listed [dict size $slacks] of $count instances, see $log_file"
         }
-        return [list $hold $slacks $status]
+        if {![regexp -line {^check: hold_path \S+ (\S+) (\S+)$} $text -> start end]} {
+            error "the hold check of the $label layout listed no path, see $log_file"
+        }
+        return [list $hold $slacks $status "$start to $end"]
     }
     error "the check of the $label layout gave no result, see $log_file"
+}
+
+# Time hold at FF of the routed and the recovered layout in both modes, each in a session of its own, and
+# return {failures hold_before hold_after}. The recovered layout must stay at or above the lower of the hold
+# margin and the routed layout's hold.
+proc hold_at_ff {start_def final_def out threads hold_margin} {
+    progress "timing hold at FF of both layouts in fresh sessions"
+    set none [open $out/no_instances.txt w]
+    close $none
+    set failures {}
+    set hold_before [dict create]
+    set hold_after [dict create]
+    foreach mode {func shift} {
+        set routed_check [start_check $start_def ff "" $threads $mode $out/no_instances.txt]
+        set final_check [start_check $final_def ff "" $threads $mode $out/no_instances.txt]
+        lassign [finish_check $routed_check "routed" $out/check_routed_ff_$mode.log] hold unused routed_status
+        dict set hold_before $mode $hold
+        lassign [finish_check $final_check "final" $out/check_final_ff_$mode.log] hold unused final_status path
+        dict set hold_after $mode $hold
+        progress [format "hold at FF in %s mode: %.1f ps as routed, %.1f ps recovered, from %s" \
+            $mode [dict get $hold_before $mode] $hold $path]
+        if {$routed_status || $final_status} {
+            lappend failures "the hold check at FF in $mode mode failed, see $out/check_routed_ff_$mode.log and $out/check_final_ff_$mode.log"
+        }
+        set floor [expr {min([dict get $hold_before $mode], $hold_margin)}]
+        if {$hold < $floor} {
+            lappend failures [format "hold at FF in %s mode is %.1f ps, under %.1f ps, from %s" $mode $hold $floor $path]
+        }
+    }
+    list $failures $hold_before $hold_after
+}
+
+# Compare the session's endpoint slacks with the fresh session's and return {failures summary}. Every endpoint
+# whose fresh slack is within the setup margin and 10 ps more of the worst must agree within the limit, and
+# the others are only counted.
+proc agreement {session_file fresh_file setup_margin limit} {
+    set session [read_endpoints $session_file]
+    set fresh [read_endpoints $fresh_file]
+    set failures {}
+    set ranked {}
+    set unmatched 0
+    dict for {name slack} $fresh {
+        if {[dict exists $session $name]} {
+            lappend ranked [list $name $slack [expr {[dict get $session $name] - $slack}]]
+        } else {
+            incr unmatched
+        }
+    }
+    if {![llength $ranked]} {
+        error "no endpoint of $fresh_file is in $session_file"
+    }
+    if {$unmatched || [dict size $session] != [dict size $fresh]} {
+        lappend failures "the session times [dict size $session] endpoints and the fresh session [dict size $fresh], $unmatched unmatched"
+    }
+
+    # Judge the endpoints near the worst
+    set ranked [lsort -real -index 1 $ranked]
+    set edge [expr {[lindex $ranked 0 1] + $setup_margin + 10}]
+    set judged 0
+    set off 0
+    set gap 0.0
+    set gap_name [lindex $ranked 0 0]
+    foreach entry $ranked {
+        lassign $entry name slack difference
+        if {$slack > $edge} break
+        incr judged
+        if {abs($difference) > abs($gap)} {
+            set gap $difference
+            set gap_name $name
+        }
+        if {abs($difference) > $limit} {
+            incr off
+        }
+    }
+    if {$off} {
+        lappend failures [format "the session's slack is off the fresh session's by more than %s ps at %d of the %d endpoints\
+            up to %.1f ps, by %+.2f ps at %s" $limit $off $judged $edge $gap $gap_name]
+    }
+
+    # Count the rest
+    set optimism [tcl::mathfunc::max 0.0 {*}[lmap entry $ranked {lindex $entry 2}]]
+    set apart [llength [lmap entry $ranked {if {abs([lindex $entry 2]) <= $limit} continue; set entry}]]
+    set summary [format "session against fresh: %d endpoints up to %.1f ps within %.4f ps, all within %.4f ps optimistic,\
+        %d over %s ps" $judged $edge [expr {abs($gap)}] $optimism $apart $limit]
+    list $failures $summary
+}
+
+# Run one of the final checks by itself on written files: ECO_VERIFY=hold times ECO_VERIFY_DEF and
+# ECO_START_DEF at FF, and ECO_VERIFY=agreement compares the endpoint files ECO_VERIFY_SESSION and
+# ECO_VERIFY_FRESH
+proc verify {} {
+    set check [setting ECO_VERIFY]
+    set out [file normalize [setting ECO_DIR]]
+    file mkdir $out
+    set lines {}
+    switch -- $check {
+        hold {
+            set start_def [need_file [file normalize [setting ECO_START_DEF]]]
+            set final_def [need_file [file normalize [setting ECO_VERIFY_DEF]]]
+            set threads [expr {max(1, [setting ECO_THREADS 8] / 2)}]
+            set hold_margin [setting ECO_HOLD_MARGIN 2]
+            lassign [hold_at_ff $start_def $final_def $out $threads $hold_margin] failures hold_before hold_after
+            lappend lines "Routed $start_def, recovered $final_def, hold margin $hold_margin ps"
+            lappend lines [format "%-30s %10s %10s" "" before after]
+            foreach mode {func shift} {
+                lappend lines [format "%-30s %10.1f %10.1f" "hold FF $mode, fresh session (ps)" \
+                    [dict get $hold_before $mode] [dict get $hold_after $mode]]
+            }
+        }
+        agreement {
+            set session_file [file normalize [setting ECO_VERIFY_SESSION]]
+            set fresh_file [file normalize [setting ECO_VERIFY_FRESH]]
+            lassign [agreement $session_file $fresh_file [setting ECO_SETUP_MARGIN 2] [setting ECO_AGREEMENT 1]] \
+                failures summary
+            lappend lines "Session $session_file, fresh $fresh_file" $summary
+        }
+        default {
+            error "ECO_VERIFY is $check, expected hold or agreement"
+        }
+    }
+    foreach failure $failures {
+        lappend lines "FAIL $failure"
+    }
+    if {![llength $failures]} {
+        lappend lines "PASS"
+    }
+    set report [open $out/verify_$check.txt w]
+    puts $report [join $lines "\n"]
+    close $report
+    puts [join $lines "\n"]
+    progress "report in $out/verify_$check.txt"
+    expr {[llength $failures] ? 1 : 0}
 }
 
 proc run {} {
@@ -703,52 +872,13 @@ proc run {} {
     set leakage_after [dict create tt $tt_after ss $ss_after]
 
     # Time hold at FF of both layouts in both modes
-    progress "timing hold at FF of both layouts in fresh sessions"
-    set none [open $out/no_instances.txt w]
-    close $none
-    set hold_before [dict create]
-    set hold_after [dict create]
-    foreach mode {func shift} {
-        set routed_check [start_check $start_def ff "" $threads $mode $out/no_instances.txt]
-        set final_check [start_check $out/final.def ff "" $threads $mode $out/no_instances.txt]
-        lassign [finish_check $routed_check "routed" $out/check_routed_ff_$mode.log] hold unused routed_status
-        dict set hold_before $mode $hold
-        lassign [finish_check $final_check "final" $out/check_final_ff_$mode.log] hold unused final_status
-        dict set hold_after $mode $hold
-        if {$routed_status || $final_status} {
-            lappend failures "the hold check at FF in $mode mode failed, see $out/check_routed_ff_$mode.log and $out/check_final_ff_$mode.log"
-        }
-        set floor [expr {min([dict get $hold_before $mode], $hold_margin)}]
-        if {$hold < $floor} {
-            lappend failures [format "hold at FF in %s mode is %.1f ps, under %.1f ps" $mode $hold $floor]
-        }
-    }
+    lassign [hold_at_ff $start_def $out/final.def $out $threads $hold_margin] hold_failures hold_before hold_after
+    lappend failures {*}$hold_failures
 
-    # Compare the session's endpoint slacks with the fresh session's, over the worst 100 there and over all
-    set session [read_endpoints $out/endpoints_session.tsv]
-    set fresh [read_endpoints $out/endpoints_final.tsv]
-    set ranked {}
-    set unmatched 0
-    dict for {name slack} $fresh {
-        if {[dict exists $session $name]} {
-            lappend ranked [list $name $slack [expr {[dict get $session $name] - $slack}]]
-        } else {
-            incr unmatched
-        }
-    }
-    if {$unmatched || [dict size $session] != [dict size $fresh]} {
-        lappend failures "the session times [dict size $session] endpoints and the fresh session [dict size $fresh], $unmatched unmatched"
-    }
-    set ranked [lsort -real -index 1 $ranked]
-    set worst_gap 0.0
-    foreach entry [lrange $ranked 0 99] {
-        set worst_gap [expr {max($worst_gap, abs([lindex $entry 2]))}]
-    }
-    set optimism [tcl::mathfunc::max 0.0 {*}[lmap entry $ranked {lindex $entry 2}]]
-    set apart [llength [lmap entry $ranked {if {abs([lindex $entry 2]) <= $agreement} continue; set entry}]]
-    if {$worst_gap > $agreement} {
-        lappend failures [format "the session's slack is %.2f ps off the fresh session's at one of the worst 100 endpoints" $worst_gap]
-    }
+    # Compare the session's endpoint slacks with the fresh session's
+    lassign [agreement $out/endpoints_session.tsv $out/endpoints_final.tsv $setup_margin $agreement] \
+        agreement_failures agreement_line
+    lappend failures {*}$agreement_failures
 
     if {$setup_final < 0} {
         lappend failures [format "setup at SS is %.1f ps in a fresh session" $setup_final]
@@ -781,9 +911,8 @@ proc run {} {
     }
     lappend lines [format "%-30s %10d %10d" "slew or cap violators SS" [llength $pins_routed] [llength $pins_final]]
     lappend lines "  (over a limit, or within [setting ECO_SLEW_MARGIN 1] ps of the slew limit)"
-    lappend lines [format "session against fresh: worst 100 endpoints within %.4f ps, all within %.4f ps optimistic, %d over %s ps" \
-        $worst_gap $optimism $apart $agreement]
-    lappend lines "graph rebuilds after swaps: $::rebuilds"
+    lappend lines $agreement_line
+    lappend lines "graph rebuilds after swaps: $::rebuilds, constraints read again: $::constraint_reads"
     foreach corner {tt ss} {
         lassign [dict get $leakage_before $corner] total_before macro_before
         lassign [dict get $leakage_after $corner] total_after macro_after
@@ -812,6 +941,13 @@ proc run {} {
 set script [file normalize [info script]]
 if {[info exists ::env(ECO_CHECK_DEF)]} {
     if {[catch {check} status]} {
+        puts "leakage_recovery: FAIL, $status"
+        exit 2
+    }
+    exit $status
+}
+if {[info exists ::env(ECO_VERIFY)]} {
+    if {[catch {verify} status]} {
         puts "leakage_recovery: FAIL, $status"
         exit 2
     }
