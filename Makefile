@@ -56,7 +56,8 @@ FINISH_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,finish.mk final_report.tcl scan
 	check-four-state check-four-state-fault check-scan-shift check-scan-shift-fault check-vt-mix check-vt-mix-fault check-clocks \
 	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault check-handoff-arcs-fault handoff-nominal port-margins eco signoff-eco \
 	check-clocks-fault check-scan-shift-clock-fault check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco \
-	hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault
+	hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault check-spares check-spares-fault check-spares-eco \
+	check-eco-hold-fault check-eco-agreement-fault spare-leakage
 .DEFAULT_GOAL := all
 all: place
 
@@ -198,6 +199,30 @@ check-layout: route
 	python3 $(PROJECT_DIR)/scripts/check_m7_bands.py $(ROUTED_DEF)
 	python3 $(PROJECT_DIR)/scripts/check_route.py --name $(SIGNOFF_NAME) --pending signoff/pending \
 		--drc $(FLOW_REPORTS)/5_route_drc.rpt --routing $(ROUTE_SUMMARY) $(FINAL_TIMING)
+
+# Spare cells: every island against the plan and against the placed layout, and the reach of the spare flip-flops
+# from every register, by unit
+SPARES_DIR = $(BUILD)/spares
+CHECK_SPARES = python3 $(PROJECT_DIR)/scripts/check_spares.py --island '$(SPARE_ISLAND)' \
+	--planned-islands $(SPARE_PLANNED_ISLANDS) --reach $(SPARE_REACH) --lefs '$(SYNTH_LEFS)'
+check-spares: $(PLACED_DEF) $(ROUTED_DEF)
+	mkdir -p $(SPARES_DIR)
+	$(CHECK_SPARES) $(PLACED_DEF) --table $(SPARES_DIR)/placed.tsv --summary $(SPARES_DIR)/placed.txt
+	$(CHECK_SPARES) $(ROUTED_DEF) --reference $(PLACED_DEF) --table $(SPARES_DIR)/routed.tsv --summary $(SPARES_DIR)/routed.txt
+
+# The same with the island that most registers rely on removed, and with one spare resized, which must fail (exit 1)
+check-spares-fault: $(PLACED_DEF)
+	mkdir -p $(SPARES_DIR)_fault
+	python3 tests/cases/spare_island_removed.py $(PLACED_DEF) $(SPARES_DIR)_fault/island_removed.def \
+		--island '$(SPARE_ISLAND)' --reach $(SPARE_REACH) --lefs '$(SYNTH_LEFS)'
+	status=0; $(CHECK_SPARES) $(SPARES_DIR)_fault/island_removed.def --table $(SPARES_DIR)_fault/island_removed.tsv \
+		> $(SPARES_DIR)_fault/island_removed.log 2>&1 || status=$$?; grep '^check_spares: [a-z]*: FAIL' $(SPARES_DIR)_fault/island_removed.log; \
+	test $$status -eq 1 && grep -q 'island spare_i[0-9]* is missing' $(SPARES_DIR)_fault/island_removed.log \
+		&& grep -q 'have no spare flip-flop within' $(SPARES_DIR)_fault/island_removed.log
+	python3 tests/cases/spare_resized.py $(PLACED_DEF) $(SPARES_DIR)_fault/resized.def
+	status=0; $(CHECK_SPARES) $(SPARES_DIR)_fault/resized.def --reference $(PLACED_DEF) --table $(SPARES_DIR)_fault/resized.tsv \
+		> $(SPARES_DIR)_fault/resized.log 2>&1 || status=$$?; grep '^check_spares: census' $(SPARES_DIR)_fault/resized.log; \
+	test $$status -eq 1 && grep -q 'NAND2x2_ASAP7_75t_R here and NAND2x1_ASAP7_75t_R in' $(SPARES_DIR)_fault/resized.log
 
 # Project checks of their own
 include $(PROJECT_DIR)/tools/sim.mk
@@ -360,6 +385,40 @@ $(ECO_M7_FILL_SPEF): $(ECO_DEF) $(ROUTED_DEF)
 
 check-m7-fill-eco: $(ECO_M7_FILL_SPEF)
 
+# The recovery's final checks, each by itself on written files
+ECO_FINAL_CHECK = ECO_START_DEF=$(FINAL_DEF) ECO_PARASITICS=$(ECO_PARASITICS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_THREADS=$(THREADS) \
+	$(OPENROAD_EXE) -exit -no_splash -no_init -threads 1 $(PROJECT_DIR)/flow/leakage_recovery.tcl
+
+# The hold check at FF with the launching flip-flops of the worst hold paths swapped to SLVT, which must fail on
+# hold (exit 1), not for want of a tool (exit 2)
+check-eco-hold-fault: $(ECO_DEF)
+	mkdir -p $(ECO_DIR)/hold_fault
+	python3 $(PROJECT_DIR)/tests/cases/recovery_hold_fault.py $(ECO_DEF) $(ECO_DIR)/hold_fault/final.def \
+		$(ECO_DIR)/check_final_ff_func.log $(ECO_DIR)/check_final_ff_shift.log
+	status=0; ECO_VERIFY=hold ECO_VERIFY_DEF=$(ECO_DIR)/hold_fault/final.def ECO_DIR=$(ECO_DIR)/hold_fault $(ECO_FINAL_CHECK) \
+		> $(ECO_DIR)/hold_fault/run.log 2>&1 || status=$$?; grep '^FAIL' $(ECO_DIR)/hold_fault/run.log; \
+	test $$status -eq 1 && grep -q '^FAIL hold at FF in func mode is' $(ECO_DIR)/hold_fault/run.log
+
+# The agreement check with one session endpoint past the worst 100 raised by 1.5 ps, which must fail (exit 1)
+check-eco-agreement-fault: $(ECO_DEF)
+	mkdir -p $(ECO_DIR)/agreement_fault
+	python3 $(PROJECT_DIR)/tests/cases/recovery_agreement_shift.py $(ECO_DIR)/endpoints_session.tsv $(ECO_DIR)/endpoints_final.tsv \
+		$(ECO_DIR)/agreement_fault/endpoints_session.tsv --setup-margin $(ECO_SETUP_MARGIN)
+	status=0; ECO_VERIFY=agreement ECO_VERIFY_SESSION=$(ECO_DIR)/agreement_fault/endpoints_session.tsv \
+		ECO_VERIFY_FRESH=$(ECO_DIR)/endpoints_final.tsv ECO_DIR=$(ECO_DIR)/agreement_fault $(ECO_FINAL_CHECK) \
+		> $(ECO_DIR)/agreement_fault/run.log 2>&1 || status=$$?; grep '^FAIL' $(ECO_DIR)/agreement_fault/run.log; \
+	test $$status -eq 1 && grep -q "^FAIL the session's slack is off" $(ECO_DIR)/agreement_fault/run.log
+
+# TT leakage of the spares on the recovered layout, a report for the leakage record
+spare-leakage: $(ECO_DEF)
+	mkdir -p $(ECO_DIR)/spares
+	FLOW_HOME=$(FLOW_HOME) SPARE_LEAKAGE_DEF=$(ECO_DEF) SPARE_LEAKAGE_SDC=$(SDC_FILE) SPARE_LEAKAGE_REPORT=$(ECO_DIR)/spares/leakage.txt \
+	openroad -exit -no_splash -no_init -threads 2 $(PROJECT_DIR)/scripts/spare_leakage.tcl 2>&1 | grep -v '^\[' | tee $(ECO_DIR)/spares/leakage.log
+
+check-spares-eco: $(ECO_DEF) $(PLACED_DEF)
+	mkdir -p $(ECO_DIR)/spares
+	$(CHECK_SPARES) $(ECO_DEF) --reference $(PLACED_DEF) --table $(ECO_DIR)/spares/recovered.tsv --summary $(ECO_DIR)/spares/recovered.txt
+
 # Views for the top from the recovered layout: abstract, a timing view for each corner, netlist, parasitics,
 # constraints and layout
 HANDOFF_DIR = build/handoff
@@ -458,7 +517,7 @@ port-margins: $(ECO_DEF) $(ECO_SIGNOFF_STATUS) $(ECO_M7_FILL_SPEF)
 # layout, the layout rules, equivalence, and the project's checks with their faults
 CI_CHECKS = check-floorplan check-layout equivalence check-four-state check-four-state-fault check-scan-shift \
 	check-scan-shift-fault check-scan-shift-clock-fault check-vt-mix check-vt-mix-fault check-m7-fill check-m7-fill-fault \
-	check-one-lane check-one-lane-fault check-hold-margins-fault
+	check-one-lane check-one-lane-fault check-hold-margins-fault check-spares check-spares-fault
 ci: check-tools
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 	$(MAKE) route
@@ -470,8 +529,10 @@ ci: check-tools
 # whole sign-off of the recovered layout, then the project's own checks on both layouts. Both sign-off runs are
 # made afresh, and the target fails when any part fails.
 SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check-scan-shift check-vt-mix check-clocks \
-	check-clocks-fault check-m7-fill check-one-lane hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault
-ECO_CHECKS = check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco check-handoff \
+	check-clocks-fault check-m7-fill check-one-lane hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault \
+	check-spares check-spares-fault
+ECO_CHECKS = check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco check-spares-eco check-eco-hold-fault \
+	check-eco-agreement-fault spare-leakage check-handoff \
 	check-handoff-fault check-handoff-arcs-fault handoff-nominal port-margins
 signoff: check-tools
 	$(MAKE) gds
