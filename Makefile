@@ -57,7 +57,7 @@ FINISH_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,finish.mk final_report.tcl scan
 	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault check-handoff-arcs-fault handoff-nominal port-margins eco signoff-eco \
 	check-clocks-fault check-scan-shift-clock-fault check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco \
 	hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault check-spares check-spares-fault check-spares-eco \
-	check-eco-hold-fault check-eco-agreement-fault spare-leakage
+	check-eco-hold-fault check-eco-agreement-fault spare-leakage handoff-trace handoff-trace-fault
 .DEFAULT_GOAL := all
 all: place
 
@@ -489,6 +489,25 @@ check-handoff-arcs-fault: handoff $(ROUTED_DEF)
 		|| status=$$?; cat $(HANDOFF_WORK)/arcs_fault/check.log; \
 	test $$status -eq 1 && grep -q 'ps optimistic' $(HANDOFF_WORK)/arcs_fault/check.log
 
+# Each port arc of the views traced step by step, the writer's timing in the layout tool against the check's
+HANDOFF_TRACE = python3 $(PROJECT_DIR)/scripts/handoff_trace.py --cell $(DESIGN_NAME) --def $(ECO_DEF) --sdc $(SDC_FILE) \
+	--layout-lefs '$(SYNTH_LEFS)' --slow-libs '$(call handoff_libs,SS)' --fast-libs '$(call handoff_libs,FF)' \
+	--slow-spef $(HANDOFF_DIR)/$(DESIGN_NAME)_SS.spef --fast-spef $(HANDOFF_DIR)/$(DESIGN_NAME)_FF.spef \
+	--layout-tool '$(OPENROAD_EXE)'
+handoff-trace: handoff $(ECO_DEF)
+	mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_TRACE) --slow $(HANDOFF_DIR)/$(DESIGN_NAME)_SS.lib --fast $(HANDOFF_DIR)/$(DESIGN_NAME)_FF.lib \
+		--work $(HANDOFF_WORK)/trace 2>&1 | tee $(HANDOFF_WORK)/trace.log
+
+# The same on csr_req with the slow view's hold times 1 ps above the writer's timing, which must fail (exit 1)
+handoff-trace-fault: handoff $(ECO_DEF)
+	python3 tests/cases/handoff_trace_shifted_hold.py $(HANDOFF_DIR)/$(DESIGN_NAME)_SS.lib \
+		$(HANDOFF_WORK)/trace_fault/$(DESIGN_NAME)_SS.lib csr_req 1.0
+	status=0; $(HANDOFF_TRACE) --ports csr_req --slow $(HANDOFF_WORK)/trace_fault/$(DESIGN_NAME)_SS.lib \
+		--fast $(HANDOFF_DIR)/$(DESIGN_NAME)_FF.lib --work $(HANDOFF_WORK)/trace_fault \
+		> $(HANDOFF_WORK)/trace_fault/trace.log 2>&1 || status=$$?; cat $(HANDOFF_WORK)/trace_fault/trace.log; \
+	test $$status -eq 1 && grep -q 'slow hold arc of csr_req: the writer' $(HANDOFF_WORK)/trace_fault/trace.log
+
 # The views written without the block's derate against the block itself: how far a nominal view would be optimistic
 handoff-nominal: handoff $(ECO_DEF)
 	python3 $(PROJECT_DIR)/scripts/handoff_nominal.py --cell $(DESIGN_NAME) --def $(ECO_DEF) --sdc $(SDC_FILE) \
@@ -533,7 +552,7 @@ SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check
 	check-spares check-spares-fault
 ECO_CHECKS = check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco check-spares-eco check-eco-hold-fault \
 	check-eco-agreement-fault spare-leakage check-handoff \
-	check-handoff-fault check-handoff-arcs-fault handoff-nominal port-margins
+	check-handoff-fault check-handoff-arcs-fault handoff-nominal handoff-trace handoff-trace-fault port-margins
 signoff: check-tools
 	$(MAKE) gds
 	rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS)

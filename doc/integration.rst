@@ -329,6 +329,19 @@ shifts on ``ctl_clk`` while the others shift on ``clk``. ``scan_en`` and
 ``test_mode`` are held constant in both timing modes, so the timing views carry
 no arc for them.
 
+Spare cells
+-----------
+
+The macro carries 47 islands of spare cells for metal-only fixes, 1,034 cells
+in all, locked in place on a staggered grid over its standard-cell area. Each
+island holds two scan flip-flops, 18 small RVT gates and a tie cell of each
+level, with every input tied and every output open. Their flip-flops have their
+clock pins tied low, so they are on no clock tree, take no clock power and are
+in no scan chain. They add no pin and no timing arc. A fix made with them comes
+to you as new metal and via masks for the macro together with new views, which
+you must take into the top's timing again. The specification, section Spare
+cells, gives the plan and what a fix must meet.
+
 Hand-off views
 --------------
 
@@ -424,15 +437,21 @@ The hand-off check times the port arcs of ten ports in each view, with no
 derate applied, and compares them with the block's own timing of the same paths
 at the same corner, on the same layout and parasitics. It fails where a view is
 more than 2 ps optimistic, or more than 1.5 ps pessimistic on a clock-to-output
-arc or 6.5 ps on a setup or hold time. A missing or doubled derate moves an arc
-by 5.5 ps or more, and a clock-to-output arc by 11 ps or more. The 1.5 ps
+arc or 6.6 ps on a setup or hold time. A missing or doubled derate moves an arc
+by 5.5 ps or more, a clock-to-output arc by 11 ps or more, and a setup or hold
+time by 7.7 ps or more. The 1.5 ps
 covers the view's tables, which lie up to 0.79 ps above the block at their own
 load points, and the interpolation between load points at the 5 fF of the
-check, up to 0.64 ps (release 1.0, run r08). The 6.5 ps covers a difference
-between the timer that writes the views and the check's own timer on a
-state-dependent cell arc, which made the hold time of ``csr_req`` 6.00 ps
-pessimistic at SS on release 1.1 (run r11); the view is then the safer of the
-two.
+check, up to 0.64 ps (release 1.0, run r08). The 6.6 ps covers the way the
+layout tool, which writes the views, times a gate whose inputs carry one
+signal. It takes them as switching together, which makes the gate faster on
+early paths, where the check's timer takes each input on its own. On one
+AO32x1 behind ``csr_req`` this made the view's hold time of ``csr_req`` 5.74 ps
+(run r10) and 6.00 ps (release 1.1, runs r11 and r12) pessimistic at SS, so the
+view is the safer of the two. The 6.6 ps is that 6.00 ps and the largest
+difference on any other setup or hold arc (0.59 ps), in case a second such gate
+stands on a path. ``make handoff-trace`` traces each port arc step by step on
+both timers.
 
 +--------+----------------------------------------+---------------------------------------+--------------------+
 | corner | largest difference, view against block | release 1.0 (run r08)                 | release 1.1 (run   |

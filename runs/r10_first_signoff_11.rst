@@ -120,10 +120,12 @@ buffers the net behind it.
 
 Correction from run r11: the buffer's distance does not explain the arc. With
 the buffer at its pin (2.8 fF) the same arc was still 6.00 ps pessimistic, and
-there the cause was the two timers' reading of a state-dependent AO32x1 arc on
-the path (``runs/r11_record_11.rst``); the check's limits were derived again.
-This run's arc was not timed again with the layout tool, so its own cause is
-not confirmed.
+there the cause was the two timers' reading of an AO32x1 on the path
+(``runs/r11_record_11.rst``); the check's limits were derived again. Traced
+later with ``make handoff-trace`` (release 1.2's work), 5.67 ps of this run's
+5.74 ps lay on the AO32x1 ``_101350_``, whose A1 input carries ``csr_req`` as
+well: the layout tool times the two inputs as switching together, and the
+check's timer each on its own.
 
 Other checks
 ------------

@@ -204,7 +204,9 @@ The pin now carries 2.8 fF (12.0 fF in r10), so r10's diagnosis, a port buffer
 81 um from its pin, was not the cause. Timing the block's side of the arc with
 the layout tool, which writes the views, gives -12.00 ps, the view's figure;
 the check's own timer gives -18.00 ps. On the path's AO32x1 the two read
-28.74 ps and 34.42 ps, from different state-dependent arcs. The view is
+28.74 ps and 34.42 ps. (Correction from release 1.2's trace: both take the
+same arc, B2 to Y when A1, A2 and A3 are low and B1 high. The layout tool
+takes A1, which also carries ``csr_req``, as switching with B2.) The view is
 pessimistic by that difference, on the safe side for the top level. Every
 other arc of both views was within 0.81 ps (``out_valid`` early at SS), and
 every other setup or hold arc within 0.31 ps. The check's limits were derived

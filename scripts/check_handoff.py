@@ -44,15 +44,22 @@ VIEW_DERATE = (1.0, 1.0)
 # their own load points the writer's tables lie up to 0.79 ps above the block, linear interpolation at 5 fF
 # adds up to 0.64 ps on the widest load step of an early arc, and rounding to 0.01 ps adds 0.01 ps, 1.44 ps
 # in all, so clock-to-output arcs fail beyond 1.5 ps of pessimism.
-# The setup and hold arcs are read at index points of their tables, but they carry the writer's own timing of
-# the paths into the block, and the writer and this check's timer read state-dependent cell arcs differently:
-# on the views of the new flow (runs r10 and r11) csr_req's hold time was 6.00 ps pessimistic at SS and
-# 2.83 ps at FF, because the writer took 28.74 ps for the AO32x1 on its path where this check's timer took
-# 34.42 ps, and every other setup or hold arc was within 0.58 ps. Setup and hold arcs therefore fail beyond
-# 6.5 ps of pessimism. A doubled derate still fails on the clock-to-output arcs, which it moves by 11 ps or more
-# (5% of the shortest, 227.3 ps early to out_data[0] at FF in run r11).
+# The setup and hold arcs are read at index points of their tables, but they carry the layout tool's own timing
+# of the paths into the block, and that tool times two inputs of a gate that carry one signal as switching
+# together, where this check's timer takes each input on its own. Traced arc by arc (scripts/handoff_trace.py),
+# csr_req's hold time was 5.74 ps pessimistic at SS and 2.79 ps at FF in run r10, and 6.00 and 2.83 ps in runs
+# r11 and r12 (one layout). Of each, 5.67 to 5.68 ps at SS and 2.61 to 2.62 ps at FF lay on one AO32x1 (B2 to Y,
+# with A1 also on csr_req), which the layout tool took 5.97 ps (2.75 ps) under its table, and most of the rest on
+# the register's hold time, which the faster slew behind that gate raised by 0.06 to 0.44 ps. Every other setup
+# or hold arc of the three runs was within 0.59 ps (out_ready's setup time at SS in run r10, on an AO33x2 read the
+# same way, and csr_wdata[0]'s hold time there, behind the same AO32x1). Setup and hold arcs therefore fail beyond
+# 6.6 ps of pessimism, the largest traced difference with 0.59 ps allowed for a second such gate on the path. A
+# doubled derate moves every setup and hold arc by 7.7 ps or more, least csr_wdata[0]'s hold time at FF (5% of
+# its 48.6 ps data and 108.7 ps clock path in run r10; 7.8 ps in run r12's views written again with a 10% derate,
+# which failed on all 40 arcs), so it still fails on them, and on the clock-to-output arcs, which it moves by
+# 11 ps or more (5% of the shortest, 227.3 ps early to out_data[0] at FF in run r11).
 OPTIMISM_LIMIT = 2.0
-PESSIMISM_LIMITS = {"late": 1.5, "early": 1.5, "setup": 6.5, "hold": 6.5}
+PESSIMISM_LIMITS = {"late": 1.5, "early": 1.5, "setup": 6.6, "hold": 6.6}
 
 
 class CannotRun(Exception):
