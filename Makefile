@@ -201,8 +201,9 @@ check-layout: route
 		--drc $(FLOW_REPORTS)/5_route_drc.rpt --routing $(ROUTE_SUMMARY) $(FINAL_TIMING)
 
 # Spare cells: every island against the plan and against the placed layout, and the reach of the spare flip-flops
-# from every register, by unit
+# from every register, by unit, from a register's centre to an island's centre as the sum of the x and y distances
 SPARES_DIR = $(BUILD)/spares
+SPARE_REACH = 42.5
 CHECK_SPARES = python3 $(PROJECT_DIR)/scripts/check_spares.py --island '$(SPARE_ISLAND)' \
 	--planned-islands $(SPARE_PLANNED_ISLANDS) --reach $(SPARE_REACH) --lefs '$(SYNTH_LEFS)'
 check-spares: $(PLACED_DEF) $(ROUTED_DEF)

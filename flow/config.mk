@@ -83,8 +83,6 @@ export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R H
 export SPARE_ISLAND = ff SDFHx1_ASAP7_75t_R 2 lo  tielo TIELOx1_ASAP7_75t_R 1 -  tiehi TIEHIx1_ASAP7_75t_R 1 - \
 	nand NAND2x1_ASAP7_75t_R 4 lo  nor NOR2x1_ASAP7_75t_R 4 hi  inv INVx1_ASAP7_75t_R 4 hi \
 	ao AO21x1_ASAP7_75t_R 2 hi  oa OA21x2_ASAP7_75t_R 2 lo  xor XOR2x1_ASAP7_75t_R 1 hi  buf BUFx2_ASAP7_75t_R 1 lo
-# Reach from a register's centre to an island's centre, in um, as the sum of the x and y distances
-export SPARE_REACH = 42.5
 
 # Extra hold margins at the memories' inputs and at the data inputs in the layout mode, on top of each stage's own
 export LAYOUT_MEMORY_HOLD_MARGIN = 6
