@@ -21,8 +21,8 @@ import sys
 
 # Hold time in ps that the sharper data slew can give back. At loads up to 5.76 fF the SDFHx1 output is at most
 # 7.7 ps sharper in SLVT than in RVT at FF, and the kit's SI and D hold tables move by at most 0.57 ps per ps of data
-# slew from 5 to 40 ps.
-ALLOWANCE = 5.0
+# slew from 5 to 40 ps, 4.39 ps in all.
+ALLOWANCE = 4.4
 
 
 def block(text, start):
