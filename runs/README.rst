@@ -140,3 +140,23 @@ run and is written by the sign-off command's ``--record`` option.
      - 0
      - 76,914
      - 12,482 of cells in a core of 82,153
+   * - `r13 spare islands, first layout and trial sign-off <r13_spares_trial.rst>`_
+     - 7f65400 to 8e88637, as working state
+     - make signoff, record failed (setup better than recorded), SIGNOFF PASS for the recovered layout
+     - +42.1 routed, +2.0 recovered
+     - 0.0
+     - +6.3 routed, +6.3 recovered, at FF
+     - 0 router violations
+     - 0
+     - 78,249, of them 1,034 spares
+     - 12,621 of cells in a core of 82,153
+   * - `r14 release 1.2 flow, figures recorded <r14_record_12.rst>`_
+     - e61aced
+     - make signoff with --record, SIGNOFF PASS for both configurations, every project check passed
+     - +42.1 routed, +2.0 recovered
+     - 0.0
+     - +6.3 routed, +6.3 recovered, at FF
+     - 0 router violations
+     - 0
+     - 78,249, of them 1,034 spares
+     - 12,621 of cells in a core of 82,153

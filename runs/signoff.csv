@@ -3,35 +3,35 @@ euporie_swa,bench_group_cycles,16382
 euporie_swa,bench_group_cycles_slow_sink,16384
 euporie_swa,bench_lanes,2
 euporie_swa,bench_region_cycles,73488
-euporie_swa,cell_area_um2,12482.1
+euporie_swa,cell_area_um2,12621.3
 euporie_swa,core_area_um2,82152.9
 euporie_swa,die_area_um2,85342.7
 euporie_swa,excepted_endpoints,348
 euporie_swa,exceptions,10
 euporie_swa,group_cycles_at_two_lanes,16382
-euporie_swa,hold_slack_ns,0.005478
+euporie_swa,hold_slack_ns,0.006338
 euporie_swa,max_delays_ns,10.7407
 euporie_swa,period_ns,0.7407
-euporie_swa,power_mw,162.351
-euporie_swa,setup_slack_ns,0.027102
+euporie_swa,power_mw,162.424
+euporie_swa,setup_slack_ns,0.042127
 euporie_swa,synth_cells,69028
 euporie_swa,timed_endpoints,79074
-euporie_swa,wire_length_um,841585
+euporie_swa,wire_length_um,843284
 euporie_swa_eco,bench_group_cycles,16382
 euporie_swa_eco,bench_group_cycles_slow_sink,16384
 euporie_swa_eco,bench_lanes,2
 euporie_swa_eco,bench_region_cycles,73488
-euporie_swa_eco,cell_area_um2,12482.1
+euporie_swa_eco,cell_area_um2,12621.3
 euporie_swa_eco,core_area_um2,82152.9
 euporie_swa_eco,die_area_um2,85342.7
 euporie_swa_eco,excepted_endpoints,348
 euporie_swa_eco,exceptions,10
 euporie_swa_eco,group_cycles_at_two_lanes,16382
-euporie_swa_eco,hold_slack_ns,0.00536
+euporie_swa_eco,hold_slack_ns,0.006348
 euporie_swa_eco,max_delays_ns,10.7407
 euporie_swa_eco,period_ns,0.7407
-euporie_swa_eco,power_mw,161.573
-euporie_swa_eco,setup_slack_ns,0.002055
+euporie_swa_eco,power_mw,161.538
+euporie_swa_eco,setup_slack_ns,0.002002
 euporie_swa_eco,synth_cells,69028
 euporie_swa_eco,timed_endpoints,79074
-euporie_swa_eco,wire_length_um,841585
+euporie_swa_eco,wire_length_um,843284
