@@ -10,15 +10,16 @@ in the Euporie-SWA interface, and the design behind them in the Euporie-SWA
 specification.
 
 Every figure below names the run that produced it. The figures are those of
-release 1.1, whose release run r12 repeated every one of them. Run r11 is its
-routed layout, and the recovery of run r11 is the
-leakage recovery applied to it. The recovery swaps threshold-voltage flavours
-of logic cells and flip-flops. Every placement, pin and wire of the routed
-layout stays as it was, and the clock tree cells are left alone. The clock
-report of the recovered layout gives the same clock arrivals as that of the
-routed layout within 0.1 ps, at every corner. The hand-off views are those of
-the recovery of run r11. Release 1.0's figures are in the notes of commit
-c99c4de.
+release 1.2, which adds the spare-cell islands to the layout and whose record
+run is r14. Run r14 is its routed layout, and r14 recovery is the leakage
+recovery applied to it. The recovery swaps threshold-voltage flavours of logic
+cells and flip-flops. Every placement, pin and wire of the routed layout stays
+as it was, and the clock tree cells and the spare cells are left alone. The
+clock report of the recovered layout gives the same clock arrivals as that of
+the routed layout within 0.1 ps in ``func`` mode and 0.2 ps in ``shift`` mode,
+at every corner. The hand-off views are those of r14 recovery. Release 1.0's
+figures are in the notes of commit c99c4de, and release 1.1's in those of
+commit a9cbbe7.
 
 Outline and pins
 ----------------
@@ -26,14 +27,14 @@ Outline and pins
 +---------------------------+------------------------------------------+------+
 | item                      | value                                    | run  |
 +===========================+==========================================+======+
-| die                       | 356.352 x 239.490 um                     | r11  |
+| die                       | 356.352 x 239.490 um                     | r14  |
 +---------------------------+------------------------------------------+------+
-| core                      | 350.946 x 234.090 um, 2.7 um inside the  | r11  |
+| core                      | 350.946 x 234.090 um, 2.7 um inside the  | r14  |
 |                           | die on every side                        |      |
 +---------------------------+------------------------------------------+------+
 
 Each pin is a rectangle 0.084 um deep and 0.024 um wide at the die edge, as the
-LEF of the recovery of run r11 gives them.
+LEF of r14 recovery gives them.
 
 +------------+-----------------------------------------+-------+-------+--------------------------+
 | edge       | ports                                   | pins  | layer | span                     |
@@ -41,8 +42,8 @@ LEF of the recovery of run r11 gives them.
 | west       | ``in_valid``, ``in_ready``,             | 162   | M4    | y = 88.704 to 150.744 um |
 |            | ``in_data``, ``in_coord``               |       |       |                          |
 +------------+-----------------------------------------+-------+-------+--------------------------+
-| east       | ``out_valid``, ``out_ready``,           | 138   | M4    | y = 107.808 to           |
-|            | ``out_data``, ``out_index``             |       |       | 150.744 um               |
+| east       | ``out_valid``, ``out_ready``,           | 138   | M4    | y = 88.704 to 150.648 um |
+|            | ``out_data``, ``out_index``             |       |       |                          |
 +------------+-----------------------------------------+-------+-------+--------------------------+
 | north      | ``csr_*``, ``clk``, ``ctl_clk``,        | 119   | M5    | x = 63.168 to 200.760 um |
 |            | ``rst_n``, ``ctl_rst_n``, ``scan_*``,   |       |       |                          |
@@ -59,27 +60,27 @@ rather than blocking whole layers, together with the M7 guard tracks described
 below. The obstruction section also carries the cells' threshold-voltage
 implant layers, which routing ignores.
 
-+-------+------------------------------------------+
-| layer | obstruction shapes (recovery of run r11) |
-+=======+==========================================+
-| M1    | 35                                       |
-+-------+------------------------------------------+
-| M2    | 740                                      |
-+-------+------------------------------------------+
-| M3    | 7,618                                    |
-+-------+------------------------------------------+
-| M4    | 5,385                                    |
-+-------+------------------------------------------+
-| M5    | 7,330                                    |
-+-------+------------------------------------------+
-| M6    | 3,647                                    |
-+-------+------------------------------------------+
-| M7    | 1,569                                    |
-+-------+------------------------------------------+
-| M8    | 66                                       |
-+-------+------------------------------------------+
-| M9    | 29                                       |
-+-------+------------------------------------------+
++-------+------------------------------------+
+| layer | obstruction shapes (r14 recovery)  |
++=======+====================================+
+| M1    | 35                                 |
++-------+------------------------------------+
+| M2    | 681                                |
++-------+------------------------------------+
+| M3    | 8,094                              |
++-------+------------------------------------+
+| M4    | 5,573                              |
++-------+------------------------------------+
+| M5    | 7,375                              |
++-------+------------------------------------+
+| M6    | 3,839                              |
++-------+------------------------------------+
+| M7    | 1,479                              |
++-------+------------------------------------+
+| M8    | 66                                 |
++-------+------------------------------------+
+| M9    | 29                                 |
++-------+------------------------------------+
 
 Placing the macro under the M7 reservation
 ------------------------------------------
@@ -114,20 +115,21 @@ The hand-off parasitics, and the timing views written from them, were extracted
 with every reserved track filled by a grounded wire of minimum width over the
 core height and the guard tracks empty. The bus therefore adds no load that the
 views do not already carry, and the ports need no re-timing. The table gives
-the effect on the recovery of run r11, timed on OpenROAD's extraction.
-That extraction finds the same setup slack with the bands empty as the
-sign-off of the recovery of run r11 (2.1 ps).
+the effect on r14 recovery, timed on OpenROAD's extraction. With the bands
+empty, that extraction finds 1.8 ps more setup slack than the sign-off of r14
+recovery (2.0 ps), so compare the two slack rows with each other rather than
+with the sign-off.
 
 +-----------------------------------------------+--------------------+--------------+
 | effect of the filled bands at SS              | value              | run          |
 +===============================================+====================+==============+
-| capacitance added                             | 1,126.8 fF over    | r11 recovery |
+| capacitance added                             | 1,123.3 fF over    | r14 recovery |
 |                                               | 10,039 nets, at    |              |
-|                                               | most 1.48 fF a net |              |
+|                                               | most 1.75 fF a net |              |
 +-----------------------------------------------+--------------------+--------------+
-| worst setup slack, bands empty                | 2.1 ps             | r11 recovery |
+| worst setup slack, bands empty                | 3.8 ps             | r14 recovery |
 +-----------------------------------------------+--------------------+--------------+
-| worst setup slack, bands filled               | 1.9 ps             | r11 recovery |
+| worst setup slack, bands filled               | 3.7 ps             | r14 recovery |
 +-----------------------------------------------+--------------------+--------------+
 
 Power
@@ -139,10 +141,10 @@ above.
 +--------+-----------------------------------------------------------------------+--------------+
 | pin    | shapes                                                                | run          |
 +========+=======================================================================+==============+
-| VDD    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r11 recovery |
+| VDD    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r14 recovery |
 |        | x = 6.5 um, each from y = 2.691 to 236.799 um                         |              |
 +--------+-----------------------------------------------------------------------+--------------+
-| VSS    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r11 recovery |
+| VSS    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r14 recovery |
 |        | x = 3.9 um, each from y = 2.691 to 236.799 um                         |              |
 +--------+-----------------------------------------------------------------------+--------------+
 
@@ -156,13 +158,13 @@ so the share applies at both.
 | rail | limit at SS  | drop inside the block  | left for your grid, bumps to  | run          |
 |      |              |                        | the block's M9 straps         |              |
 +======+==============+========================+===============================+==============+
-| VDD  | 3% (18.9 mV) | 0.86% (5.39 mV)        | 2.14% (13.5 mV)               | r11 recovery |
+| VDD  | 3% (18.9 mV) | 1.38% (8.72 mV)        | 1.62% (10.2 mV)               | r14 recovery |
 +------+--------------+------------------------+-------------------------------+--------------+
-| VSS  | 3% (18.9 mV) | 0.86% (5.41 mV)        | 2.14% (13.5 mV)               | r11 recovery |
+| VSS  | 3% (18.9 mV) | 1.22% (7.66 mV)        | 1.78% (11.2 mV)               | r14 recovery |
 +------+--------------+------------------------+-------------------------------+--------------+
 
-The drop is that of the sign-off of the recovery of run r11, which leaves the
-grid of the routed layout unchanged.
+The drop is that of the sign-off of r14 recovery, which leaves the grid of the
+routed layout unchanged.
 
 Clocks
 ------
@@ -180,24 +182,24 @@ port's among them.
 | clock       | corner            | mean (ps) | range (ps)      | spread at the port     | run  |
 |             |                   |           |                 | registers (ps)         |      |
 +=============+===================+===========+=================+========================+======+
-| ``clk``     | SS, 0.63 V, 100 C | 310.5     | 294.7 to 329.3  | -6.7 to +8.1           | r11  |
+| ``clk``     | SS, 0.63 V, 100 C | 292.6     | 273.7 to 316.3  | -18.0 to +17.0         | r14  |
 +-------------+-------------------+-----------+-----------------+------------------------+------+
-| ``clk``     | TT, 0.70 V, 25 C  | 234.4     | 220.1 to 251.0  | -3.5 to +8.0           | r11  |
+| ``clk``     | TT, 0.70 V, 25 C  | 219.8     | 207.2 to 235.5  | -11.6 to +14.3         | r14  |
 +-------------+-------------------+-----------+-----------------+------------------------+------+
-| ``clk``     | FF, 0.77 V, 0 C   | 192.1     | 178.6 to 207.3  | -2.8 to +9.2           | r11  |
+| ``clk``     | FF, 0.77 V, 0 C   | 179.3     | 168.0 to 194.6  | -9.7 to +12.4          | r14  |
 +-------------+-------------------+-----------+-----------------+------------------------+------+
-| ``ctl_clk`` | SS, 0.63 V, 100 C | 164.0     | 160.5 to 166.4  | -3.5 to +2.4           | r11  |
+| ``ctl_clk`` | SS, 0.63 V, 100 C | 178.4     | 175.6 to 180.8  | -2.8 to +2.4           | r14  |
 +-------------+-------------------+-----------+-----------------+------------------------+------+
-| ``ctl_clk`` | TT, 0.70 V, 25 C  | 120.3     | 116.4 to 124.2  | -3.9 to +3.9           | r11  |
+| ``ctl_clk`` | TT, 0.70 V, 25 C  | 135.2     | 129.0 to 139.4  | -6.2 to +4.2           | r14  |
 +-------------+-------------------+-----------+-----------------+------------------------+------+
-| ``ctl_clk`` | FF, 0.77 V, 0 C   | 96.5      | 92.6 to 101.1   | -3.9 to +4.6           | r11  |
+| ``ctl_clk`` | FF, 0.77 V, 0 C   | 111.0     | 102.9 to 116.4  | -8.1 to +5.4           | r14  |
 +-------------+-------------------+-----------+-----------------+------------------------+------+
 
 The figures come from the block's clock report in ``func`` mode on the
-parasitics of the sign-off of the recovery of run r11; its report on the routed
-layout of run r11 differs by 0.1 ps at most. ``clk`` has 17,520 registers and
-the 18 memory clock pins behind 1,097 buffers and inverters and 66 clock gates,
-and ``ctl_clk`` has 88 registers behind 17 and one. The memories are clocked
+parasitics of the sign-off of r14 recovery. Its report on the routed layout of
+r14 differs by 0.1 ps at most. ``clk`` has 17,520 registers and the 18 memory
+clock pins behind 1,102 buffers and inverters and 66 clock gates, and
+``ctl_clk`` has 88 registers behind 20 and one. The memories are clocked
 about 25 ps ahead of their registers, from taps higher in the tree
 (Euporie-SWA specification, section Hold margins).
 
@@ -226,46 +228,46 @@ output with 5 fF and set every minimum delay to 0.
 | and ``test_mode`` in both modes         |      | period      | period       | 22 ps                      |
 +-----------------------------------------+------+-------------+--------------+----------------------------+
 
-The table below gives the block's worst slack on the port paths of the
-recovery of run r11 under these budgets (``make port-margins``). The columns
-with the bands empty were timed on the parasitics of its sign-off, and the
-column with the bands filled on OpenROAD's extraction with every reserved track
-filled, the extraction that the hand-off views carry. The two extractions
-differ by a few picoseconds either way, so take the lower setup figure. The
-``shift`` mode gives the same hold margins at the ports as ``func``. With the
-bands filled, hold was timed at SS only, where it moved by -5.0 to +4.4 ps; it
-was not timed at FF. At an input, a hold
-slack is how far ahead of the block's mean clock arrival your data may change.
-At an output, it is how far your capturing register's clock may lag that mean.
-In both cases your own minimum path delay adds to it, and at an output your
-register's hold time comes off it.
+The table below gives the block's worst slack on the port paths of r14
+recovery under these budgets (``make port-margins``). The columns with the
+bands empty were timed on the parasitics of its sign-off, and the column with
+the bands filled on OpenROAD's extraction with every reserved track filled, the
+extraction that the hand-off views carry. The two extractions differ, and the
+setup figures with the bands filled lie from 1.7 ps below to 12.8 ps above
+those with the bands empty, so take the lower setup figure. The ``shift`` mode
+gives the same hold margins at the ports as ``func``. With the bands filled,
+hold was timed at SS only, where it moved by -1.0 to +7.3 ps, and not at FF.
+At an input, a hold slack is how far ahead of the block's mean clock arrival
+your data may change. At an output, it is how far your capturing register's
+clock may lag that mean. In both cases your own minimum path delay adds to it,
+and at an output your register's hold time comes off it.
 
 +-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
 | ports                                     | setup at SS,     | setup at SS,     | hold at FF,   | hold at FF,   | run            |
 |                                           | func, bands      | func, bands      | func          | shift         |                |
 |                                           | empty            | filled           |               |               |                |
 +===========================================+==================+==================+===============+===============+================+
-| ``in_valid``, ``in_data``, ``in_coord``   | 17.8 ps          | 20.4 ps          | 12.9 ps       | 12.9 ps       | r11 recovery   |
+| ``in_valid``, ``in_data``, ``in_coord``   | 11.6 ps          | 18.3 ps          | 27.0 ps       | 27.0 ps       | r14 recovery   |
 +-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
-| ``in_ready``                              | 19.6 ps          | 22.8 ps          | 99.8 ps       | 99.8 ps       | r11 recovery   |
+| ``in_ready``                              | 43.5 ps          | 56.3 ps          | 93.4 ps       | 93.4 ps       | r14 recovery   |
 +-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
-| ``out_ready``                             | 45.5 ps          | 46.7 ps          | 17.9 ps       | 17.9 ps       | r11 recovery   |
+| ``out_ready``                             | 53.2 ps          | 57.1 ps          | 25.3 ps       | 25.3 ps       | r14 recovery   |
 +-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
-| ``out_valid``, ``out_data``,              | 29.3 ps          | 34.5 ps          | 40.5 ps       | 40.5 ps       | r11 recovery   |
+| ``out_valid``, ``out_data``,              | 4.1 ps           | 15.2 ps          | 30.6 ps       | 30.6 ps       | r14 recovery   |
 | ``out_index``                             |                  |                  |               |               |                |
 +-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
-| ``csr_req``, ``csr_we``, ``csr_addr``,    | 1,882.5 ps       | 1,886.8 ps       | 14.2 ps       | 14.2 ps       | r11 recovery   |
+| ``csr_req``, ``csr_we``, ``csr_addr``,    | 1,663.9 ps       | 1,665.0 ps       | 17.3 ps       | 17.3 ps       | r14 recovery   |
 | ``csr_wdata``                             |                  |                  |               |               |                |
 +-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
-| ``csr_ack``, ``csr_rdata``                | 2,109.1 ps       | 2,109.0 ps       | 83.4 ps       | 83.4 ps       | r11 recovery   |
+| ``csr_ack``, ``csr_rdata``                | 2,085.9 ps       | 2,086.8 ps       | 71.2 ps       | 71.2 ps       | r14 recovery   |
 +-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
-| ``scan_in[0]`` to ``scan_in[15]``         | 69.8 ps          | 67.4 ps          | 17.6 ps       | 17.6 ps       | r11 recovery   |
+| ``scan_in[0]`` to ``scan_in[15]``         | 75.1 ps          | 73.8 ps          | 28.7 ps       | 28.7 ps       | r14 recovery   |
 +-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
-| ``scan_out[0]`` to ``scan_out[15]``       | 13.7 ps          | 11.5 ps          | 39.3 ps       | 39.3 ps       | r11 recovery   |
+| ``scan_out[0]`` to ``scan_out[15]``       | 42.8 ps          | 42.1 ps          | 43.6 ps       | 43.6 ps       | r14 recovery   |
 +-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
-| ``scan_in[16]``                           | 3,320.1 ps       | 3,319.0 ps       | 22.6 ps       | 22.6 ps       | r11 recovery   |
+| ``scan_in[16]``                           | 3,321.2 ps       | 3,319.5 ps       | 17.0 ps       | 17.0 ps       | r14 recovery   |
 +-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
-| ``scan_out[16]``                          | 3,303.2 ps       | 3,300.6 ps       | 57.8 ps       | 57.8 ps       | r11 recovery   |
+| ``scan_out[16]``                          | 3,285.4 ps       | 3,285.3 ps       | 54.8 ps       | 54.8 ps       | r14 recovery   |
 +-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
 
 Resets
@@ -305,29 +307,30 @@ Every flip-flop is a scan flip-flop except the two stages of each synchronizer.
 In shift mode both clocks run at 10 ns, with ``scan_en`` and ``test_mode`` at
 1. In functional use both are tied to 0. ``test_mode`` also bypasses the reset
 synchronizers, so the resets then act directly. The chains were stitched after
-placement and ordered again after the clock tree in run r11, and its recovery,
+placement and ordered again after the clock tree in run r14, and its recovery,
 which swaps flavours only, leaves them unchanged.
 
 +----------+----------------------+--------------------+-------------+----------------------------+------+
 | chains   | ports                | shift clock        | flip-flops  | ``scan_out`` against       | run  |
 |          |                      |                    | each        | ``scan_in``                |      |
 +==========+======================+====================+=============+============================+======+
-| 0 to 9   | ``scan_in[n]``,      | ``clk``            | 1,095       | inverted                   | r11  |
+| 0 to 9   | ``scan_in[n]``,      | ``clk``            | 1,095       | inverted                   | r14  |
 |          | ``scan_out[n]``      |                    |             |                            |      |
 +----------+----------------------+--------------------+-------------+----------------------------+------+
-| 10 to 15 | ``scan_in[n]``,      | ``clk``            | 1,094       | same polarity              | r11  |
+| 10 to 15 | ``scan_in[n]``,      | ``clk``            | 1,094       | same polarity              | r14  |
 |          | ``scan_out[n]``      |                    |             |                            |      |
 +----------+----------------------+--------------------+-------------+----------------------------+------+
-| 16       | ``scan_in[16]``,     | ``ctl_clk``        | 80          | same polarity              | r11  |
+| 16       | ``scan_in[16]``,     | ``ctl_clk``        | 80          | same polarity              | r14  |
 |          | ``scan_out[16]``     |                    |             |                            |      |
 +----------+----------------------+--------------------+-------------+----------------------------+------+
 
-Each of the 17,594 flip-flops passes its bit on inverted, because the kit's
-scan flip-flop has only an inverting output, so a chain of odd length inverts
-from end to end. The longest chains need 1,095 shift cycles, and chain 16
-shifts on ``ctl_clk`` while the others shift on ``clk``. ``scan_en`` and
-``test_mode`` are held constant in both timing modes, so the timing views carry
-no arc for them.
+Each of the 17,594 flip-flops on the chains passes its bit on inverted,
+because the kit's scan flip-flop has only an inverting output, so a chain of
+odd length inverts from end to end. The 94 spare flip-flops are on none of
+them. The longest chains need 1,095 shift cycles, and chain 16 shifts on
+``ctl_clk`` while the others shift on ``clk``. ``scan_en`` and ``test_mode``
+are held constant in both timing modes, so the timing views carry no arc for
+them.
 
 Spare cells
 -----------
@@ -348,19 +351,19 @@ Hand-off views
 +--------------------+-------------------------------------------------------------------------------------+--------------+
 | view               | content                                                                             | run          |
 +====================+=====================================================================================+==============+
-| GDS                | the merged layout after leakage recovery                                            | r11 recovery |
+| GDS                | the merged layout after leakage recovery                                            | r14 recovery |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| LEF                | outline, pins, the M9 supply straps and the obstructions, with the M7 reserved      | r11 recovery |
+| LEF                | outline, pins, the M9 supply straps and the obstructions, with the M7 reserved      | r14 recovery |
 |                    | tracks open and the guard tracks blocked                                            |              |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| gate-level netlist | the netlist after leakage recovery, with the scan chains stitched                   | r11 recovery |
+| gate-level netlist | the netlist after leakage recovery, with the scan chains stitched                   | r14 recovery |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| Liberty            | timing models at SS and at FF, each written in a session of its own, from           | r11 recovery |
+| Liberty            | timing models at SS and at FF, each written in a session of its own, from           | r14 recovery |
 |                    | parasitics extracted with the M7 bands filled                                       |              |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| SPEF               | the parasitics with the M7 bands filled, one extraction for both corners            | r11 recovery |
+| SPEF               | the parasitics with the M7 bands filled, one extraction for both corners            | r14 recovery |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| SDC                | the block's constraints by mode (``func`` and ``shift``)                            | r11 recovery |
+| SDC                | the block's constraints by mode (``func`` and ``shift``)                            | r14 recovery |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
 
 The timing views
@@ -380,32 +383,36 @@ follow the block, but its setup and hold times are optimistic, most of all at
 the ``clk`` inputs. Run r04 gave similar figures (28.7 ps on the hold times at
 SS).
 
-+--------+------------------------------------------------+---------------------------------+------------------+
-| corner | largest optimism of a nominal view derated 5%  | release 1.0 (run r08)           | release 1.1 (run |
-|        |                                                |                                 | r11)             |
-+========+================================================+=================================+==================+
-| SS     | hold times                                     | 28.99 ps (``out_ready``)        | 30.29 ps         |
-|        |                                                |                                 | (``in_data[0]``) |
-+--------+------------------------------------------------+---------------------------------+------------------+
-| SS     | setup times                                    | 25.67 ps (``in_data[0]``)       | 27.14 ps         |
-|        |                                                |                                 | (``in_valid``)   |
-+--------+------------------------------------------------+---------------------------------+------------------+
-| SS     | clock to output                                | 0.02 ps (``out_data[0]`` early) | 0.00 ps          |
-+--------+------------------------------------------------+---------------------------------+------------------+
-| FF     | hold times                                     | 17.57 ps (``out_ready``)        | 18.99 ps         |
-|        |                                                |                                 | (``in_valid``)   |
-+--------+------------------------------------------------+---------------------------------+------------------+
-| FF     | setup times                                    | 15.82 ps (``out_ready``)        | 16.55 ps         |
-|        |                                                |                                 | (``in_data[0]``) |
-+--------+------------------------------------------------+---------------------------------+------------------+
-| FF     | clock to output                                | 0.01 ps (``out_data[0]`` early) | none             |
-+--------+------------------------------------------------+---------------------------------+------------------+
++--------+--------------------------+-------------------------+------------------+---------------------+
+| corner | largest optimism of a    | release 1.0 (run r08)   | release 1.1 (run | release 1.2 (run    |
+|        | nominal view derated 5%  |                         | r11)             | r14)                |
++========+==========================+=========================+==================+=====================+
+| SS     | hold times               | 28.99 ps                | 30.29 ps         | 29.28 ps            |
+|        |                          | (``out_ready``)         | (``in_data[0]``) | (``in_data[0]``)    |
++--------+--------------------------+-------------------------+------------------+---------------------+
+| SS     | setup times              | 25.67 ps                | 27.14 ps         | 26.59 ps            |
+|        |                          | (``in_data[0]``)        | (``in_valid``)   | (``in_data[0]``)    |
++--------+--------------------------+-------------------------+------------------+---------------------+
+| SS     | clock to output          | 0.02 ps                 | 0.00 ps          | 0.12 ps             |
+|        |                          | (``out_data[0]`` early) |                  | (``in_ready`` late) |
++--------+--------------------------+-------------------------+------------------+---------------------+
+| FF     | hold times               | 17.57 ps                | 18.99 ps         | 18.48 ps            |
+|        |                          | (``out_ready``)         | (``in_valid``)   | (``in_data[0]``)    |
++--------+--------------------------+-------------------------+------------------+---------------------+
+| FF     | setup times              | 15.82 ps                | 16.55 ps         | 16.58 ps            |
+|        |                          | (``out_ready``)         | (``in_data[0]``) | (``in_data[0]``)    |
++--------+--------------------------+-------------------------+------------------+---------------------+
+| FF     | clock to output          | 0.01 ps                 | none             | 0.00 ps             |
+|        |                          | (``out_data[0]`` early) |                  |                     |
++--------+--------------------------+-------------------------+------------------+---------------------+
 
 At the ``ctl_clk`` inputs the nominal view was up to 9.89 ps optimistic at SS
 (``csr_wdata[0]`` hold time) and 6.57 ps at FF (``csr_req`` hold time) on
-release 1.0 (run r08), and up to 14.16 ps at SS and 8.52 ps at FF
-(``csr_wdata[0]`` hold time) on release 1.1 (run r11). A nominal view is not
-delivered; ``make handoff-nominal`` repeats the comparison.
+release 1.0 (run r08), up to 14.16 ps at SS and 8.52 ps at FF
+(``csr_wdata[0]`` hold time) on release 1.1 (run r11), and up to 16.34 ps at SS
+and 10.89 ps at FF (``csr_wdata[0]`` hold time) on release 1.2 (run r14). A
+nominal view is not delivered, and ``make handoff-nominal`` repeats the
+comparison.
 
 +------------------------------------+---------------------------------+--------------------------------------------+
 | item                               | in the views                    | what you do                                |
@@ -439,44 +446,43 @@ at the same corner, on the same layout and parasitics. It fails where a view is
 more than 2 ps optimistic, or more than 1.5 ps pessimistic on a clock-to-output
 arc or 6.6 ps on a setup or hold time. A missing or doubled derate moves an arc
 by 5.5 ps or more, a clock-to-output arc by 11 ps or more, and a setup or hold
-time by 7.7 ps or more. The 1.5 ps
-covers the view's tables, which lie up to 0.79 ps above the block at their own
-load points, and the interpolation between load points at the 5 fF of the
-check, up to 0.64 ps (release 1.0, run r08). The 6.6 ps covers the way the
-layout tool, which writes the views, times a gate whose inputs carry one
-signal. It takes them as switching together, which makes the gate faster on
-early paths, where the check's timer takes each input on its own. On one
-AO32x1 behind ``csr_req`` this made the view's hold time of ``csr_req`` 5.74 ps
-(run r10) and 6.00 ps (release 1.1, runs r11 and r12) pessimistic at SS, so the
-view is the safer of the two. The 6.6 ps is that 6.00 ps and the largest
-difference on any other setup or hold arc (0.59 ps), in case a second such gate
-stands on a path. ``make handoff-trace`` traces each port arc step by step on
-both timers.
+time by 7.7 ps or more. The 1.5 ps covers the view's tables, which lie up to
+0.79 ps above the block at their own load points, and the interpolation between
+load points at the 5 fF of the check, up to 0.64 ps (release 1.0, run r08). The
+6.6 ps covers the way the layout tool, which writes the views, times a gate
+whose inputs carry one signal. It takes them as switching together, which makes
+the gate faster on early paths, where the check's timer takes each input on its
+own. On one AO32x1 behind ``csr_req`` this made the view's hold time of
+``csr_req`` 5.74 ps (run r10), 6.00 ps (release 1.1, runs r11 and r12) and
+5.82 ps (release 1.2, run r14) pessimistic at SS, so the view is the safer of
+the two. The 6.6 ps is that 6.00 ps and the largest difference on any other
+setup or hold arc (0.59 ps), in case a second such gate stands on a path.
+``make handoff-trace`` traces each port arc step by step on both timers.
 
-+--------+----------------------------------------+---------------------------------------+--------------------+
-| corner | largest difference, view against block | release 1.0 (run r08)                 | release 1.1 (run   |
-|        |                                        |                                       | r11)               |
-+========+========================================+=======================================+====================+
-| SS     | pessimistic                            | 0.54 ps (``csr_wdata[0]`` hold time)  | 6.00 ps            |
-|        |                                        |                                       | (``csr_req`` hold  |
-|        |                                        |                                       | time)              |
-+--------+----------------------------------------+---------------------------------------+--------------------+
-| SS     | optimistic                             | 0.07 ps (``out_ready`` hold time)     | 0.15 ps            |
-|        |                                        |                                       | (``out_ready``     |
-|        |                                        |                                       | hold time)         |
-+--------+----------------------------------------+---------------------------------------+--------------------+
-| FF     | pessimistic                            | 0.60 ps (``in_ready`` late clock to   | 2.83 ps            |
-|        |                                        | output)                               | (``csr_req`` hold  |
-|        |                                        |                                       | time)              |
-+--------+----------------------------------------+---------------------------------------+--------------------+
-| FF     | optimistic                             | 0.04 ps (``in_valid`` setup time)     | 0.09 ps            |
-|        |                                        |                                       | (``in_valid``      |
-|        |                                        |                                       | setup time)        |
-+--------+----------------------------------------+---------------------------------------+--------------------+
++--------+---------------------+-------------------------+---------------------+---------------------+
+| corner | largest difference, | release 1.0 (run r08)   | release 1.1 (run    | release 1.2 (run    |
+|        | view against block  |                         | r11)                | r14)                |
++========+=====================+=========================+=====================+=====================+
+| SS     | pessimistic         | 0.54 ps                 | 6.00 ps             | 5.82 ps             |
+|        |                     | (``csr_wdata[0]`` hold  | (``csr_req`` hold   | (``csr_req`` hold   |
+|        |                     | time)                   | time)               | time)               |
++--------+---------------------+-------------------------+---------------------+---------------------+
+| SS     | optimistic          | 0.07 ps                 | 0.15 ps             | 0.15 ps             |
+|        |                     | (``out_ready`` hold     | (``out_ready`` hold | (``out_ready`` hold |
+|        |                     | time)                   | time)               | time)               |
++--------+---------------------+-------------------------+---------------------+---------------------+
+| FF     | pessimistic         | 0.60 ps                 | 2.83 ps             | 2.77 ps             |
+|        |                     | (``in_ready`` late      | (``csr_req`` hold   | (``csr_req`` hold   |
+|        |                     | clock to output)        | time)               | time)               |
++--------+---------------------+-------------------------+---------------------+---------------------+
+| FF     | optimistic          | 0.04 ps                 | 0.09 ps             | 0.04 ps             |
+|        |                     | (``in_valid`` setup     | (``in_valid`` setup | (``in_valid`` setup |
+|        |                     | time)                   | time)               | time)               |
++--------+---------------------+-------------------------+---------------------+---------------------+
 
-Every arc was within the limits on release 1.0 (run r08) and release 1.1 (run
-r11). On release 1.1 every arc but ``csr_req``'s hold times was within 0.81 ps
-(``out_valid`` early clock to output at SS).
+Every arc was within the limits on release 1.0 (run r08), release 1.1 (run
+r11) and release 1.2 (run r14). On release 1.2 every arc but ``csr_req``'s hold
+times was within 0.58 ps (``out_ready`` setup time at SS).
 
 The SRAM macros have typical-only Liberty, so every figure in these views that
 depends on them is an estimate.

@@ -43,9 +43,9 @@ layout repairs had left twice as many flip-flops in SLVT
 Results
 -------
 
-The figures of release 1.1 come from run r11 (``runs/r11_record_11.rst``),
-those of release 1.0 from run r07 (``runs/r07_closure.rst``), which release
-run r08 repeated. Leakage is taken at TT (0.7 V, 25 C) and at SS from the
+The figures of release 1.2 come from run r14 (``runs/r14_record_12.rst``),
+those of release 1.1 from run r11 (``runs/r11_record_11.rst``), which release
+run r12 repeated. Leakage is taken at TT (0.7 V, 25 C) and at SS from the
 kit's Liberty, in the recovery's own fresh sessions. The memories have a
 typical-only timing view, so their leakage is an estimate, and it does not
 change with the recovery.
@@ -54,57 +54,61 @@ change with the recovery.
    :header-rows: 1
 
    * - figure
-     - 1.0, before recovery
-     - 1.0, after recovery
      - 1.1, before recovery
      - 1.1, after recovery
+     - 1.2, before recovery
+     - 1.2, after recovery
    * - Vt mix of the standard cells (SLVT / LVT / RVT)
-     - 13.1% / 14.3% / 72.6%
-     - 3.4% / 9.7% / 86.8%
      - 9.0% / 20.9% / 70.1%
      - 2.2% / 14.7% / 83.2%
+     - 9.6% / 21.1% / 69.3%
+     - 2.2% / 13.6% / 84.2%
    * - standard cells (without taps, fill and decap)
-     - 86,907
-     - 86,907
      - 76,914
      - 76,914
+     - 78,249, of them 1,034 spares
+     - 78,249
    * - TT leakage of the standard cells
-     - 0.1249 mW
-     - 0.0637 mW (49.0% less)
      - 0.0895 mW
      - 0.0422 mW (52.8% less)
+     - 0.0945 mW
+     - 0.0408 mW (56.8% less)
+   * - TT leakage of the spares
+     -
+     -
+     - 0.000087 mW
+     - 0.000087 mW (0.21% of the cells')
    * - TT leakage of the 18 memories (estimate)
      - 2.3202 mW
      - 2.3202 mW
      - 2.3202 mW
      - 2.3202 mW
    * - TT leakage of the block (estimate)
-     - 2.4451 mW
-     - 2.3839 mW
      - 2.4097 mW
      - 2.3624 mW
+     - 2.4147 mW
+     - 2.3610 mW
    * - SS leakage of the standard cells
-     - 0.8800 mW
-     - 0.5056 mW
      - 0.6661 mW
      - 0.3695 mW
+     - 0.6979 mW
+     - 0.3614 mW
    * - setup slack at SS, func mode, recovery's session
-     - +24.6 ps
-     - +2.0 ps
      - +27.0 ps
      - +2.0 ps
+     - +41.1 ps
+     - +2.0 ps
    * - hold slack at FF, recovery's fresh sessions
-     - not timed
-     - not timed
      - +5.4 ps
      - +5.3 ps
+     - +6.4 ps
+     - +6.4 ps
 
-In release 1.1 the recovery swapped 6,624 logic cells from LVT to RVT, 2,382
-from SLVT to RVT and 2,501 from SLVT to LVT, and 933 flip-flops from LVT to
-RVT, 125 from SLVT to RVT and 282 from SLVT to LVT, none of them undone for
-hold. In release 1.0 it swapped 7,867, 4,509 and 3,865 logic cells and no
-flip-flop. The TT leakage of the standard cells is a third lower than release
-1.0's after recovery: the hold buffers are fewer (1,019 against 10,867), the
-routed layout has fewer SLVT cells, and the flip-flops are recovered too. The
-Vt mix is counted by ``make check-vt-mix-eco``, which requires at least 35% RVT
-and at most 28% SLVT.
+In release 1.2 the recovery swapped 7,675 logic cells from LVT to RVT, 2,727
+from SLVT to RVT and 2,558 from SLVT to LVT, and 1,051 flip-flops from LVT to
+RVT, 179 from SLVT to RVT and 324 from SLVT to LVT, none of them undone for
+hold. The spares are RVT from the start and are never swapped. Release 1.0
+ended at 0.0637 mW of TT cell leakage after recovery, the limit for the later
+releases. The spares' figure is the sum of their own leakage at their tied
+input levels (``make spare-leakage``). The Vt mix is counted by ``make
+check-vt-mix-eco``, which requires at least 35% RVT and at most 28% SLVT.

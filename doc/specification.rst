@@ -703,8 +703,9 @@ Vt plan and leakage recovery
 Synthesis and the layout repairs choose each cell's flavour from RVT, LVT and
 SLVT by timing, so RVT is the base flavour and the faster ones stand only on
 paths that need them. SLVT must stay within 28% of the cells at closure. The
-closed block before recovery has 70.1% RVT, 20.9% LVT and 9.0% SLVT cells
-(release 1.1, run r11), and 83.2% RVT, 14.7% LVT and 2.2% SLVT after recovery.
+closed block before recovery has 69.3% RVT, 21.1% LVT and 9.6% SLVT cells
+(release 1.2, run r14), and 84.2% RVT, 13.6% LVT and 2.2% SLVT after recovery,
+the spares counted as RVT.
 The ASAP7 flavours share footprints, so a swap never moves a cell.
 
 Leakage recovery is a scripted ECO on the closed, routed database. It swaps
