@@ -48,10 +48,10 @@ VIEW_DERATE = (1.0, 1.0)
 # of the paths into the block, and that tool times two inputs of a gate that carry one signal as switching
 # together, where this check's timer takes each input on its own. Traced arc by arc (scripts/handoff_trace.py),
 # csr_req's hold time was 5.74 ps pessimistic at SS and 2.79 ps at FF in run r10, and 6.00 and 2.83 ps in runs
-# r11 and r12 (one layout), and 5.82 and 2.77 ps on release 1.2's views (run r14). Of each, 5.67 to 5.68 ps at SS and 2.60 to 2.62 ps at FF lay on one AO32x1 (B2 to Y,
-# with A1 also on csr_req), which the layout tool took 5.97 ps (2.75 ps) under its table, and most of the rest on
-# the register's hold time, which the faster slew behind that gate raised by 0.06 to 0.44 ps. Every other setup
-# or hold arc of the three runs was within 0.59 ps (out_ready's setup time at SS in run r10, on an AO33x2 read the
+# r11 and r12 (one layout), and 5.82 and 2.77 ps on release 1.2's views (run r14). Of each, 5.67 to 5.68 ps at
+# SS and 2.60 to 2.62 ps at FF lay on one AO32x1 (B2 to Y, with A1 also on csr_req), which the layout tool took
+# 5.97 ps (2.75 ps) under its table, and most of the rest on the register's hold time, which the faster slew
+# behind that gate raised by 0.06 to 0.44 ps. Every other setup or hold arc of the four runs was within 0.59 ps (out_ready's setup time at SS in run r10, on an AO33x2 read the
 # same way, and csr_wdata[0]'s hold time there, behind the same AO32x1). Setup and hold arcs therefore fail beyond
 # 6.6 ps of pessimism, the largest traced difference with 0.59 ps allowed for a second such gate on the path. A
 # doubled derate moves every setup and hold arc by 7.7 ps or more, least csr_wdata[0]'s hold time at FF (5% of
