@@ -10,9 +10,10 @@ in the Euporie-SWA interface, and the design behind them in the Euporie-SWA
 specification.
 
 Every figure below names the run that produced it. The figures are those of
-release 1.2, which adds the spare-cell islands to the layout and whose record
-run is r14. Run r14 is its routed layout, and r14 recovery is the leakage
-recovery applied to it. The recovery swaps threshold-voltage flavours of logic
+release 1.2 (commit d7f36bb), which adds the spare-cell islands to the layout,
+whose record run is r14 and whose release run r15 repeated every one of them.
+Run r14 is its routed layout, and r14 recovery is the leakage recovery applied
+to it. The recovery swaps threshold-voltage flavours of logic
 cells and flip-flops. Every placement, pin and wire of the routed layout stays
 as it was, and the clock tree cells and the spare cells are left alone. The
 clock report of the recovered layout gives the same clock arrivals as that of

@@ -160,3 +160,13 @@ run and is written by the sign-off command's ``--record`` option.
      - 0
      - 78,249, of them 1,034 spares
      - 12,621 of cells in a core of 82,153
+   * - `r15 release 1.2 <r15_release_12.rst>`_
+     - d7f36bb
+     - make signoff with the release bars, SIGNOFF PASS for both configurations
+     - +42.1 routed, +2.0 recovered
+     - 0.0
+     - +6.3 routed, +6.3 recovered, at FF
+     - 0 router violations
+     - 0
+     - 78,249, of them 1,034 spares
+     - 12,621 of cells in a core of 82,153
