@@ -23,3 +23,23 @@ check-one-lane-fault:
 	test $$status -ne 0 && grep -q 'BENCH FAIL' $(BUILD)/one_lane_fault/run.log
 
 .PHONY: check-one-lane check-one-lane-fault
+
+# Bench runs with the RTL probes on the patched sources
+# Each run is held to one thread, and the later --threads replaces BENCH_SIM's. Without --build-threads a build
+# takes a thread per core, and a run still has two threads, so two runs at once keep to four.
+PROBES_SIM = $(BENCH_SIM) --threads 1 --build-threads 1
+PROBES_JOBS = 2
+
+check-probes: metal-sources
+	BENCH_SIM='$(PROBES_SIM)' PROBES_JOBS=$(PROBES_JOBS) PROBES_DIR=$(BUILD)/probes scripts/bench_probes.sh
+
+check-probes-fault: metal-sources
+	status=0; BENCH_SIM='$(PROBES_SIM)' PROBES_JOBS=$(PROBES_JOBS) PROBES_DIR=$(BUILD)/probes_fault \
+		scripts/bench_probes.sh --patch tests/cases/config_late_never_set.patch config_late registers || status=$$?; \
+	test $$status -ne 0; \
+	for test in config_late registers; do \
+		grep -q 'BENCH FAIL' $(BUILD)/probes_fault/$$test/run.log; \
+		grep -q 'ERROR: CONFIG_LATE is 0 inside the core, expected 1' $(BUILD)/probes_fault/$$test/run.log; \
+	done
+
+.PHONY: check-probes check-probes-fault
