@@ -420,55 +420,61 @@ check-spares-eco: $(ECO_DEF) $(PLACED_DEF)
 	mkdir -p $(ECO_DIR)/spares
 	$(CHECK_SPARES) $(ECO_DEF) --reference $(PLACED_DEF) --table $(ECO_DIR)/spares/recovered.tsv --summary $(ECO_DIR)/spares/recovered.txt
 
-# Views for the top from the recovered layout: abstract, a timing view for each corner, netlist, parasitics,
-# constraints and layout
+# Views for the top from a layout: abstract, a timing view for each corner, netlist, parasitics, constraints and
+# layout. The rules are written once for a directory ($(1)), DEF ($(2)), netlist ($(3)), GDS ($(4)) and parasitics
+# with the M7 bands filled ($(5)), here for the recovered layout.
 HANDOFF_DIR = build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS = SS FF
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.lef .v .sdc .gds $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+handoff_views = $(addprefix $(1)/$(DESIGN_NAME),.lef .v .sdc .gds $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+HANDOFF_VIEWS = $(call handoff_views,$(HANDOFF_DIR))
 HANDOFF_SCRIPT = $(PROJECT_DIR)/flow/handoff.tcl
-HANDOFF_RUN = HANDOFF_DEF=$(ECO_DEF) HANDOFF_LEFS='$(SYNTH_LEFS)' HANDOFF_CELL=$(DESIGN_NAME) HANDOFF_WORK=$(HANDOFF_WORK) \
+handoff_run = HANDOFF_DEF=$(1) HANDOFF_LEFS='$(SYNTH_LEFS)' HANDOFF_CELL=$(DESIGN_NAME) HANDOFF_WORK=$(2) \
 	$(OPENROAD_EXE) -exit $(HANDOFF_SCRIPT)
 
 # Cell libraries of one corner as the flow reads them, and the memories' typical view
 HANDOFF_LIB_GROUPS = AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz
 handoff_libs = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,$(HANDOFF_LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group)))) $(ADDITIONAL_LIBS)
 
+# One session for each corner, because with both loaded the fast view gets the slow clock-to-output.
+# ASAP7 has one set of RC rules for both corners, so both take the same parasitics.
+define handoff_rules
+$(1)/$(DESIGN_NAME).lef: $(2) $(HANDOFF_SCRIPT)
+	mkdir -p $(1)/work
+	HANDOFF_VIEW=lef HANDOFF_OUTPUT=$$@ $(call handoff_run,$(2),$(1)/work) 2>&1 | tee $(1)/work/lef.log
+
+$(1)/$(DESIGN_NAME)_%.lib: $(1)/$(DESIGN_NAME)_%.spef $(2) $(SDC_FILE) $(HANDOFF_SCRIPT)
+	mkdir -p $(1)/work
+	HANDOFF_VIEW=liberty HANDOFF_CORNER=$$* HANDOFF_LIBS='$$(call handoff_libs,$$*)' HANDOFF_SDC=$(SDC_FILE) \
+	HANDOFF_SPEF=$$< HANDOFF_OUTPUT=$$@ $(call handoff_run,$(2),$(1)/work) 2>&1 | tee $(1)/work/liberty_$$*.log
+
+$(1)/$(DESIGN_NAME)_%.spef: $(5)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)/$(DESIGN_NAME).v: $(2)
+	mkdir -p $$(@D)
+	cp $(3) $$@
+
+$(1)/$(DESIGN_NAME).sdc: $(SDC_FILE)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)/$(DESIGN_NAME).gds: $(2)
+	mkdir -p $$(@D)
+	cp $(4) $$@
+endef
+
+$(eval $(call handoff_rules,$(HANDOFF_DIR),$(ECO_DEF),$(ECO_NETLIST),$(ECO_GDS),$(ECO_M7_FILL_SPEF)))
 
 handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(ECO_DEF) $(HANDOFF_SCRIPT)
-	mkdir -p $(HANDOFF_WORK)
-	HANDOFF_VIEW=lef HANDOFF_OUTPUT=$@ $(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_WORK)/lef.log
-
-# One session for each corner, because with both loaded the fast view gets the slow clock-to-output
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef $(ECO_DEF) $(SDC_FILE) $(HANDOFF_SCRIPT)
-	mkdir -p $(HANDOFF_WORK)
-	HANDOFF_VIEW=liberty HANDOFF_CORNER=$* HANDOFF_LIBS='$(call handoff_libs,$*)' HANDOFF_SDC=$(SDC_FILE) \
-	HANDOFF_SPEF=$< HANDOFF_OUTPUT=$@ $(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_WORK)/liberty_$*.log
-
-# Parasitics with the M7 bands filled, as the top level will see them; ASAP7 has one set of RC rules for both corners
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(ECO_M7_FILL_SPEF)
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(ECO_DEF)
-	mkdir -p $(@D)
-	cp $(ECO_NETLIST) $@
-
-$(HANDOFF_DIR)/$(DESIGN_NAME).sdc: $(SDC_FILE)
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(ECO_DEF)
-	mkdir -p $(@D)
-	cp $(ECO_GDS) $@
-
-# Views against the RTL, the M7 bands and each other
-CHECK_HANDOFF = python3 $(PROJECT_DIR)/scripts/check_handoff.py --cell $(DESIGN_NAME) --rtl $(PROJECT_DIR)/rtl/$(DESIGN_NAME).sv \
-	--tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef --bands $(ROUTED_DEF) --def $(ECO_DEF) --sdc $(SDC_FILE) \
+# Views against the RTL, the M7 bands and each other, for the layout $(1) and the parasitics in directory $(2)
+check_handoff = python3 $(PROJECT_DIR)/scripts/check_handoff.py --cell $(DESIGN_NAME) --rtl $(PROJECT_DIR)/rtl/$(DESIGN_NAME).sv \
+	--tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef --bands $(ROUTED_DEF) --def $(1) --sdc $(SDC_FILE) \
 	--layout-lefs '$(SYNTH_LEFS)' --slow-libs '$(call handoff_libs,SS)' --fast-libs '$(call handoff_libs,FF)' \
-	--slow-spef $(HANDOFF_DIR)/$(DESIGN_NAME)_SS.spef --fast-spef $(HANDOFF_DIR)/$(DESIGN_NAME)_FF.spef
+	--slow-spef $(2)/$(DESIGN_NAME)_SS.spef --fast-spef $(2)/$(DESIGN_NAME)_FF.spef
+CHECK_HANDOFF = $(call check_handoff,$(ECO_DEF),$(HANDOFF_DIR))
 check-handoff: handoff $(ROUTED_DEF)
 	$(CHECK_HANDOFF) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --slow $(HANDOFF_DIR)/$(DESIGN_NAME)_SS.lib \
 		--fast $(HANDOFF_DIR)/$(DESIGN_NAME)_FF.lib --work $(HANDOFF_WORK)/check
@@ -533,33 +539,42 @@ port-margins: $(ECO_DEF) $(ECO_SIGNOFF_STATUS) $(ECO_M7_FILL_SPEF)
 		grep '^port_margins:.*FAIL' $(PORT_MARGINS_DIR)/$$name.log || true; cat $(PORT_MARGINS_DIR)/$$name.txt || status=1; done; \
 	exit $$status
 
-# Continuous integration: the function checks, the flow through detailed routing, the constraints on the placed
-# layout, the layout rules, equivalence, and the project's checks with their faults
+# Release 1.3 metal fix
+include $(PROJECT_DIR)/eco/metal.mk
+
+# Continuous integration: the function checks of the sources and of their patched copy, the flow through detailed
+# routing, the constraints on the placed layout, the layout rules, equivalence, and the project's checks with their faults
 CI_CHECKS = check-floorplan check-layout equivalence check-four-state check-four-state-fault check-scan-shift \
 	check-scan-shift-fault check-scan-shift-clock-fault check-vt-mix check-vt-mix-fault check-m7-fill check-m7-fill-fault \
-	check-one-lane check-one-lane-fault check-hold-margins-fault check-spares check-spares-fault
+	check-one-lane check-one-lane-fault check-hold-margins-fault check-spares check-spares-fault check-probes check-probes-fault
 ci: check-tools
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+	$(MAKE) metal-function
 	$(MAKE) route
 	$(MAKE) early
 	$(MAKE) $(CI_CHECKS)
-	@echo "ci: $(words function-checks route early $(CI_CHECKS)) passed, 0 failed"
+	@echo "ci: $(words function-checks metal-function route early $(CI_CHECKS)) passed, 0 failed"
 
 # Sign-off: the layout to GDS, the whole sign-off of the routed layout, the leakage recovery on its extraction, the
-# whole sign-off of the recovered layout, then the project's own checks on both layouts. Both sign-off runs are
-# made afresh, and the target fails when any part fails.
+# whole sign-off of the recovered layout, the metal fix on the recovered layout and its whole sign-off, then the
+# project's own checks on all three layouts. The three sign-off runs are made afresh, and the target fails when any
+# part fails.
 SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check-scan-shift check-vt-mix check-clocks \
 	check-clocks-fault check-m7-fill check-one-lane hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault \
 	check-spares check-spares-fault
 ECO_CHECKS = check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco check-spares-eco check-eco-hold-fault \
 	check-eco-agreement-fault spare-leakage check-handoff \
 	check-handoff-fault check-handoff-arcs-fault handoff-nominal handoff-trace handoff-trace-fault port-margins
+METAL_CHECKS = check-base check-base-fault check-probes check-probes-fault check-vt-mix-metal check-vt-mix-metal-fault \
+	check-scan-shift-metal check-scan-shift-metal-fault check-spares-metal check-spares-metal-fault check-clocks-metal \
+	check-clocks-metal-fault check-m7-fill-metal check-m7-fill-metal-fault check-handoff-metal check-handoff-metal-fault \
+	check-lef-metal check-lef-metal-fault metal-disturbance
 signoff: check-tools
 	$(MAKE) gds
-	rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS)
+	rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(METAL_SIGNOFF_STATUS)
 	status=0; \
-	$(MAKE) -k $(ECO_SIGNOFF_STATUS) $(SIGNOFF_CHECKS) $(ECO_CHECKS) || status=1; \
-	for file in $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS); do \
+	$(MAKE) -k $(ECO_SIGNOFF_STATUS) $(SIGNOFF_CHECKS) $(ECO_CHECKS) $(METAL_SIGNOFF_STATUS) $(METAL_CHECKS) || status=1; \
+	for file in $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(METAL_SIGNOFF_STATUS); do \
 		if [[ ! -s $$file ]]; then echo "signoff: no result in $$file"; status=1; \
 		elif [[ $$(cat $$file) != 0 ]]; then echo "signoff: $$file holds exit status $$(cat $$file)"; status=1; \
 		else echo "signoff: $$file passed"; fi; \

@@ -150,8 +150,10 @@ value in the core at the cycle of the access.
 +------------+---------------------+---------+------------+------------------------------------------------+
 | 0x008      | REGION_SIZE         | RW      | 256        | bits 8:0 are N, 1 to 256                       |
 +------------+---------------------+---------+------------+------------------------------------------------+
-| 0x00C      | STATUS              | RO, bit | 0          | bit 0 SIZE_ERROR (sticky, a write of 1 clears  |
-|            |                     | 0 W1C   |            | it), bit 1 BUSY                                |
+| 0x00C      | STATUS              | RO,     | 0          | bit 0 SIZE_ERROR (sticky), bit 1 BUSY, bit 2   |
+|            |                     | bits 0  |            | CONFIG_LATE (sticky, from release 1.3). A      |
+|            |                     | and 2   |            | write of 1 to bit 0 or bit 2 clears it.        |
+|            |                     | W1C     |            |                                                |
 +------------+---------------------+---------+------------+------------------------------------------------+
 | 0x010      | REGION_COUNT        | RO      | 0          | bits 15:0 regions started, bits 31:16 regions  |
 |            |                     |         |            | finished, each wrapping at 2^16                |
@@ -170,6 +172,16 @@ AXIS, REGION_SIZE and SCALE_0 to SCALE_7 are the configuration. It is copied
 into a set of the region's own at each region start, and a region uses only its
 copy. A write therefore reads back at once but takes effect from the next
 region start.
+
+From release 1.3, STATUS.CONFIG_LATE tells you whether a configuration write
+reached the region in progress. It is set by a write to AXIS or to SCALE_0 to
+SCALE_7, or an accepted write to REGION_SIZE, that takes effect in the core in
+the cycle of a region start or later, up to and including the cycle in which
+the last beat of that region is accepted. Such a write applies only from the
+next region start. A refused REGION_SIZE write sets only SIZE_ERROR. A write to
+STATUS clears SIZE_ERROR if its data bit 0 is 1 and CONFIG_LATE if its data bit
+2 is 1, so you can clear either flag alone or both at once. A core reset also
+clears CONFIG_LATE.
 
 Resets
 ------
@@ -272,6 +284,18 @@ Where requests meet
 | and a STATUS clear             | port they are always separate accesses and act in their order, so a     |
 |                                | clear after a refused write clears and a refused write after a clear    |
 |                                | sets.                                                                   |
++--------------------------------+-------------------------------------------------------------------------+
+| a configuration write near a   | A write whose ``csr_ack`` rose before the region start, with the block  |
+| region start, and CONFIG_LATE  | idle, leaves CONFIG_LATE clear. A write whose ``csr_req`` rose after    |
+|                                | the start sets it. In between, the core cycle of the write decides.     |
++--------------------------------+-------------------------------------------------------------------------+
+| a configuration write near a   | A write whose ``csr_ack`` rose before the finish sets CONFIG_LATE. A    |
+| region's finish, and           | write whose ``csr_req`` rose after the finish, with no region started   |
+| CONFIG_LATE                    | since, leaves it clear. In between, the core cycle of the write         |
+|                                | decides.                                                                |
++--------------------------------+-------------------------------------------------------------------------+
+| a late configuration write and | As for SIZE_ERROR, the set wins inside the block when both fall in one  |
+| a STATUS clear of CONFIG_LATE  | cycle. From the port they are separate accesses and act in their order. |
 +--------------------------------+-------------------------------------------------------------------------+
 | a REGION_COUNT read in the     | The read returns the value before the change.                           |
 | cycle a count changes          |                                                                         |
