@@ -784,17 +784,22 @@ rounded up, so that a register standing where the grid lost its island
 beside a macro still reaches the islands around that point. Every register of
 the block must have an island within that reach.
 A spare flip-flop that a fix uses gets its clock by moving its clock pin from
-the tie net to the nearest leaf net of its unit's clock tree. The leaves'
-sink clusters are at most 40 um across, so one lies within reach. Its scan
-input and scan enable stay tied low, so the new register is outside the scan
-chains. All logic takes the synchronized reset synchronously (section Clocks,
-resets and test), so the fix gates the new register's data with its unit's
-reset net through a spare NAND2 or OA21. The changed layout must then meet
+the tie net to the nearest ungated leaf net of its clock's tree. A gated leaf
+would give the new register its gate's enable as well. The leaves' sink
+clusters are at most 40 um across, so one lies within reach. The flip-flop is
+stitched into the scan chain of that clock next to a register on the same
+leaf: the neighbour's output moves to the new scan input, and the new output
+takes the neighbour's old successor. Scan then stays full, and the shift path
+gains no step between leaves. The chain list follows the change, so that
+``make check-scan-shift`` flushes the new register too. All logic takes the
+synchronized reset synchronously (section Clocks, resets and test), so the fix
+gates the new register's data with its unit's reset net through a spare NAND2
+or OA21. The changed layout must then meet
 every target of this specification again: setup at SS and hold at SS and FF
 in both modes, the 70 ps clock transition at the leaf that takes the new clock
 pin, the port budgets where the fix touches a port register, and a sign-off
-whose frozen table keeps the base layers. A hold miss on the fix is mended with
-the island's buffer.
+whose frozen table keeps the base layers. A hold miss on the fix, in
+functional or in shift mode, is mended with the island's buffer.
 
 The layout creates the islands after global placement, locked in place. The
 logic spares, the tie cells and their nets are dont_touch, so that repair,
@@ -806,3 +811,70 @@ registers, the hold buffer census counts only the hold repair's buffers, and
 the leakage recovery swaps only LVT and SLVT cells. ``make check-spares``
 compares every spare of the routed and the recovered layout with the placed
 layout and reports each unit's reach.
+
+Changes after release 1.2
+-------------------------
+
+Release 1.3 adds one register field, ``STATUS.CONFIG_LATE`` (bit 2). Software
+could not tell whether a configuration write made during a region reached
+that region or only the next one, because the write reads back at once but is
+copied at region starts only. The flag is set by every configuration write
+that misses the region in progress or starting, and cleared by a write of 1
+to bit 2 or by a core reset. The interface gives its rules, and what is seen
+at the ports near a region's start and finish.
+
+In the core, a configuration write takes effect in the cycle in which
+``access_write`` and the register's select are high, and a region start
+copies the configuration at the end of its start cycle T. The start strobe
+reaches the control port in T + 1 and BUSY rises in T + 2, so the write is
+judged one cycle after it takes effect: it missed its region exactly when the
+start strobe or BUSY is high in that next cycle. The control port holds each
+configuration write for one cycle in a flip-flop, ``config_write_q``, and
+sets ``config_late_q`` from it. A set wins over a clear in the same cycle, as
+for SIZE_ERROR.
+
+The change is built in metal on release 1.2's base layers, from the spares of
+island 18 beside the control port. The release 1.2 RTL, bench, model and flow
+stay unchanged, so that they still build release 1.2's layouts. The RTL and
+bench changes are patches in ``eco/`` that the build applies to a copy, and
+the fix is a scripted stage on the recovered layout:
+
++----------------------+--------------------------------------------------------+
+| stage                | what it does                                           |
++======================+========================================================+
+| ``check-base``       | checks the recovered and routed layouts against the    |
+|                      | SHA-256 sums of release 1.2 and stops when one differs |
++----------------------+--------------------------------------------------------+
+| connect              | moves the pins of 14 spare cells of island 18 from     |
+|                      | their tie nets to new and existing nets, moves the     |
+|                      | read data of                                           |
+|                      | ``core_rdata_q[2]`` behind the new read term, and      |
+|                      | stitches the two flip-flops into scan chain 7          |
++----------------------+--------------------------------------------------------+
+| cut                  | removes, on each net that loses a pin, the wiring      |
+|                      | that reached that pin and each piece that no remaining |
+|                      | pin needs; pins cut off from the driver are joined     |
+|                      | again by the router                                    |
++----------------------+--------------------------------------------------------+
+| window               | writes the routing window of the new connections: the  |
+|                      | cells there, the wiring of untouched nets as           |
+|                      | obstructions, and the wiring of each net that gains a  |
+|                      | pin as a pin of that net, so that a new branch can end |
+|                      | on any of its wires                                    |
++----------------------+--------------------------------------------------------+
+| route                | routes the window on M2 to M4, below the view's        |
+|                      | obstructions, so that the LEF view stays as it was     |
++----------------------+--------------------------------------------------------+
+| splice               | adds the new branches to the cut layout and checks     |
+|                      | that every pin of every changed net is connected       |
++----------------------+--------------------------------------------------------+
+| finish               | rule check, netlist, GDS, and the report of cells,     |
+|                      | islands, wire lengths and reach                        |
++----------------------+--------------------------------------------------------+
+
+No cell is added, removed, moved or resized, and no net that only gains a pin
+loses any wiring. The fix's sign-off configuration ``euporie_swa_metal_eco``
+proves the fixed layout against the netlist synthesized from the patched RTL,
+and its frozen table holds the base layers, the pins and the outline, and
+every shape on M6 and above.
+
