@@ -91,6 +91,28 @@ def read_lefs(paths):
     return macros
 
 
+def read_used(path):
+    """Return {instance: (master, x um, y um)} from a table of used spares."""
+    used = {}
+    with open_text(path) as text:
+        lines = text.read().splitlines()
+    if not lines or lines[0].split("\t") != ["instance", "master", "x_um", "y_um"]:
+        raise Unusable(f"{path}: header is not instance, master, x_um and y_um")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 4 or not SPARE.match(fields[0]):
+            raise Unusable(f"{path}:{number}: cannot read '{line}'")
+        if fields[0] in used:
+            raise Unusable(f"{path}:{number}: {fields[0]} is listed twice")
+        try:
+            used[fields[0]] = (fields[1], float(fields[2]), float(fields[3]))
+        except ValueError as error:
+            raise Unusable(f"{path}:{number}: cannot read '{line}'") from error
+    if not used:
+        raise Unusable(f"{path} lists no spare")
+    return used
+
+
 class Layout:
     """The parts of a DEF that the check reads."""
 
@@ -245,9 +267,10 @@ def read_def(path, nets=True):
     return layout
 
 
-def census(layout, plan, planned_islands, macros, reference):
+def census(layout, plan, planned_islands, macros, reference, used=None):
     """Return the differences from the planned spares."""
     failures = []
+    used = used or {}
     cells = {f"{kind}{n}": (kind, master, tie) for kind, master, count, tie in plan for n in range(count)}
     ties = {}
     for kind, master, count, tie in plan:
@@ -312,8 +335,10 @@ def census(layout, plan, planned_islands, macros, reference):
             if master not in macros:
                 raise Unusable(f"master {master} of {name} has no LEF size")
             pins = macros[master][2]
+            if name in used:
+                failures += used_cell(layout, name, master, status, pins, used[name])
             for pin, (direction, use) in pins.items():
-                if use in ("POWER", "GROUND"):
+                if use in ("POWER", "GROUND") or name in used:
                     continue
                 on = layout.pins.get((name, pin), [])
                 if kind in ties and direction == "OUTPUT":
@@ -331,6 +356,9 @@ def census(layout, plan, planned_islands, macros, reference):
             for pin in connected[name]:
                 if pin not in pins:
                     failures.append(f"{name} has no pin {pin}, but a net connects it")
+
+    for name in sorted(set(used) - set(layout.spares)):
+        failures.append(f"used spare {name} is not in {layout.path}")
 
     # Tie nets hold nothing else
     for net in sorted(expected_nets):
@@ -364,6 +392,21 @@ def census(layout, plan, planned_islands, macros, reference):
     return failures
 
 
+def used_cell(layout, name, master, status, pins, listed):
+    """Return the differences of a used spare from its entry in the list, with its inputs that are on no net."""
+    failures = []
+    listed_master, x_um, y_um = listed
+    if master != listed_master:
+        failures.append(f"used spare {name} is {master}, the list has {listed_master}")
+    place = (round(x_um * layout.units), round(y_um * layout.units))
+    if status is not None and status[1:3] != place:
+        failures.append(f"used spare {name} is at ({status[1]} {status[2]}), the list has ({place[0]} {place[1]})")
+    for pin, (direction, use) in pins.items():
+        if use not in ("POWER", "GROUND") and direction != "OUTPUT" and not layout.pins.get((name, pin)):
+            failures.append(f"used spare {name} pin {pin} is on no net")
+    return failures
+
+
 def centre(name, master, status, macros, units):
     """Twice the centre of a placed cell, in database units."""
     if status is None:
@@ -374,12 +417,12 @@ def centre(name, master, status, macros, units):
     return 2 * status[1] + width, 2 * status[2] + height
 
 
-def islands_of(layout, macros):
-    """Return {island: (twice the centre, holds a spare flip-flop, cells by kind)}."""
+def islands_of(layout, macros, used=()):
+    """Return {island: (twice the centre, holds a spare flip-flop, cells by kind)}, without the used spares."""
     boxes = {}
     for name, (master, status) in layout.spares.items():
         match = SPARE.match(name)
-        if not match or status is None:
+        if not match or status is None or name in used:
             continue
         island = match.group(1)
         width, height = (round(size * layout.units) for size in macros[master][:2])
@@ -398,23 +441,24 @@ def unit_of(name):
     return parts[0].replace("\\", "") if len(parts) > 1 else "(top)"
 
 
-def distances(layout, macros):
+def distances(layout, macros, used=()):
     """Return [(register, twice its centre)] and the islands."""
     registers = [(name, centre(name, master, status, macros, layout.units))
                  for name, (master, status) in sorted(layout.registers.items())]
-    return registers, islands_of(layout, macros)
+    return registers, islands_of(layout, macros, used)
 
 
-def reach(layout, plan, macros, reach_um, table_path):
+def reach(layout, plan, macros, reach_um, table_path, used=()):
     """Write the reach table; return (failures, summary lines)."""
-    registers, islands = distances(layout, macros)
+    registers, islands = distances(layout, macros, used)
     if not registers:
         raise Unusable(f"no registers (SDFH*, DFFH*) in {layout.path}")
     kinds = [entry[0] for entry in plan]
     limit = round(2 * reach_um * layout.units)
     to_um = 1.0 / (2 * layout.units)
     flops = [(island, point) for island, (point, flop, counts) in islands.items() if flop]
-    log(f"reach: {len(registers)} registers, {len(islands)} islands, {len(flops)} with a spare flip-flop, "
+    unused = " left unused" if used else ""
+    log(f"reach: {len(registers)} registers, {len(islands)} islands, {len(flops)} with a spare flip-flop{unused}, "
         f"reach {reach_um:g} um")
 
     # Nearest island with a flip-flop, and the spares within reach
@@ -491,6 +535,9 @@ def main():
     parser.add_argument("--lefs", required=True, help="LEF files, separated by spaces")
     parser.add_argument("--table", required=True, metavar="TSV", help="reach table to write")
     parser.add_argument("--summary", metavar="TXT", help="summary to write")
+    parser.add_argument("--used", metavar="TSV",
+                        help="spares taken into use (instance, master, x_um, y_um), which keep master and place "
+                             "but not the plan's connections, and count no more towards the reach")
     options = parser.parse_args()
 
     start = time.monotonic()
@@ -511,14 +558,20 @@ def main():
         missing = sorted(master for master in layout.masters if master not in macros)
         if missing:
             raise Unusable(f"{len(missing)} masters have no LEF size: {', '.join(missing[:SHOWN])}")
+        used = {}
+        if options.used:
+            used = read_used(options.used)
+            log(f"{len(used)} used spares listed in {options.used}")
         reference = None
         if options.reference:
             log(f"reading the reference {options.reference}")
             reference = read_def(options.reference, nets=False)
             log(f"{len(reference.spares)} spare cells in the reference")
 
-        failures = census(layout, plan, options.planned_islands, macros, reference)
+        failures = census(layout, plan, options.planned_islands, macros, reference, used)
         compared = f", spares compared with {options.reference}" if reference else ""
+        if used:
+            compared += f", {len(used)} used spares as listed in {options.used}"
         if failures:
             plural = "difference" if len(failures) == 1 else "differences"
             lines.append(f"census: FAIL, {len(failures)} {plural} from the plan of {options.planned_islands} "
@@ -532,7 +585,7 @@ def main():
         for line in lines:
             log(line)
 
-        reach_failures, reach_lines = reach(layout, plan, macros, options.reach, options.table)
+        reach_failures, reach_lines = reach(layout, plan, macros, options.reach, options.table, used)
         if reach_failures:
             reach_lines.append(f"reach: FAIL, {reach_failures[0]}")
             reach_lines += [f"reach:   {failure}" for failure in reach_failures[1:]]

@@ -3,7 +3,7 @@
 set -uo pipefail
 
 usage() {
-    echo "usage: clock_report.sh [-c 'SS FF TT'] [-m 'func shift'] [-p SPEF_DIR|SPEF|placement] DEF REPORT" >&2
+    echo "usage: clock_report.sh [-c 'SS FF TT'] [-m 'func shift'] [-p SPEF_DIR|SPEF|placement] [-n 'NET ...'] [-j SESSIONS] DEF REPORT" >&2
     exit 2
 }
 
@@ -11,16 +11,20 @@ project=$(cd "$(dirname "$0")/.." && pwd)
 corners="SS FF TT"
 modes="func shift"
 parasitics=""
-while getopts "c:m:p:" option; do
+nets=""
+sessions=0
+while getopts "c:m:p:n:j:" option; do
     case $option in
         c) corners=$OPTARG ;;
         m) modes=$OPTARG ;;
         p) parasitics=$OPTARG ;;
+        n) nets=$OPTARG ;;
+        j) sessions=$OPTARG ;;
         *) usage ;;
     esac
 done
 shift $((OPTIND - 1))
-[[ $# -eq 2 ]] || usage
+[[ $# -eq 2 && $sessions =~ ^[0-9]+$ ]] || usage
 def_file=$(realpath -m "$1")
 report=$(realpath -m "$2")
 
@@ -67,9 +71,13 @@ for corner in $corners; do
         echo "clock_report: $corner: note that $spef is older than $def_file"
     fi
     for mode in $modes; do
+        # Wait for a free slot when the sessions are limited
+        while (( sessions > 0 && $(jobs -rp | wc -l) >= sessions )); do
+            sleep 2
+        done
         log=${report%.*}_${corner}_$mode.log
         echo "clock_report: $corner $mode: openroad, log in $log"
-        CLOCK_CORNER=$corner CLOCK_MODE=$mode CLOCK_DEF=$def_file CLOCK_PARASITICS=$spef CLOCK_REPORT=$work/${corner}_$mode.txt \
+        CLOCK_CORNER=$corner CLOCK_MODE=$mode CLOCK_DEF=$def_file CLOCK_PARASITICS=$spef CLOCK_NETS=$nets CLOCK_REPORT=$work/${corner}_$mode.txt \
             PROJECT_DIR=$project openroad -no_splash -no_init -threads 2 -exit "$project/scripts/clock_report.tcl" > "$log" 2>&1 &
         children+=($!)
         runs+=("$corner $mode $! $log")

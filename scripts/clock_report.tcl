@@ -320,9 +320,55 @@ proc run {} {
         lappend figures [format "%s insertion_ps %.1f min_ps %.1f max_ps %.1f skew_ps %.1f tree_slew_ps %.1f" \
             $name $clock_mean $earliest $latest [expr {$latest - $earliest}] $clock_worst]
     }
+    # Named clock nets, each with its driver and the worst transition at its loads
+    set net_figures {}
+    foreach net_name [expr {[info exists ::env(CLOCK_NETS)] ? $::env(CLOCK_NETS) : ""}] {
+        set net [get_nets -quiet $net_name]
+        if {$net eq ""} {
+            error "no net $net_name in $def_file"
+        }
+        set drivers {}
+        set loads {}
+        set register_loads 0
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin direction] eq "output"} {
+                lappend drivers $pin
+            } else {
+                lappend loads $pin
+                incr register_loads [get_property $pin is_register_clock]
+            }
+        }
+        if {[llength $drivers] != 1 || ![llength $loads]} {
+            error "net $net_name has [llength $drivers] drivers and [llength $loads] loads"
+        }
+        set driver [lindex $drivers 0]
+        set driver_slew [get_property $driver slew_max]
+        set worst -1.0
+        set where ""
+        foreach pin $loads {
+            set slew [get_property $pin slew_max]
+            if {[string is double -strict $slew] && $slew > $worst} {
+                set worst $slew
+                set where [get_full_name $pin]
+            }
+        }
+        set cell [get_property [[$driver instance] cell] name]
+        if {$worst <= 0.0 || ![string is double -strict $driver_slew]} {
+            lappend lines [format "net %s, driven by %s (%s), %d loads, %d register clock pins: no transition in this mode" \
+                $net_name [get_full_name $driver] $cell [llength $loads] $register_loads]
+            lappend net_figures [format "net %s loads %d registers %d slew_ps none" $net_name [llength $loads] $register_loads]
+            continue
+        }
+        lappend lines [format "net %s, driven by %s (%s), %d loads, %d register clock pins" \
+            $net_name [get_full_name $driver] $cell [llength $loads] $register_loads]
+        lappend lines [format "  worst transition %.1f ps at %s, %.1f ps at the driver, limit %.0f ps" \
+            $worst $where $driver_slew $slew_limit]
+        lappend net_figures [format "net %s loads %d registers %d slew_ps %.1f driver_slew_ps %.1f" \
+            $net_name [llength $loads] $register_loads $worst $driver_slew]
+    }
     lappend lines [format "figures %s %s port_spread_ps %.1f slew_ps %.1f tree_slew_ps %.1f limit_ps %.1f" \
         $::corner $::mode [expr {max(-$port_low, $port_high)}] $register_worst $slew_worst $slew_limit]
-    foreach figure $figures {
+    foreach figure [concat $figures $net_figures] {
         lappend lines "figures $::corner $::mode $figure"
     }
     # OpenSTA passes no edge through a clock gate whose test enable is held high, as in shift mode, so the pins behind
