@@ -193,3 +193,55 @@ and a value of 0 or above 256 is refused with a sticky error bit. Each query
 head starts its accumulators from the first key rather than shifting them.
 ``out_ready`` drives only the output register's hold enable, about 137 loads
 within about 390 ps.
+
+Review of the metal-only change to STATUS
+-----------------------------------------
+
+The plan of release 1.3's change (STATUS.CONFIG_LATE, built from spare cells on
+release 1.2's base layers) was reviewed in the same way, against the
+requirements, the plan and the released design. Its findings are numbered 14
+to 18 in that review, and they are listed here by those numbers.
+
++---------+-------------------------------+----------+--------------------------+------------------------------+
+| finding | failing case                  | severity | fix                      | covered by                   |
++=========+===============================+==========+==========================+==============================+
+| 14      | A write in the cycle T of a   | high     | The write is judged one  | the probe of the flag        |
+|         | region start missed the       |          | cycle after it takes     | against the loader's copy    |
+|         | region, because the loader    |          | effect, against the      | (``make check-probes``), and |
+|         | copies at the end of T, but   |          | start strobe or BUSY.    | writes at every cycle from 3 |
+|         | the start strobe reaches the  |          | Two flip-flops.          | before to 40 after each      |
+|         | control port in T + 1 and     |          |                          | start in                     |
+|         | BUSY in T + 2, so the flag    |          |                          | ``+test=config_late``        |
+|         | stayed clear.                 |          |                          |                              |
++---------+-------------------------------+----------+--------------------------+------------------------------+
+| 15      | A write whose request rose    | medium   | A window at the finish   | writes round each finish in  |
+|         | 1 ns before a region's last   |          | in which the core cycle  | ``+test=config_late``, with  |
+|         | beat reached the core after   |          | decides. The bench takes | the flag unknown after a     |
+|         | BUSY fell, and rightly left   |          | the flag as unknown      | write in either window       |
+|         | the flag clear where the rule |          | until the next clear.    |                              |
+|         | at the ports set it.          |          |                          |                              |
++---------+-------------------------------+----------+--------------------------+------------------------------+
+| 16      | The release 1.2 bench fails   | medium   | The bench and model      | the patched bench's 11 runs  |
+|         | on the patched RTL, because   |          | patches are written from | on the patched RTL and, as   |
+|         | its STATUS check wants bits   |          | the interface by another | gate simulation, on the      |
+|         | 31 to 2 at 0, and one author  |          | author than the RTL      | fixed netlist, in the metal  |
+|         | would write the RTL, model    |          | patch. Every old run     | sign-off; the changed        |
+|         | and bench patches.            |          | stays, and the changed   | checks are listed in the     |
+|         |                               |          | checks are listed.       | README                       |
++---------+-------------------------------+----------+--------------------------+------------------------------+
+| 17      | Holding M6 and above fails if | medium   | New wiring is added as   | the frozen check of the      |
+|         | a touched net is rerouted,    |          | branches to the old      | metal sign-off (layers M6 to |
+|         | because the block's own       |          | wires, a cut removes     | M9), and the mask change     |
+|         | signals use M6 and M7 and the |          | only its own wiring, and | list (``make mask-changes``) |
+|         | router moves neighbours and   |          | no net that only gains a |                              |
+|         | clock trunks.                 |          | pin loses wiring.        |                              |
++---------+-------------------------------+----------+--------------------------+------------------------------+
+| 18      | The nearest clock leaf of the | medium   | The spare flip-flops are | equivalence of clocks in the |
+|         | control port is most likely a |          | clocked from the nearest | metal sign-off, the scan     |
+|         | gated one, which would give   |          | ungated leaf and         | shift check of the fixed     |
+|         | the new register the wrong    |          | stitched next to a       | netlist, and hold at FF in   |
+|         | clock, and a chain slot       |          | register on that leaf.   | shift mode in the metal      |
+|         | chosen by distance adds shift |          | Hold misses in both      | sign-off                     |
+|         | steps between leaves.         |          | modes are counted.       |                              |
++---------+-------------------------------+----------+--------------------------+------------------------------+
+

@@ -144,3 +144,21 @@ check-lef-metal-fault: $(METAL_HANDOFF_DIR)/$(DESIGN_NAME).lef
 		--report $(METAL_HANDOFF_WORK)/lef_fault/lef_changes.txt > $(METAL_HANDOFF_WORK)/lef_fault/run.log 2>&1 \
 		|| status=$$?; grep 'FAIL' $(METAL_HANDOFF_WORK)/lef_fault/run.log; \
 	test $$status -eq 1 && grep -q 'M7 obstructions differ' $(METAL_HANDOFF_WORK)/lef_fault/run.log
+
+# Mask change list: the shapes that the fix adds and removes on each layer against release 1.2, which must leave
+# every layer from V4 up as it was
+MASK_CHANGES = python3 $(PROJECT_DIR)/scripts/mask_changes.py --base $(ECO_DEF) --lef $(METAL_LEFS) \
+	--frozen V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+mask-changes: $(METAL_DEF) $(ECO_DEF)
+	$(MASK_CHANGES) --fixed $(METAL_DEF) --out $(METAL_DIR)/mask_changes.txt
+
+# The same with an M6 wire added to a net of the fix, which must fail on M6 (exit 1)
+mask-changes-fault: $(METAL_DEF) $(ECO_DEF)
+	mkdir -p $(METAL_DIR)/mask_changes_fault
+	python3 tests/cases/mask_change_m6.py $(METAL_DEF) $(METAL_DIR)/mask_changes_fault/final.def
+	status=0; $(MASK_CHANGES) --fixed $(METAL_DIR)/mask_changes_fault/final.def \
+		--out $(METAL_DIR)/mask_changes_fault/mask_changes.txt > $(METAL_DIR)/mask_changes_fault/run.log 2>&1 || status=$$?; \
+	tail -2 $(METAL_DIR)/mask_changes_fault/run.log; \
+	test $$status -eq 1 && grep -q 'frozen layers changed: M6' $(METAL_DIR)/mask_changes_fault/run.log
+
+.PHONY: mask-changes mask-changes-fault

@@ -964,7 +964,7 @@ def splice(args):
 
         def joined(candidate):
             points = junctions(statements + candidate, geometry)
-            combined = split_at(statements, points) + split_at(candidate, points)
+            combined = statements + split_at(candidate, points)
             elements = [geometry.statement_shapes(statement, rule) for statement in combined]
             return combined, connected(elements, adjacency(elements), pins, geometry)
 
