@@ -568,7 +568,8 @@ ECO_CHECKS = check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-
 METAL_CHECKS = check-base check-base-fault check-probes check-probes-fault check-vt-mix-metal check-vt-mix-metal-fault \
 	check-scan-shift-metal check-scan-shift-metal-fault check-spares-metal check-spares-metal-fault check-clocks-metal \
 	check-clocks-metal-fault check-m7-fill-metal check-m7-fill-metal-fault check-handoff-metal check-handoff-metal-fault \
-	check-lef-metal check-lef-metal-fault mask-changes mask-changes-fault metal-disturbance
+	check-lef-metal check-lef-metal-fault mask-changes mask-changes-fault metal-disturbance spare-power spare-power-metal \
+	spare-leakage-metal
 signoff: check-tools
 	$(MAKE) gds
 	rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(METAL_SIGNOFF_STATUS)

@@ -162,3 +162,25 @@ mask-changes-fault: $(METAL_DEF) $(ECO_DEF)
 	test $$status -eq 1 && grep -q 'frozen layers changed: M6' $(METAL_DIR)/mask_changes_fault/run.log
 
 .PHONY: mask-changes mask-changes-fault
+
+# Share of the spares in the total power at SS, from each sign-off's table of instance power: release 1.2's
+# recovered layout and the fixed layout
+spare-power: $(ECO_SIGNOFF_STATUS)
+	mkdir -p $(ECO_DIR)/spares
+	python3 scripts/spare_power.py build/signoff/$(ECO_SIGNOFF_NAME)/power/instances.tsv \
+		--report build/signoff/$(ECO_SIGNOFF_NAME)/report.json --out $(ECO_DIR)/spares/power.txt
+
+spare-power-metal: $(METAL_SIGNOFF_STATUS)
+	mkdir -p $(METAL_DIR)/spares
+	python3 scripts/spare_power.py build/signoff/$(METAL_SIGNOFF_NAME)/power/instances.tsv --used $(METAL_USED_SPARES) \
+		--report build/signoff/$(METAL_SIGNOFF_NAME)/report.json --out $(METAL_DIR)/spares/power.txt
+
+# TT leakage of the fixed layout and of its spares
+spare-leakage-metal: $(METAL_DEF)
+	mkdir -p $(METAL_DIR)/spares
+	FLOW_HOME=$(FLOW_HOME) SPARE_LEAKAGE_DEF=$(METAL_DEF) SPARE_LEAKAGE_SDC=$(SDC_FILE) \
+	SPARE_LEAKAGE_REPORT=$(METAL_DIR)/spares/leakage.txt \
+	openroad -exit -no_splash -no_init -threads 2 $(PROJECT_DIR)/scripts/spare_leakage.tcl 2>&1 | grep -v '^\[' \
+		| tee $(METAL_DIR)/spares/leakage.log
+
+.PHONY: spare-power spare-power-metal spare-leakage-metal

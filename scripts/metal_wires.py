@@ -510,6 +510,45 @@ def load_lef(paths):
     return lef
 
 
+# Listing
+
+def list_wiring(args):
+    """The base wiring of every net that the fix touches, by layer, before any of it is cut or joined."""
+    lef = load_lef(args.lef)
+    design = Def(args.def_file)
+    geometry = Geometry(lef, design)
+    nets = []
+    for change, net, instance, pin in read_changes(args.changes):
+        if change in ("join", "leave") and net not in nets:
+            nets.append(net)
+    layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+    cuts = ["V1", "V2", "V3", "V4", "V5", "V6"]
+    rows = ["net\tstatements\t" + "\t".join(f"{layer}_um" for layer in layers) + "\t" + "\t".join(f"{cut}_vias" for cut in cuts)]
+    for net in nets:
+        name = def_name(net)
+        if name not in design.nets:
+            rows.append(f"{net}\t0\t" + "\t".join("0.000" for _ in layers) + "\t" + "\t".join("0" for _ in cuts))
+            continue
+        _, statements, rule = split_net(design.net_block(name))
+        lengths = collections.Counter()
+        vias = collections.Counter()
+        for statement in statements:
+            measured = wire_length(statement)
+            if measured:
+                lengths[measured[0]] += measured[1]
+                continue
+            for layer, _ in geometry.statement_shapes(statement, rule):
+                if layer in cuts:
+                    vias[layer] += 1
+        rows.append(f"{net}\t{len(statements)}\t" + "\t".join(f"{lengths[layer] / 1000:.3f}" for layer in layers)
+                    + "\t" + "\t".join(str(vias[cut]) for cut in cuts))
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(rows) + "\n")
+    high = [row.split("\t")[0] for row in rows[1:] if any(float(value) > 0 for value in row.split("\t")[7:9])]
+    say(f"listed the base wiring of {len(nets)} nets in {args.out}; {len(high)} of them have wiring on M6 or M7, "
+        "which the fix keeps")
+
+
 # Cut
 
 def cut(args):
@@ -1000,6 +1039,12 @@ def splice(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
+    step = commands.add_parser("list", help="list the base wiring of every touched net by layer")
+    step.add_argument("--def", dest="def_file", required=True)
+    step.add_argument("--changes", required=True)
+    step.add_argument("--lef", nargs="+", required=True)
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=list_wiring)
     step = commands.add_parser("cut", help="remove the wiring that led to each pin that left its net")
     step.add_argument("--def", dest="def_file", required=True)
     step.add_argument("--changes", required=True)
