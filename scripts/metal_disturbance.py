@@ -44,6 +44,31 @@ def read_slacks(path):
     return slacks
 
 
+def net_caps(path):
+    """Total capacitance in fF of each net of a SPEF."""
+    names = {}
+    caps = {}
+    section = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*NAME_MAP"):
+                section = "map"
+                continue
+            if section == "map":
+                if line.startswith("*") and " " in line.strip() and line[1].isdigit():
+                    key, name = line.split(None, 1)
+                    names[key] = name.strip().replace("\\", "")
+                    continue
+                if line.strip():
+                    section = None
+            if line.startswith("*D_NET "):
+                _, key, cap = line.split()
+                caps[names.get(key, key)] = float(cap) * 1e3
+    if not caps:
+        fail(f"no nets in {path}")
+    return caps
+
+
 def worst(slacks, index):
     values = [value[index] for value in slacks.values() if value[index] is not None]
     return min(values)
@@ -130,6 +155,36 @@ def main():
         report.append(f"{corner + ' ' + mode:<10}{worst(before, 0):>14.2f}{worst(after, 0):>13.2f}"
                       f"{worst(before, 1):>13.2f}{worst(after, 1):>12.2f}{count:>20}")
 
+    # The fix's own endpoints, and the hold misses among them, in each view
+    report.append("")
+    for corner, mode in VIEWS:
+        for layout in ("before", "after"):
+            log = (work / f"{layout}_{corner}_{mode}.log").read_text()
+            line = [text for text in log.splitlines() if "port budget reference" in text]
+            report.append(f"{corner} {mode} {layout}: {line[0].split('metal_disturbance: ')[1] if line else 'no reference printed'}")
+    report.append("")
+    report.append("endpoints on the fix's cells (setup and hold slack in ps):")
+    misses = 0
+    for corner, mode in VIEWS:
+        after = read_slacks(work / f"after_{corner}_{mode}.tsv")
+        for name, (setup, hold) in sorted(after.items()):
+            if name.rsplit("/", 1)[0] not in fix_instances:
+                continue
+            setup_text = "-" if setup is None else f"{setup:.2f}"
+            hold_text = "-" if hold is None else f"{hold:.2f}"
+            if hold is not None and hold < 0:
+                misses += 1
+            report.append(f"  {corner} {mode:<5} {name}: setup {setup_text}, hold {hold_text}")
+    report.append(f"hold misses on the fix's endpoints: {misses}")
+
+    # Nets whose extracted capacitance changed, which a new wire running beside them explains
+    cap_change = {}
+    for corner in sorted({corner for corner, _ in moved}):
+        before_caps = net_caps(Path(args.before_parasitics) / f"{corner}.spef")
+        after_caps = net_caps(Path(args.after_parasitics) / f"{corner}.spef")
+        cap_change[corner] = {net: after_caps[net] - value for net, value in before_caps.items()
+                              if net in after_caps and abs(after_caps[net] - value) > 0.02}
+
     # Trace each moved endpoint on the fixed layout and name the changed net on its path or clock
     report.append("")
     report.append(f"endpoints outside the fix whose slack moved by more than {args.bound} ps, with the cause:")
@@ -152,7 +207,15 @@ def main():
             start, nets, clocks = paths.get((name, side), ("?", [], []))
             causes = [f"data through {net}" for net in changed_nets if net in nets]
             causes += [f"clock on {net}" for net in changed_nets if net in clocks]
-            cause = "; ".join(causes) if causes else "no changed net on its path or clock"
+            if not causes:
+                coupled = sorted(((abs(cap_change[corner].get(net.replace("\\", ""), 0)), net) for net in nets + clocks
+                                  if net.replace("\\", "") in cap_change[corner]), reverse=True)
+                causes = [f"capacitance of {net} changed by {cap_change[corner][net.replace(chr(92), '')]:+.2f} fF"
+                          for _, net in coupled[:2]]
+            if not causes and "/" not in name:
+                causes = ["a port budget, which counts from the register nearest the mean clock arrival (see the "
+                          "reference pins above)"]
+            cause = "; ".join(causes) if causes else "no changed net or capacitance on its path or clock"
             old_text = "-" if old is None else f"{old:.2f}"
             new_text = "-" if new is None else f"{new:.2f}"
             report.append(f"  {corner} {mode} {side:<5} {name}: {old_text} -> {new_text} ps, from {start}; {cause}")

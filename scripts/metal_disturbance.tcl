@@ -55,6 +55,13 @@ set ::env(SDC_MODE) $mode
 set ::clock_tree_built 1
 source [need_file $root/constraints/euporie_swa.sdc]
 set_propagated_clock [all_clocks]
+set references {}
+foreach clock {clk ctl_clk} {
+    set words [at_mean_arrival $clock]
+    set index [lsearch -exact $words -reference_pin]
+    lappend references "$clock [expr {$index < 0 ? {none} : [get_full_name [lindex $words [expr {$index + 1}]]]}]"
+}
+progress "port budget reference: [join $references {, }]"
 
 report_worst_slack -max
 report_worst_slack -min
