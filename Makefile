@@ -569,7 +569,7 @@ METAL_CHECKS = check-base check-base-fault check-probes check-probes-fault check
 	check-scan-shift-metal check-scan-shift-metal-fault check-spares-metal check-spares-metal-fault check-clocks-metal \
 	check-clocks-metal-fault check-m7-fill-metal check-m7-fill-metal-fault check-handoff-metal check-handoff-metal-fault \
 	check-lef-metal check-lef-metal-fault mask-changes mask-changes-fault metal-disturbance spare-power spare-power-metal \
-	spare-leakage-metal
+	spare-leakage-metal port-margins-metal
 signoff: check-tools
 	$(MAKE) gds
 	rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(METAL_SIGNOFF_STATUS)

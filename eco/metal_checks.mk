@@ -184,3 +184,22 @@ spare-leakage-metal: $(METAL_DEF)
 		| tee $(METAL_DIR)/spares/leakage.log
 
 .PHONY: spare-power spare-power-metal spare-leakage-metal
+
+# Port margins of the fixed layout, for the integration notes, as for the recovered layout
+METAL_PORT_MARGINS_DIR = $(METAL_DIR)/port_margins
+METAL_PORT_MARGINS_RUNS = SS:func:$(METAL_PARASITICS)/SS.spef:ss_func SS:func:$(METAL_M7_FILL_SPEF):ss_func_filled \
+	FF:func:$(METAL_PARASITICS)/FF.spef:ff_func FF:shift:$(METAL_PARASITICS)/FF.spef:ff_shift
+port-margins-metal: $(METAL_DEF) $(METAL_SIGNOFF_STATUS) $(METAL_M7_FILL_SPEF)
+	mkdir -p $(METAL_PORT_MARGINS_DIR)
+	pids=(); for run in $(METAL_PORT_MARGINS_RUNS); do IFS=: read -r corner mode spef name <<< "$$run"; \
+		PORT_CORNER=$$corner PORT_MODE=$$mode PORT_DEF=$(METAL_DEF) PORT_SPEF=$$spef \
+		PORT_REPORT=$(METAL_PORT_MARGINS_DIR)/$$name.txt \
+		$(OPENROAD_EXE) -no_splash -no_init -threads 2 -exit $(PROJECT_DIR)/scripts/port_margins.tcl \
+		> $(METAL_PORT_MARGINS_DIR)/$$name.log 2>&1 & pids+=($$!); done; \
+	status=0; for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
+	for run in $(METAL_PORT_MARGINS_RUNS); do IFS=: read -r corner mode spef name <<< "$$run"; \
+		grep '^port_margins:.*FAIL' $(METAL_PORT_MARGINS_DIR)/$$name.log || true; \
+		cat $(METAL_PORT_MARGINS_DIR)/$$name.txt || status=1; done; \
+	exit $$status
+
+.PHONY: port-margins-metal
