@@ -203,3 +203,15 @@ port-margins-metal: $(METAL_DEF) $(METAL_SIGNOFF_STATUS) $(METAL_M7_FILL_SPEF)
 	exit $$status
 
 .PHONY: port-margins-metal
+
+# Layout picture of the fixed layout, with the island that the fix uses in red, and its small copy for the README
+METAL_LAYOUT_IMAGE = $(METAL_DIR)/layout.png
+$(METAL_LAYOUT_IMAGE): $(METAL_DEF)
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(SYNTH_LEFS)' IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=1000 \
+	IMAGE_USED_ISLANDS='$(sort $(foreach spare,$(METAL_CHAIN_INSERT),$(word 1,$(subst _, ,$(spare)))_$(word 2,$(subst _, ,$(spare)))))' \
+	openroad -exit -no_splash -no_init $(PROJECT_DIR)/scripts/layout_image.tcl
+
+picture-metal: $(METAL_LAYOUT_IMAGE)
+	convert $< -resize 640x doc/images/layout.png
+
+.PHONY: picture-metal

@@ -43,5 +43,26 @@ if {[dict size $islands]} {
         lappend draw -draw "rectangle $left,$top $right,$bottom"
     }
     exec convert $::env(IMAGE_FILE) -fill none -stroke orange -strokewidth 2 {*}$draw $::env(IMAGE_FILE)
+
+    # Mark the islands that a metal fix uses in red
+    set used {}
+    if {[info exists ::env(IMAGE_USED_ISLANDS)]} {
+        set used $::env(IMAGE_USED_ISLANDS)
+    }
+    set draw {}
+    foreach island $used {
+        if {![dict exists $islands $island]} {
+            error "no island $island in $::env(IMAGE_DEF)"
+        }
+        lassign [dict get $islands $island] x0 y0 x1 y1
+        set left [expr {int($x0 / $dbu / $resolution) - 6}]
+        set right [expr {int($x1 / $dbu / $resolution) + 6}]
+        set top [expr {int(($die_height - $y1 / $dbu) / $resolution) - 6}]
+        set bottom [expr {int(($die_height - $y0 / $dbu) / $resolution) + 6}]
+        lappend draw -draw "rectangle $left,$top $right,$bottom"
+    }
+    if {[llength $draw]} {
+        exec convert $::env(IMAGE_FILE) -fill none -stroke red -strokewidth 4 {*}$draw $::env(IMAGE_FILE)
+    }
 }
 puts "Layout picture: $::env(IMAGE_FILE), [dict size $islands] spare islands marked"
