@@ -115,12 +115,17 @@ def main():
             f"{float(m5):>6.2f} {vias:>5} {pins:>5}  {ok}")
         if ok != "yes":
             fail(f"net {net} is not connected")
-    say(f"new wiring: {total:.3f} um on {len(wires)} nets, M2 to M5 only")
+    used = [layer for index, layer in enumerate(("M2", "M3", "M4", "M5"))
+            if any(float(row[4 + index]) > 0 for row in wires)]
+    say(f"new wiring: {total:.3f} um on {len(wires)} nets, on {', '.join(used)}")
     say("")
     say("pins cut from their nets:")
+    by_net = {}
     for net, instance, pin, before, removed, rejoin in cuts:
-        say(f"  {instance}/{pin} from {net} ({removed} of {before} wiring statements of the net removed, "
-            f"{rejoin} pins joined again)")
+        by_net.setdefault(net, [before, removed, rejoin, []])[3].append(f"{instance}/{pin}")
+    for net, (before, removed, rejoin, pins) in by_net.items():
+        say(f"  {net}: {len(pins)} pins ({', '.join(pins[:4])}{' and more' if len(pins) > 4 else ''}); "
+            f"{removed} of {before} wiring statements removed, {rejoin} pins left to the router, new ones included")
 
     # Reach from each changed register to the spares used
     say("")
