@@ -170,3 +170,13 @@ run and is written by the sign-off command's ``--record`` option.
      - 0
      - 78,249, of them 1,034 spares
      - 12,621 of cells in a core of 82,153
+   * - `r16 release 1.3, first metal fixes <r16_metal_trial.rst>`_
+     - 7a6927d to afe2f79, as working state
+     - metal fix and its sign-off twice: the first failed (setup, partial parasitics), the second passed all but the record
+     - -68.2, then +2.0 fixed
+     - -68.2, then 0.0
+     - +6.3 fixed, at FF
+     - 0 router violations
+     - 0
+     - 78,249, of them 17 spares in use
+     - 12,621 of cells in a core of 82,153
