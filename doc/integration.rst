@@ -10,17 +10,23 @@ in the Euporie-SWA interface, and the design behind them in the Euporie-SWA
 specification.
 
 Every figure below names the run that produced it. The figures are those of
-release 1.2 (commit d7f36bb), which adds the spare-cell islands to the layout,
-whose record run is r14 and whose release run r15 repeated every one of them.
-Run r14 is its routed layout, and r14 recovery is the leakage recovery applied
-to it. The recovery swaps threshold-voltage flavours of logic
-cells and flip-flops. Every placement, pin and wire of the routed layout stays
-as it was, and the clock tree cells and the spare cells are left alone. The
-clock report of the recovered layout gives the same clock arrivals as that of
-the routed layout within 0.1 ps in ``func`` mode and 0.2 ps in ``shift`` mode,
-at every corner. The hand-off views are those of r14 recovery. Release 1.0's
-figures are in the notes of commit c99c4de, and release 1.1's in those of
-commit a9cbbe7.
+release 1.3, whose record run is r17. Release 1.3 is a metal-only fix on the
+recovered layout of release 1.2 (commit d7f36bb, record run r14). Run r17
+builds that layout again, checks it against release 1.2's byte for byte and
+then wires the fix, and r17 fixed is the result. The fixed layout is the
+product, and the hand-off views are those of r17 fixed. Release 1.0's figures
+are in the notes of commit c99c4de, release 1.1's in those of commit a9cbbe7,
+and release 1.2's in those of commit d7f36bb.
+
+Release 1.3 adds the register field ``STATUS.CONFIG_LATE`` (Euporie-SWA
+interface, section Register port). It is built from 17 spare cells of island 18
+with new wiring on M1 to M4 and vias V1 to V3, and no cell is added, moved or
+resized. The pins are unchanged, and the LEF's 421 pins are identical to
+release 1.2's. The LEF's obstructions changed on M3 and M4 only, inside the
+block over the fix, and nothing above M4 changed, so the M7 reservation, the
+guard tracks and the M9 supply straps are those of release 1.2. The timing
+views, the SPEF, the netlist and the GDS are rebuilt from the fixed layout, and
+you must take them into the top's timing again.
 
 Outline and pins
 ----------------
@@ -28,14 +34,14 @@ Outline and pins
 +---------------------------+------------------------------------------+------+
 | item                      | value                                    | run  |
 +===========================+==========================================+======+
-| die                       | 356.352 x 239.490 um                     | r14  |
+| die                       | 356.352 x 239.490 um                     | r17  |
 +---------------------------+------------------------------------------+------+
-| core                      | 350.946 x 234.090 um, 2.7 um inside the  | r14  |
+| core                      | 350.946 x 234.090 um, 2.7 um inside the  | r17  |
 |                           | die on every side                        |      |
 +---------------------------+------------------------------------------+------+
 
 Each pin is a rectangle 0.084 um deep and 0.024 um wide at the die edge, as the
-LEF of r14 recovery gives them.
+LEF of r17 fixed gives them.
 
 +------------+-----------------------------------------+-------+-------+--------------------------+
 | edge       | ports                                   | pins  | layer | span                     |
@@ -61,27 +67,32 @@ rather than blocking whole layers, together with the M7 guard tracks described
 below. The obstruction section also carries the cells' threshold-voltage
 implant layers, which routing ignores.
 
-+-------+------------------------------------+
-| layer | obstruction shapes (r14 recovery)  |
-+=======+====================================+
-| M1    | 35                                 |
-+-------+------------------------------------+
-| M2    | 681                                |
-+-------+------------------------------------+
-| M3    | 8,094                              |
-+-------+------------------------------------+
-| M4    | 5,573                              |
-+-------+------------------------------------+
-| M5    | 7,375                              |
-+-------+------------------------------------+
-| M6    | 3,839                              |
-+-------+------------------------------------+
-| M7    | 1,479                              |
-+-------+------------------------------------+
-| M8    | 66                                 |
-+-------+------------------------------------+
-| M9    | 29                                 |
-+-------+------------------------------------+
++-------+-----------------------------+-----------------------------+
+| layer | shapes, release 1.3         | shapes, release 1.2         |
+|       | (r17 fixed)                 | (r14 recovery)              |
++=======+=============================+=============================+
+| M1    | 35                          | 35                          |
++-------+-----------------------------+-----------------------------+
+| M2    | 681                         | 681                         |
++-------+-----------------------------+-----------------------------+
+| M3    | 8,089                       | 8,094                       |
++-------+-----------------------------+-----------------------------+
+| M4    | 5,570                       | 5,573                       |
++-------+-----------------------------+-----------------------------+
+| M5    | 7,375                       | 7,375                       |
++-------+-----------------------------+-----------------------------+
+| M6    | 3,839                       | 3,839                       |
++-------+-----------------------------+-----------------------------+
+| M7    | 1,479                       | 1,479                       |
++-------+-----------------------------+-----------------------------+
+| M8    | 66                          | 66                          |
++-------+-----------------------------+-----------------------------+
+| M9    | 29                          | 29                          |
++-------+-----------------------------+-----------------------------+
+
+The M3 shapes that changed lie between x = 134.0 and 183.8 um and y = 140.0
+and 152.8 um, and the M4 shapes between x = 149.0 and 157.1 um and y = 87.9
+and 236.8 um.
 
 Placing the macro under the M7 reservation
 ------------------------------------------
@@ -110,27 +121,28 @@ You can route the cluster bus on every reserved track at minimum width and
 pitch. The guard tracks carry no wire or via of the block and must carry none of
 yours either, so that every bus wire stays two pitches or more from the block's
 wires. The LEF leaves the reserved tracks open and obstructs each guard track
-over the die height.
+over the die height. The hand-off check of r17 fixed finds all 116 guard tracks
+blocked and none of the 1,479 M7 obstructions on a reserved track.
 
 The hand-off parasitics, and the timing views written from them, were extracted
 with every reserved track filled by a grounded wire of minimum width over the
 core height and the guard tracks empty. The bus therefore adds no load that the
 views do not already carry, and the ports need no re-timing. The table gives
-the effect on r14 recovery, timed on OpenROAD's extraction. With the bands
-empty, that extraction finds 1.8 ps more setup slack than the sign-off of r14
-recovery (2.0 ps), so compare the two slack rows with each other rather than
+the effect on r17 fixed, timed on OpenROAD's extraction. With the bands
+empty, that extraction finds 1.8 ps more setup slack than the sign-off of r17
+fixed (2.0 ps), so compare the two slack rows with each other rather than
 with the sign-off.
 
 +-----------------------------------------------+--------------------+--------------+
 | effect of the filled bands at SS              | value              | run          |
 +===============================================+====================+==============+
-| capacitance added                             | 1,123.3 fF over    | r14 recovery |
-|                                               | 10,039 nets, at    |              |
+| capacitance added                             | 1,123.4 fF over    | r17 fixed    |
+|                                               | 10,042 nets, at    |              |
 |                                               | most 1.75 fF a net |              |
 +-----------------------------------------------+--------------------+--------------+
-| worst setup slack, bands empty                | 3.8 ps             | r14 recovery |
+| worst setup slack, bands empty                | 3.8 ps             | r17 fixed    |
 +-----------------------------------------------+--------------------+--------------+
-| worst setup slack, bands filled               | 3.7 ps             | r14 recovery |
+| worst setup slack, bands filled               | 3.7 ps             | r17 fixed    |
 +-----------------------------------------------+--------------------+--------------+
 
 Power
@@ -142,10 +154,10 @@ above.
 +--------+-----------------------------------------------------------------------+--------------+
 | pin    | shapes                                                                | run          |
 +========+=======================================================================+==============+
-| VDD    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r14 recovery |
+| VDD    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r17 fixed    |
 |        | x = 6.5 um, each from y = 2.691 to 236.799 um                         |              |
 +--------+-----------------------------------------------------------------------+--------------+
-| VSS    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r14 recovery |
+| VSS    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r17 fixed    |
 |        | x = 3.9 um, each from y = 2.691 to 236.799 um                         |              |
 +--------+-----------------------------------------------------------------------+--------------+
 
@@ -159,13 +171,15 @@ so the share applies at both.
 | rail | limit at SS  | drop inside the block  | left for your grid, bumps to  | run          |
 |      |              |                        | the block's M9 straps         |              |
 +======+==============+========================+===============================+==============+
-| VDD  | 3% (18.9 mV) | 1.38% (8.72 mV)        | 1.62% (10.2 mV)               | r14 recovery |
+| VDD  | 3% (18.9 mV) | 1.38% (8.72 mV)        | 1.62% (10.2 mV)               | r17 fixed    |
 +------+--------------+------------------------+-------------------------------+--------------+
-| VSS  | 3% (18.9 mV) | 1.22% (7.66 mV)        | 1.78% (11.2 mV)               | r14 recovery |
+| VSS  | 3% (18.9 mV) | 1.22% (7.66 mV)        | 1.78% (11.2 mV)               | r17 fixed    |
 +------+--------------+------------------------+-------------------------------+--------------+
 
-The drop is that of the sign-off of r14 recovery, which leaves the grid of the
-routed layout unchanged.
+The drop is that of the sign-off of r17 fixed. The fix adds no supply shape,
+and the worst drop on each rail is where release 1.2 had it, at x = 80.055,
+y = 112.050 um on VDD and x = 80.082, y = 112.320 um on VSS, about 75 um from
+island 18.
 
 Clocks
 ------
@@ -179,26 +193,29 @@ on an ``in_*`` or ``out_*`` port path, and the block keeps it within 30 ps. For
 ``ctl_clk`` the table gives the offset of all 88 of its registers, the register
 port's among them.
 
-+-------------+-------------------+-----------+-----------------+------------------------+------+
-| clock       | corner            | mean (ps) | range (ps)      | spread at the port     | run  |
-|             |                   |           |                 | registers (ps)         |      |
-+=============+===================+===========+=================+========================+======+
-| ``clk``     | SS, 0.63 V, 100 C | 292.6     | 273.7 to 316.3  | -18.0 to +17.0         | r14  |
-+-------------+-------------------+-----------+-----------------+------------------------+------+
-| ``clk``     | TT, 0.70 V, 25 C  | 219.8     | 207.2 to 235.5  | -11.6 to +14.3         | r14  |
-+-------------+-------------------+-----------+-----------------+------------------------+------+
-| ``clk``     | FF, 0.77 V, 0 C   | 179.3     | 168.0 to 194.6  | -9.7 to +12.4          | r14  |
-+-------------+-------------------+-----------+-----------------+------------------------+------+
-| ``ctl_clk`` | SS, 0.63 V, 100 C | 178.4     | 175.6 to 180.8  | -2.8 to +2.4           | r14  |
-+-------------+-------------------+-----------+-----------------+------------------------+------+
-| ``ctl_clk`` | TT, 0.70 V, 25 C  | 135.2     | 129.0 to 139.4  | -6.2 to +4.2           | r14  |
-+-------------+-------------------+-----------+-----------------+------------------------+------+
-| ``ctl_clk`` | FF, 0.77 V, 0 C   | 111.0     | 102.9 to 116.4  | -8.1 to +5.4           | r14  |
-+-------------+-------------------+-----------+-----------------+------------------------+------+
++-------------+-------------------+-----------+-----------------+------------------------+-----------+
+| clock       | corner            | mean (ps) | range (ps)      | spread at the port     | run       |
+|             |                   |           |                 | registers (ps)         |           |
++=============+===================+===========+=================+========================+===========+
+| ``clk``     | SS, 0.63 V, 100 C | 292.6     | 274.1 to 316.3  | -18.0 to +17.0         | r17 fixed |
++-------------+-------------------+-----------+-----------------+------------------------+-----------+
+| ``clk``     | TT, 0.70 V, 25 C  | 219.8     | 207.6 to 235.5  | -11.5 to +14.3         | r17 fixed |
++-------------+-------------------+-----------+-----------------+------------------------+-----------+
+| ``clk``     | FF, 0.77 V, 0 C   | 179.3     | 168.1 to 194.6  | -9.7 to +12.4          | r17 fixed |
++-------------+-------------------+-----------+-----------------+------------------------+-----------+
+| ``ctl_clk`` | SS, 0.63 V, 100 C | 178.4     | 175.6 to 180.8  | -2.8 to +2.4           | r17 fixed |
++-------------+-------------------+-----------+-----------------+------------------------+-----------+
+| ``ctl_clk`` | TT, 0.70 V, 25 C  | 135.2     | 129.0 to 139.4  | -6.2 to +4.2           | r17 fixed |
++-------------+-------------------+-----------+-----------------+------------------------+-----------+
+| ``ctl_clk`` | FF, 0.77 V, 0 C   | 111.0     | 102.9 to 116.4  | -8.1 to +5.4           | r17 fixed |
++-------------+-------------------+-----------+-----------------+------------------------+-----------+
 
 The figures come from the block's clock report in ``func`` mode on the
-parasitics of the sign-off of r14 recovery. Its report on the routed layout of
-r14 differs by 0.1 ps at most. ``clk`` has 17,520 registers and the 18 memory
+parasitics of the sign-off of r17 fixed. The fix adds its two flip-flops to the
+leaf net ``clknet_leaf_140_clk``, whose worst transition is then 24.2 ps at SS.
+Against release 1.2's recovered layout the means are unchanged, the earliest
+``clk`` arrival is up to 0.4 ps later and the spread at the port registers
+differs by 0.1 ps at most. ``clk`` has 17,522 registers and the 18 memory
 clock pins behind 1,102 buffers and inverters and 66 clock gates, and
 ``ctl_clk`` has 88 registers behind 20 and one. The memories are clocked
 about 25 ps ahead of their registers, from taps higher in the tree
@@ -229,47 +246,54 @@ output with 5 fF and set every minimum delay to 0.
 | and ``test_mode`` in both modes         |      | period      | period       | 22 ps                      |
 +-----------------------------------------+------+-------------+--------------+----------------------------+
 
-The table below gives the block's worst slack on the port paths of r14
-recovery under these budgets (``make port-margins``). The columns with the
-bands empty were timed on the parasitics of its sign-off, and the column with
-the bands filled on OpenROAD's extraction with every reserved track filled, the
+The table below gives the block's worst slack on the port paths of r17 fixed
+under these budgets (``make port-margins-metal``). The columns with the bands
+empty were timed on the parasitics of its sign-off, and the column with the
+bands filled on OpenROAD's extraction with every reserved track filled, the
 extraction that the hand-off views carry. The two extractions differ, and the
-setup figures with the bands filled lie from 1.7 ps below to 12.8 ps above
+setup figures with the bands filled lie from 2.1 ps below to 12.0 ps above
 those with the bands empty, so take the lower setup figure. The ``shift`` mode
 gives the same hold margins at the ports as ``func``. With the bands filled,
-hold was timed at SS only, where it moved by -1.0 to +7.3 ps, and not at FF.
+hold was timed at SS only, where it moved by -1.7 to +6.5 ps, and not at FF.
 At an input, a hold slack is how far ahead of the block's mean clock arrival
 your data may change. At an output, it is how far your capturing register's
 clock may lag that mean. In both cases your own minimum path delay adds to it,
 and at an output your register's hold time comes off it.
 
-+-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
-| ports                                     | setup at SS,     | setup at SS,     | hold at FF,   | hold at FF,   | run            |
-|                                           | func, bands      | func, bands      | func          | shift         |                |
-|                                           | empty            | filled           |               |               |                |
-+===========================================+==================+==================+===============+===============+================+
-| ``in_valid``, ``in_data``, ``in_coord``   | 11.6 ps          | 18.3 ps          | 27.0 ps       | 27.0 ps       | r14 recovery   |
-+-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
-| ``in_ready``                              | 43.5 ps          | 56.3 ps          | 93.4 ps       | 93.4 ps       | r14 recovery   |
-+-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
-| ``out_ready``                             | 53.2 ps          | 57.1 ps          | 25.3 ps       | 25.3 ps       | r14 recovery   |
-+-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
-| ``out_valid``, ``out_data``,              | 4.1 ps           | 15.2 ps          | 30.6 ps       | 30.6 ps       | r14 recovery   |
-| ``out_index``                             |                  |                  |               |               |                |
-+-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
-| ``csr_req``, ``csr_we``, ``csr_addr``,    | 1,663.9 ps       | 1,665.0 ps       | 17.3 ps       | 17.3 ps       | r14 recovery   |
-| ``csr_wdata``                             |                  |                  |               |               |                |
-+-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
-| ``csr_ack``, ``csr_rdata``                | 2,085.9 ps       | 2,086.8 ps       | 71.2 ps       | 71.2 ps       | r14 recovery   |
-+-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
-| ``scan_in[0]`` to ``scan_in[15]``         | 75.1 ps          | 73.8 ps          | 28.7 ps       | 28.7 ps       | r14 recovery   |
-+-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
-| ``scan_out[0]`` to ``scan_out[15]``       | 42.8 ps          | 42.1 ps          | 43.6 ps       | 43.6 ps       | r14 recovery   |
-+-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
-| ``scan_in[16]``                           | 3,321.2 ps       | 3,319.5 ps       | 17.0 ps       | 17.0 ps       | r14 recovery   |
-+-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
-| ``scan_out[16]``                          | 3,285.4 ps       | 3,285.3 ps       | 54.8 ps       | 54.8 ps       | r14 recovery   |
-+-------------------------------------------+------------------+------------------+---------------+---------------+----------------+
++-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
+| ports                                     | setup at SS,     | setup at SS,     | hold at FF,   | hold at FF,   | run       |
+|                                           | func, bands      | func, bands      | func          | shift         |           |
+|                                           | empty            | filled           |               |               |           |
++===========================================+==================+==================+===============+===============+===========+
+| ``in_valid``, ``in_data``, ``in_coord``   | 11.9 ps          | 17.7 ps          | 26.2 ps       | 26.2 ps       | r17 fixed |
++-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
+| ``in_ready``                              | 43.7 ps          | 55.7 ps          | 100.8 ps      | 100.8 ps      | r17 fixed |
++-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
+| ``out_ready``                             | 53.5 ps          | 56.6 ps          | 24.6 ps       | 24.6 ps       | r17 fixed |
++-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
+| ``out_valid``, ``out_data``,              | 4.2 ps           | 14.6 ps          | 22.9 ps       | 22.9 ps       | r17 fixed |
+| ``out_index``                             |                  |                  |               |               |           |
++-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
+| ``csr_req``, ``csr_we``, ``csr_addr``,    | 1,663.9 ps       | 1,665.0 ps       | 17.3 ps       | 17.3 ps       | r17 fixed |
+| ``csr_wdata``                             |                  |                  |               |               |           |
++-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
+| ``csr_ack``, ``csr_rdata``                | 2,085.9 ps       | 2,086.8 ps       | 71.2 ps       | 71.2 ps       | r17 fixed |
++-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
+| ``scan_in[0]`` to ``scan_in[15]``         | 75.3 ps          | 73.2 ps          | 28.0 ps       | 28.0 ps       | r17 fixed |
++-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
+| ``scan_out[0]`` to ``scan_out[15]``       | 36.9 ps          | 41.2 ps          | 42.9 ps       | 42.9 ps       | r17 fixed |
++-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
+| ``scan_in[16]``                           | 3,321.2 ps       | 3,319.5 ps       | 17.0 ps       | 17.0 ps       | r17 fixed |
++-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
+| ``scan_out[16]``                          | 3,285.4 ps       | 3,285.3 ps       | 54.8 ps       | 54.8 ps       | r17 fixed |
++-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
+
+Against release 1.2 the ``ctl_clk`` ports' margins are unchanged, and those of
+the ``clk`` ports moved by up to 7.7 ps (the output streams' hold at FF, 30.6 ps
+in release 1.2). The budgets are applied at the register nearest the mean clock
+arrival. The two new flip-flops moved the mean by less than 0.01 ps, but that
+made a register on another branch of the tree the nearest one at SS and at FF,
+and every ``clk`` port margin counts from it.
 
 Resets
 ------
@@ -308,30 +332,34 @@ Every flip-flop is a scan flip-flop except the two stages of each synchronizer.
 In shift mode both clocks run at 10 ns, with ``scan_en`` and ``test_mode`` at
 1. In functional use both are tied to 0. ``test_mode`` also bypasses the reset
 synchronizers, so the resets then act directly. The chains were stitched after
-placement and ordered again after the clock tree in run r14, and its recovery,
-which swaps flavours only, leaves them unchanged.
+placement and ordered again after the clock tree, and the leakage recovery left
+them unchanged. The fix of release 1.3 puts its two flip-flops into chain 7 at
+positions 1,007 and 1,008, counted from 0 at ``scan_in[7]``.
 
-+----------+----------------------+--------------------+-------------+----------------------------+------+
-| chains   | ports                | shift clock        | flip-flops  | ``scan_out`` against       | run  |
-|          |                      |                    | each        | ``scan_in``                |      |
-+==========+======================+====================+=============+============================+======+
-| 0 to 9   | ``scan_in[n]``,      | ``clk``            | 1,095       | inverted                   | r14  |
-|          | ``scan_out[n]``      |                    |             |                            |      |
-+----------+----------------------+--------------------+-------------+----------------------------+------+
-| 10 to 15 | ``scan_in[n]``,      | ``clk``            | 1,094       | same polarity              | r14  |
-|          | ``scan_out[n]``      |                    |             |                            |      |
-+----------+----------------------+--------------------+-------------+----------------------------+------+
-| 16       | ``scan_in[16]``,     | ``ctl_clk``        | 80          | same polarity              | r14  |
-|          | ``scan_out[16]``     |                    |             |                            |      |
-+----------+----------------------+--------------------+-------------+----------------------------+------+
++--------------+----------------------+--------------------+-------------+----------------------------+-----------+
+| chains       | ports                | shift clock        | flip-flops  | ``scan_out`` against       | run       |
+|              |                      |                    | each        | ``scan_in``                |           |
++==============+======================+====================+=============+============================+===========+
+| 0 to 6, 8, 9 | ``scan_in[n]``,      | ``clk``            | 1,095       | inverted                   | r17 fixed |
+|              | ``scan_out[n]``      |                    |             |                            |           |
++--------------+----------------------+--------------------+-------------+----------------------------+-----------+
+| 7            | ``scan_in[7]``,      | ``clk``            | 1,097       | inverted                   | r17 fixed |
+|              | ``scan_out[7]``      |                    |             |                            |           |
++--------------+----------------------+--------------------+-------------+----------------------------+-----------+
+| 10 to 15     | ``scan_in[n]``,      | ``clk``            | 1,094       | same polarity              | r17 fixed |
+|              | ``scan_out[n]``      |                    |             |                            |           |
++--------------+----------------------+--------------------+-------------+----------------------------+-----------+
+| 16           | ``scan_in[16]``,     | ``ctl_clk``        | 80          | same polarity              | r17 fixed |
+|              | ``scan_out[16]``     |                    |             |                            |           |
++--------------+----------------------+--------------------+-------------+----------------------------+-----------+
 
-Each of the 17,594 flip-flops on the chains passes its bit on inverted,
+Each of the 17,596 flip-flops on the chains passes its bit on inverted,
 because the kit's scan flip-flop has only an inverting output, so a chain of
-odd length inverts from end to end. The 94 spare flip-flops are on none of
-them. The longest chains need 1,095 shift cycles, and chain 16 shifts on
-``ctl_clk`` while the others shift on ``clk``. ``scan_en`` and ``test_mode``
-are held constant in both timing modes, so the timing views carry no arc for
-them.
+odd length inverts from end to end. The 92 unused spare flip-flops are on none
+of them. The longest chain, chain 7, needs 1,097 shift cycles, and chain 16
+shifts on ``ctl_clk`` while the others shift on ``clk``. ``scan_en`` and
+``test_mode`` are held constant in both timing modes, so the timing views carry
+no arc for them.
 
 Spare cells
 -----------
@@ -344,7 +372,9 @@ clock pins tied low, so they are on no clock tree, take no clock power and are
 in no scan chain. They add no pin and no timing arc. A fix made with them comes
 to you as new metal and via masks for the macro together with new views, which
 you must take into the top's timing again. The specification, section Spare
-cells, gives the plan and what a fix must meet.
+cells, gives the plan and what a fix must meet. Release 1.3 uses 17 cells of
+island 18. Its two flip-flops are now clocked by ``clk`` and sit in chain 7,
+and the other 1,017 spare cells are as described above.
 
 Hand-off views
 --------------
@@ -352,19 +382,19 @@ Hand-off views
 +--------------------+-------------------------------------------------------------------------------------+--------------+
 | view               | content                                                                             | run          |
 +====================+=====================================================================================+==============+
-| GDS                | the merged layout after leakage recovery                                            | r14 recovery |
+| GDS                | the merged fixed layout                                                             | r17 fixed    |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| LEF                | outline, pins, the M9 supply straps and the obstructions, with the M7 reserved      | r14 recovery |
+| LEF                | outline, pins, the M9 supply straps and the obstructions, with the M7 reserved      | r17 fixed    |
 |                    | tracks open and the guard tracks blocked                                            |              |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| gate-level netlist | the netlist after leakage recovery, with the scan chains stitched                   | r14 recovery |
+| gate-level netlist | the fixed netlist, with the scan chains stitched                                    | r17 fixed    |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| Liberty            | timing models at SS and at FF, each written in a session of its own, from           | r14 recovery |
+| Liberty            | timing models at SS and at FF, each written in a session of its own, from           | r17 fixed    |
 |                    | parasitics extracted with the M7 bands filled                                       |              |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| SPEF               | the parasitics with the M7 bands filled, one extraction for both corners            | r14 recovery |
+| SPEF               | the parasitics with the M7 bands filled, one extraction for both corners            | r17 fixed    |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| SDC                | the block's constraints by mode (``func`` and ``shift``)                            | r14 recovery |
+| SDC                | the block's constraints by mode (``func`` and ``shift``), as in release 1.2         | r17 fixed    |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
 
 The timing views
@@ -413,7 +443,7 @@ release 1.0 (run r08), up to 14.16 ps at SS and 8.52 ps at FF
 (``csr_wdata[0]`` hold time) on release 1.1 (run r11), and up to 16.34 ps at SS
 and 10.89 ps at FF (``csr_wdata[0]`` hold time) on release 1.2 (run r14). A
 nominal view is not delivered, and ``make handoff-nominal`` repeats the
-comparison.
+comparison. It was not repeated on the fixed layout of release 1.3.
 
 +------------------------------------+---------------------------------+--------------------------------------------+
 | item                               | in the views                    | what you do                                |
@@ -455,35 +485,37 @@ whose inputs carry one signal. It takes them as switching together, which makes
 the gate faster on early paths, where the check's timer takes each input on its
 own. On one AO32x1 behind ``csr_req`` this made the view's hold time of
 ``csr_req`` 5.74 ps (run r10), 6.00 ps (release 1.1, runs r11 and r12) and
-5.82 ps (release 1.2, run r14) pessimistic at SS, so the view is the safer of
-the two. The 6.6 ps is that 6.00 ps and the largest difference on any other
-setup or hold arc (0.59 ps), in case a second such gate stands on a path.
+5.82 ps (release 1.2, run r14, and release 1.3, r17 fixed) pessimistic at SS,
+so the view is the safer of the two. The 6.6 ps is that 6.00 ps and the
+largest difference on any other setup or hold arc (0.59 ps), in case a second
+such gate stands on a path.
 ``make handoff-trace`` traces each port arc step by step on both timers.
 
-+--------+---------------------+-------------------------+---------------------+---------------------+
-| corner | largest difference, | release 1.0 (run r08)   | release 1.1 (run    | release 1.2 (run    |
-|        | view against block  |                         | r11)                | r14)                |
-+========+=====================+=========================+=====================+=====================+
-| SS     | pessimistic         | 0.54 ps                 | 6.00 ps             | 5.82 ps             |
-|        |                     | (``csr_wdata[0]`` hold  | (``csr_req`` hold   | (``csr_req`` hold   |
-|        |                     | time)                   | time)               | time)               |
-+--------+---------------------+-------------------------+---------------------+---------------------+
-| SS     | optimistic          | 0.07 ps                 | 0.15 ps             | 0.15 ps             |
-|        |                     | (``out_ready`` hold     | (``out_ready`` hold | (``out_ready`` hold |
-|        |                     | time)                   | time)               | time)               |
-+--------+---------------------+-------------------------+---------------------+---------------------+
-| FF     | pessimistic         | 0.60 ps                 | 2.83 ps             | 2.77 ps             |
-|        |                     | (``in_ready`` late      | (``csr_req`` hold   | (``csr_req`` hold   |
-|        |                     | clock to output)        | time)               | time)               |
-+--------+---------------------+-------------------------+---------------------+---------------------+
-| FF     | optimistic          | 0.04 ps                 | 0.09 ps             | 0.04 ps             |
-|        |                     | (``in_valid`` setup     | (``in_valid`` setup | (``in_valid`` setup |
-|        |                     | time)                   | time)               | time)               |
-+--------+---------------------+-------------------------+---------------------+---------------------+
++--------+---------------------+-------------------------+---------------------+---------------------+---------------------+
+| corner | largest difference, | release 1.0 (run r08)   | release 1.1 (run    | release 1.2 (run    | release 1.3 (run    |
+|        | view against block  |                         | r11)                | r14)                | r17 fixed)          |
++========+=====================+=========================+=====================+=====================+=====================+
+| SS     | pessimistic         | 0.54 ps                 | 6.00 ps             | 5.82 ps             | 5.82 ps             |
+|        |                     | (``csr_wdata[0]`` hold  | (``csr_req`` hold   | (``csr_req`` hold   | (``csr_req`` hold   |
+|        |                     | time)                   | time)               | time)               | time)               |
++--------+---------------------+-------------------------+---------------------+---------------------+---------------------+
+| SS     | optimistic          | 0.07 ps                 | 0.15 ps             | 0.15 ps             | 0.15 ps             |
+|        |                     | (``out_ready`` hold     | (``out_ready`` hold | (``out_ready`` hold | (``out_ready`` hold |
+|        |                     | time)                   | time)               | time)               | time)               |
++--------+---------------------+-------------------------+---------------------+---------------------+---------------------+
+| FF     | pessimistic         | 0.60 ps                 | 2.83 ps             | 2.77 ps             | 2.77 ps             |
+|        |                     | (``in_ready`` late      | (``csr_req`` hold   | (``csr_req`` hold   | (``csr_req`` hold   |
+|        |                     | clock to output)        | time)               | time)               | time)               |
++--------+---------------------+-------------------------+---------------------+---------------------+---------------------+
+| FF     | optimistic          | 0.04 ps                 | 0.09 ps             | 0.04 ps             | 0.03 ps             |
+|        |                     | (``in_valid`` setup     | (``in_valid`` setup | (``in_valid`` setup | (``in_valid`` setup |
+|        |                     | time)                   | time)               | time)               | time)               |
++--------+---------------------+-------------------------+---------------------+---------------------+---------------------+
 
 Every arc was within the limits on release 1.0 (run r08), release 1.1 (run
-r11) and release 1.2 (run r14). On release 1.2 every arc but ``csr_req``'s hold
-times was within 0.58 ps (``out_ready`` setup time at SS).
+r11), release 1.2 (run r14) and release 1.3 (r17 fixed). On release 1.3, as on
+release 1.2, every arc but ``csr_req``'s hold times was within 0.58 ps
+(``out_ready`` setup time at SS).
 
 The SRAM macros have typical-only Liberty, so every figure in these views that
 depends on them is an estimate.

@@ -6,8 +6,10 @@ RVT, LVT and SLVT, which share their footprints. Leakage recovery then swaps
 logic cells and flip-flops to a slower flavour wherever setup slack allows, on
 the routed layout, without moving a cell or a wire. Clock-tree cells, clock
 gates and the port buffers keep their flavour, so the clock tree is untouched,
-and every swapped flip-flop is timed for hold at FF. The recovered layout is
-the product, and its own sign-off judges it against the same limits.
+and every swapped flip-flop is timed for hold at FF. The recovered layout was
+the product up to release 1.2, and its own sign-off judges it against the same
+limits. Release 1.3 is a metal-only fix on release 1.2's recovered layout, and
+its fixed layout is the product.
 
 Recovery
 --------
@@ -112,3 +114,76 @@ ended at 0.0637 mW of TT cell leakage after recovery, the limit for the later
 releases. The spares' figure is the sum of their own leakage at their tied
 input levels (``make spare-leakage``). The Vt mix is counted by ``make
 check-vt-mix-eco``, which requires at least 35% RVT and at most 28% SLVT.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``STATUS.CONFIG_LATE`` by wiring 17 spare cells of island 18
+on M1 to M4 (Euporie-SWA specification, section Changes after release 1.2).
+The recovery is not run again. The fix swapped no flavour, and no cell is
+added, removed, moved or resized, so the Vt mix is release 1.2's. The figures
+of release 1.3 come from run r17 on the fixed layout (r17 fixed). Leakage is
+taken at TT as for release 1.2 (``make spare-leakage-metal``), and the Vt mix
+is counted by ``make check-vt-mix-metal`` with the same limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2, after recovery (r14)
+     - 1.3, fixed (r17 fixed)
+   * - Vt mix of the standard cells (SLVT / LVT / RVT)
+     - 2.2% / 13.6% / 84.2%
+     - 2.2% / 13.6% / 84.2% (1,701 / 10,659 / 65,889 cells)
+   * - standard cells (without taps, fill and decap)
+     - 78,249, of them 1,034 spares
+     - 78,249, of them 1,034 spares, 17 in use
+   * - TT leakage of the standard cells
+     - 0.0408 mW
+     - 0.0408 mW
+   * - TT leakage of the spares
+     - 0.000087 mW (0.21% of the cells')
+     - 0.000087 mW (0.21% of the cells')
+
+The total power at SS is that of the sign-off's workload run, an estimate
+because the memories' share is their stated power. The sign-off of run r17
+judges release 1.2's recovered layout as well as the fixed one, and the table
+takes both columns from it. The spares' share comes from each sign-off's power
+per instance (``make spare-power`` and ``make spare-power-metal``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - power at SS, workload run (estimate)
+     - 1.2, after recovery (r17)
+     - 1.3, fixed (r17 fixed)
+   * - total
+     - 161.538 mW
+     - 161.542 mW
+   * - clock tree
+     - 9.590 mW
+     - 9.591 mW
+   * - flip-flops
+     - 16.648 mW
+     - 16.651 mW
+   * - logic
+     - 5.393 mW
+     - 5.393 mW
+   * - memories (Liberty and stated power)
+     - 129.908 mW
+     - 129.908 mW
+   * - instances by kind, memories included: internal / switching / leakage
+     - 87.048 / 9.763 / 2.726 mW
+     - 87.051 / 9.764 / 2.726 mW
+   * - unused spares
+     - 0.001247 mW (0.0008%), 1,034 cells, leakage only
+     - 0.001228 mW (0.0008%), 1,017 cells, leakage only
+   * - spares in use
+     -
+     - 0.002625 mW (0.0016%), 17 cells
+
+The split by kind covers the power that the instances' Liberty gives, the
+memories' included, and leaves out what the memories are stated to draw beyond
+it, so it sums to 99.5 mW rather than the total. The total rises by 0.004 mW.
+Almost all of the spares' new power, 0.0026 mW, is the internal power of the
+two spare flip-flops, which ``clk`` now clocks.
