@@ -180,3 +180,13 @@ run and is written by the sign-off command's ``--record`` option.
      - 0
      - 78,249, of them 17 spares in use
      - 12,621 of cells in a core of 82,153
+   * - `r17 release 1.3 flow, figures recorded <r17_record_13.rst>`_
+     - 942a843
+     - make signoff with --record, SIGNOFF PASS for all three configurations, every project check passed
+     - +42.1 routed, +2.0 recovered, +2.0 fixed
+     - 0.0
+     - +6.3 routed, recovered and fixed, at FF
+     - 0 router violations
+     - 0
+     - 78,249, of them 17 spares in use
+     - 12,621 of cells in a core of 82,153

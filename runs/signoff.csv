@@ -35,3 +35,21 @@ euporie_swa_eco,setup_slack_ns,0.002002
 euporie_swa_eco,synth_cells,69028
 euporie_swa_eco,timed_endpoints,79074
 euporie_swa_eco,wire_length_um,843284
+euporie_swa_metal_eco,bench_group_cycles,16382
+euporie_swa_metal_eco,bench_group_cycles_slow_sink,16384
+euporie_swa_metal_eco,bench_lanes,2
+euporie_swa_metal_eco,bench_region_cycles,73488
+euporie_swa_metal_eco,cell_area_um2,12621.3
+euporie_swa_metal_eco,core_area_um2,82152.9
+euporie_swa_metal_eco,die_area_um2,85342.7
+euporie_swa_metal_eco,excepted_endpoints,348
+euporie_swa_metal_eco,exceptions,10
+euporie_swa_metal_eco,group_cycles_at_two_lanes,16382
+euporie_swa_metal_eco,hold_slack_ns,0.006348
+euporie_swa_metal_eco,max_delays_ns,10.7407
+euporie_swa_metal_eco,period_ns,0.7407
+euporie_swa_metal_eco,power_mw,161.542
+euporie_swa_metal_eco,setup_slack_ns,0.002002
+euporie_swa_metal_eco,synth_cells,69036
+euporie_swa_metal_eco,timed_endpoints,79082
+euporie_swa_metal_eco,wire_length_um,843493
