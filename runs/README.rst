@@ -190,3 +190,13 @@ run and is written by the sign-off command's ``--record`` option.
      - 0
      - 78,249, of them 17 spares in use
      - 12,621 of cells in a core of 82,153
+   * - `r18 release 1.3 <r18_release_13.rst>`_
+     - 7decdd8
+     - make signoff with the release bars, SIGNOFF PASS for all three configurations
+     - +42.1 routed, +2.0 recovered, +2.0 fixed
+     - 0.0
+     - +6.3 routed, recovered and fixed, at FF
+     - 0 router violations
+     - 0
+     - 78,249, of them 17 spares in use
+     - 12,621 of cells in a core of 82,153
