@@ -24,16 +24,16 @@ check-one-lane-fault:
 
 .PHONY: check-one-lane check-one-lane-fault
 
-# Bench runs with the RTL probes on the patched sources
+# Bench runs with the RTL probes
 # Each run is held to one thread, and the later --threads replaces BENCH_SIM's. Without --build-threads a build
 # takes a thread per core, and a run still has two threads, so two runs at once keep to four.
 PROBES_SIM = $(BENCH_SIM) --threads 1 --build-threads 1
 PROBES_JOBS = 2
 
-check-probes: metal-sources
+check-probes:
 	BENCH_SIM='$(PROBES_SIM)' PROBES_JOBS=$(PROBES_JOBS) PROBES_DIR=$(BUILD)/probes scripts/bench_probes.sh
 
-check-probes-fault: metal-sources
+check-probes-fault:
 	status=0; BENCH_SIM='$(PROBES_SIM)' PROBES_JOBS=$(PROBES_JOBS) PROBES_DIR=$(BUILD)/probes_fault \
 		scripts/bench_probes.sh --patch tests/cases/config_late_never_set.patch config_late registers || status=$$?; \
 	test $$status -ne 0; \
