@@ -539,43 +539,33 @@ port-margins: $(ECO_DEF) $(ECO_SIGNOFF_STATUS) $(ECO_M7_FILL_SPEF)
 		grep '^port_margins:.*FAIL' $(PORT_MARGINS_DIR)/$$name.log || true; cat $(PORT_MARGINS_DIR)/$$name.txt || status=1; done; \
 	exit $$status
 
-# Release 1.3 metal fix
-include $(PROJECT_DIR)/eco/metal.mk
-
-# Continuous integration: the function checks of the sources and of their patched copy, the flow through detailed
+# Continuous integration: the function checks of the sources, the flow through detailed
 # routing, the constraints on the placed layout, the layout rules, equivalence, and the project's checks with their faults
 CI_CHECKS = check-floorplan check-layout equivalence check-four-state check-four-state-fault check-scan-shift \
 	check-scan-shift-fault check-scan-shift-clock-fault check-vt-mix check-vt-mix-fault check-m7-fill check-m7-fill-fault \
 	check-one-lane check-one-lane-fault check-hold-margins-fault check-spares check-spares-fault check-probes check-probes-fault
 ci: check-tools
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
-	$(MAKE) metal-function
 	$(MAKE) route
 	$(MAKE) early
 	$(MAKE) $(CI_CHECKS)
-	@echo "ci: $(words function-checks metal-function route early $(CI_CHECKS)) passed, 0 failed"
+	@echo "ci: $(words function-checks route early $(CI_CHECKS)) passed, 0 failed"
 
 # Sign-off: the layout to GDS, the whole sign-off of the routed layout, the leakage recovery on its extraction, the
-# whole sign-off of the recovered layout, the metal fix on the recovered layout and its whole sign-off, then the
-# project's own checks on all three layouts. The three sign-off runs are made afresh, and the target fails when any
-# part fails.
+# whole sign-off of the recovered layout, then the project's own checks on both layouts. The sign-off runs are made
+# afresh, and the target fails when any part fails.
 SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check-scan-shift check-vt-mix check-clocks \
 	check-clocks-fault check-m7-fill check-one-lane hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault \
-	check-spares check-spares-fault
+	check-spares check-spares-fault check-probes check-probes-fault
 ECO_CHECKS = check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco check-spares-eco check-eco-hold-fault \
 	check-eco-agreement-fault spare-leakage check-handoff \
 	check-handoff-fault check-handoff-arcs-fault handoff-nominal handoff-trace handoff-trace-fault port-margins
-METAL_CHECKS = check-base check-base-fault check-probes check-probes-fault check-vt-mix-metal check-vt-mix-metal-fault \
-	check-scan-shift-metal check-scan-shift-metal-fault check-spares-metal check-spares-metal-fault check-clocks-metal \
-	check-clocks-metal-fault check-m7-fill-metal check-m7-fill-metal-fault check-handoff-metal check-handoff-metal-fault \
-	check-lef-metal check-lef-metal-fault mask-changes mask-changes-fault metal-disturbance spare-power spare-power-metal \
-	spare-leakage-metal port-margins-metal
 signoff: check-tools
 	$(MAKE) gds
-	rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(METAL_SIGNOFF_STATUS)
+	rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS)
 	status=0; \
-	$(MAKE) -k $(ECO_SIGNOFF_STATUS) $(SIGNOFF_CHECKS) $(ECO_CHECKS) $(METAL_SIGNOFF_STATUS) $(METAL_CHECKS) || status=1; \
-	for file in $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(METAL_SIGNOFF_STATUS); do \
+	$(MAKE) -k $(ECO_SIGNOFF_STATUS) $(SIGNOFF_CHECKS) $(ECO_CHECKS) || status=1; \
+	for file in $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS); do \
 		if [[ ! -s $$file ]]; then echo "signoff: no result in $$file"; status=1; \
 		elif [[ $$(cat $$file) != 0 ]]; then echo "signoff: $$file holds exit status $$(cat $$file)"; status=1; \
 		else echo "signoff: $$file passed"; fi; \

@@ -6,24 +6,25 @@ cd "$(dirname "$0")/.."
 : "${BENCH_SIM:?the simulator command is not set, run through make}"
 work=${PROBES_DIR:-build/probes}
 at_once=${PROBES_JOBS:-2}
-source_dir=build/metal/src
+source_dir=.
 patch_file=
 if [[ ${1:-} == --patch ]]; then
     patch_file=$2
     shift 2
 fi
 if [[ ! -f $source_dir/design.json ]]; then
-    echo "probes: FAIL, $source_dir/design.json is missing (make metal-sources)"
+    echo "probes: FAIL, $source_dir/design.json is missing"
     exit 1
 fi
 
-# Copy the patched sources when a test patch is given
+# Copy the sources and patch the copy when a test patch is given
 rm -rf "$work"
 mkdir -p "$work"
 sources=$source_dir
 if [[ -n $patch_file ]]; then
-    echo "probes: applying $patch_file to a copy of $source_dir"
-    cp -r "$source_dir" "$work/src"
+    echo "probes: applying $patch_file to a copy of rtl/, tb/ and model/"
+    mkdir -p "$work/src"
+    cp -r rtl tb model "$work/src/"
     patch -s -d "$work/src" -p1 --fuzz=0 --no-backup-if-mismatch < "$patch_file"
     sources=$work/src
 fi
@@ -33,10 +34,12 @@ python3 - "$source_dir" "$sources" "$work" "$@" <<'EOF'
 import json, os, sys
 source_dir, sources, work, wanted = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
 design = json.load(open(os.path.join(source_dir, "design.json")))
-prefix = source_dir.rstrip("/") + "/"
 
 def place(path):
-    return os.path.join(sources, path[len(prefix):]) if path.startswith(prefix) else path
+    # the memory models stay in place; the rest comes from the (patched) copy
+    if path.startswith("rtl/macros/") or sources == source_dir:
+        return path
+    return os.path.join(sources, path)
 
 with open(os.path.join(work, "files.txt"), "w") as out:
     for path in design["files"] + design["bench"]["files"]:
