@@ -12,7 +12,7 @@ SHELL := /bin/bash
 THREADS = 8
 BUILD ?= build/flow
 RTL_FILES ?= $(VERILOG_FILES)
-SIGNOFF_CONFIG = signoff/euporie_swa.toml
+SIGNOFF_CONFIG = signoff/euporie_swa_1g5.toml
 
 # Synthesis settings
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -54,7 +54,7 @@ FINISH_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,finish.mk final_report.tcl scan
 
 .PHONY: all synth outline place cts global-route route gds report-place check-floorplan check-layout early ci signoff clean check-tools FORCE \
 	check-four-state check-four-state-fault check-scan-shift check-scan-shift-fault check-vt-mix check-vt-mix-fault check-clocks \
-	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault check-handoff-arcs-fault handoff-nominal port-margins eco signoff-eco \
+	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault check-handoff-arcs-fault handoff-nominal port-margins eco signoff-eco signoff-compat constraints check-constraints check-constraints-fault \
 	check-clocks-fault check-scan-shift-clock-fault check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco \
 	hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault check-spares check-spares-fault check-spares-eco \
 	check-eco-hold-fault check-eco-agreement-fault spare-leakage handoff-trace handoff-trace-fault
@@ -356,13 +356,23 @@ $(ECO_DEF): $(SIGNOFF_STATUS) $(FINAL_DEF) $(FINAL_GDS) $(PROJECT_DIR)/flow/leak
 eco: $(ECO_DEF)
 
 # Whole sign-off of the recovered layout, with its status kept as above
-ECO_SIGNOFF_CONFIG = signoff/euporie_swa_eco.toml
+ECO_SIGNOFF_CONFIG = signoff/euporie_swa_1g5_eco.toml
 ECO_SIGNOFF_NAME = $(basename $(notdir $(ECO_SIGNOFF_CONFIG)))
 ECO_SIGNOFF_STATUS = $(ECO_DIR)/signoff_$(ECO_SIGNOFF_NAME).status
 $(ECO_SIGNOFF_STATUS): $(ECO_DEF)
 	status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=$$?; echo $$status > $@
 
 signoff-eco: $(ECO_SIGNOFF_STATUS)
+	test "$$(cat $<)" = 0
+
+# Whole sign-off of the recovered layout against the 1.35 GHz limits, with its status kept as above
+COMPAT_SIGNOFF_CONFIG = signoff/euporie_swa_1g5_compat.toml
+COMPAT_SIGNOFF_NAME = $(basename $(notdir $(COMPAT_SIGNOFF_CONFIG)))
+COMPAT_SIGNOFF_STATUS = $(ECO_DIR)/signoff_$(COMPAT_SIGNOFF_NAME).status
+$(COMPAT_SIGNOFF_STATUS): $(ECO_DEF) $(ECO_SIGNOFF_STATUS)
+	status=0; signoff run $(COMPAT_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=$$?; echo $$status > $@
+
+signoff-compat: $(COMPAT_SIGNOFF_STATUS)
 	test "$$(cat $<)" = 0
 
 # The project's checks on the recovered layout: Vt mix, equivalence, scan shift, clock tree and filled-band timing
@@ -539,20 +549,38 @@ port-margins: $(ECO_DEF) $(ECO_SIGNOFF_STATUS) $(ECO_M7_FILL_SPEF)
 		grep '^port_margins:.*FAIL' $(PORT_MARGINS_DIR)/$$name.log || true; cat $(PORT_MARGINS_DIR)/$$name.txt || status=1; done; \
 	exit $$status
 
+# The SDC of each grade and the 1.35 GHz design file, written from their one source
+constraints:
+	python3 scripts/grades.py
+
+# The same compared with the committed files, and a copy with the 1.5 GHz period changed, which must fail (exit 1)
+check-constraints:
+	python3 scripts/grades.py --check
+
+check-constraints-fault:
+	rm -rf $(BUILD)/grades_fault && mkdir -p $(BUILD)/grades_fault/constraints
+	cp constraints/euporie_swa_1g35.sdc design_1g35.json -t $(BUILD)/grades_fault/constraints
+	mv $(BUILD)/grades_fault/constraints/design_1g35.json $(BUILD)/grades_fault/
+	sed 's/set core_period 666.6/set core_period 640.0/' constraints/euporie_swa_1g5.sdc > $(BUILD)/grades_fault/constraints/euporie_swa_1g5.sdc
+	status=0; python3 scripts/grades.py --check --out-dir $(BUILD)/grades_fault > $(BUILD)/grades_fault/check.log 2>&1 || status=$$?; \
+	grep '^grades:' $(BUILD)/grades_fault/check.log; test $$status -eq 1 && grep -q 'euporie_swa_1g5.sdc differs' $(BUILD)/grades_fault/check.log
+
 # Continuous integration: the function checks of the sources, the flow through detailed
 # routing, the constraints on the placed layout, the layout rules, equivalence, and the project's checks with their faults
-CI_CHECKS = check-floorplan check-layout equivalence check-four-state check-four-state-fault check-scan-shift \
+CI_CHECKS = check-constraints check-constraints-fault check-floorplan check-layout equivalence check-four-state check-four-state-fault check-scan-shift \
 	check-scan-shift-fault check-scan-shift-clock-fault check-vt-mix check-vt-mix-fault check-m7-fill check-m7-fill-fault \
 	check-one-lane check-one-lane-fault check-hold-margins-fault check-spares check-spares-fault check-probes check-probes-fault
 ci: check-tools
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+	signoff run $(COMPAT_SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out $(BUILD)/signoff_function_compat
 	$(MAKE) route
 	$(MAKE) early
 	$(MAKE) $(CI_CHECKS)
 	@echo "ci: $(words function-checks route early $(CI_CHECKS)) passed, 0 failed"
 
 # Sign-off: the layout to GDS, the whole sign-off of the routed layout, the leakage recovery on its extraction, the
-# whole sign-off of the recovered layout, then the project's own checks on both layouts. The sign-off runs are made
+# whole sign-off of the recovered layout at 1.5 GHz and then against the 1.35 GHz limits, and the project's own
+# checks on both layouts. The sign-off runs are made
 # afresh, and the target fails when any part fails.
 SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check-scan-shift check-vt-mix check-clocks \
 	check-clocks-fault check-m7-fill check-one-lane hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault \
@@ -562,10 +590,10 @@ ECO_CHECKS = check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-
 	check-handoff-fault check-handoff-arcs-fault handoff-nominal handoff-trace handoff-trace-fault port-margins
 signoff: check-tools
 	$(MAKE) gds
-	rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS)
+	rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(COMPAT_SIGNOFF_STATUS)
 	status=0; \
-	$(MAKE) -k $(ECO_SIGNOFF_STATUS) $(SIGNOFF_CHECKS) $(ECO_CHECKS) || status=1; \
-	for file in $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS); do \
+	$(MAKE) -k $(COMPAT_SIGNOFF_STATUS) $(SIGNOFF_CHECKS) $(ECO_CHECKS) || status=1; \
+	for file in $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(COMPAT_SIGNOFF_STATUS); do \
 		if [[ ! -s $$file ]]; then echo "signoff: no result in $$file"; status=1; \
 		elif [[ $$(cat $$file) != 0 ]]; then echo "signoff: $$file holds exit status $$(cat $$file)"; status=1; \
 		else echo "signoff: $$file passed"; fi; \

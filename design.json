@@ -20,7 +20,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.7407, "target_ns": 0.7407},
+    {"port": "clk", "period_ns": 0.6666, "target_ns": 0.6666},
     {"port": "ctl_clk", "period_ns": 5.0, "target_ns": 5.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -50,7 +50,7 @@
   "model": "model/swa_model_pkg.sv",
   "macros": ["fakeram7_256x256", "fakeram7_256x32", "fakeram7_64x256", "fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/euporie_swa.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/euporie_swa_1g5.sdc"]},
   "goal": {"figure": "bench_region_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -8,7 +8,7 @@ FLOW_DIR := $(PROJECT_DIR)/flow
 export DESIGN_NAME = euporie_swa
 export DESIGN_NICKNAME = euporie_swa
 export PLATFORM = asap7
-export SDC_FILE = $(PROJECT_DIR)/constraints/euporie_swa.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/euporie_swa_1g5.sdc
 export VERILOG_FILES = $(filter-out $(PROJECT_DIR)/rtl/macros/%,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
 
 # Libraries

@@ -35,7 +35,7 @@ fi
 command -v openroad >/dev/null || { echo "clock_report: FAIL, openroad is not on PATH"; exit 2; }
 
 # Take the parasitics that sign-off extracted, else estimate them
-default_spefs=$project/build/signoff/euporie_swa/parasitics
+default_spefs=$project/build/signoff/euporie_swa_1g5/parasitics
 spef_for() {
     local corner=$1
     if [[ -z $parasitics ]]; then

@@ -240,7 +240,7 @@ proc run {} {
     set table_file [file normalize [setting HOLD_TABLE]]
     set summary_file [file normalize [setting HOLD_SUMMARY]]
     set mode [setting HOLD_MODE layout]
-    set sdc_file [need_file [file normalize [setting HOLD_SDC $project/constraints/euporie_swa.sdc]]]
+    set sdc_file [need_file [file normalize [setting HOLD_SDC $project/constraints/euporie_swa_1g5.sdc]]]
     set memories {fakeram7_256x256 fakeram7_256x32 fakeram7_64x256 fakeram_256x128}
     if {![file exists $parasitics]} {
         error "cannot read $parasitics"

@@ -96,7 +96,12 @@ proc run {} {
     progress "reading the constraints in $::mode mode"
     set ::env(SDC_MODE) $::mode
     set ::clock_tree_built 1
-    source [need_file $project/constraints/euporie_swa.sdc]
+    # Take the grade's constraints from GRADE_SDC, else the 1.5 GHz grade's
+    set sdc_file $project/constraints/euporie_swa_1g5.sdc
+    if {[info exists ::env(GRADE_SDC)]} {
+        set sdc_file $::env(GRADE_SDC)
+    }
+    source [need_file $sdc_file]
     set_propagated_clock [all_clocks]
 
     set lines {}

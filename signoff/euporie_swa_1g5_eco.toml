@@ -1,6 +1,6 @@
-# Euporie-SWA leakage recovery sign-off configuration
-include = "signoff/euporie_swa.limits.toml"
-name = "euporie_swa_eco"
+# Euporie-SWA leakage recovery sign-off configuration, 1.5 GHz grade
+include = "signoff/euporie_swa_1g5.limits.toml"
+name = "euporie_swa_1g5_eco"
 design = "design.json"
 patience = 3
 
@@ -18,11 +18,11 @@ keep = ["logic", "placement", "pins", "outline"]
 # Timing modes
 [[mode]]
 name = "func"
-sdc = ["constraints/euporie_swa.sdc"]
+sdc = ["constraints/euporie_swa_1g5.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/euporie_swa.sdc"]
+sdc = ["constraints/euporie_swa_1g5.sdc"]
 
 # Memories, with the project's own behavioural models
 [[macro]]

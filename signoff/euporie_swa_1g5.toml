@@ -1,5 +1,5 @@
-# Euporie-SWA sign-off configuration
-include = "signoff/euporie_swa.limits.toml"
+# Euporie-SWA sign-off configuration, 1.5 GHz grade
+include = "signoff/euporie_swa_1g5.limits.toml"
 design = "design.json"
 patience = 3
 
@@ -11,11 +11,11 @@ gds = "build/flow/final.gds"
 # Timing modes
 [[mode]]
 name = "func"
-sdc = ["constraints/euporie_swa.sdc"]
+sdc = ["constraints/euporie_swa_1g5.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/euporie_swa.sdc"]
+sdc = ["constraints/euporie_swa_1g5.sdc"]
 
 # Memories, with the project's own behavioural models
 [[macro]]
