@@ -25,21 +25,22 @@ The ports are listed in the order of the module header of ``euporie_swa``.
 +---------------+-----+-------+--------------+-------------------------------------------------------------+
 | ``ctl_rst_n`` | in  | 1     | async        | control reset, active low                                   |
 +---------------+-----+-------+--------------+-------------------------------------------------------------+
-| ``in_valid``  | in  | 1     | clk          | input beat offered                                          |
+| ``in_valid``  | in  | 1     | clk          | input beat offered, into a register                         |
 +---------------+-----+-------+--------------+-------------------------------------------------------------+
 | ``in_ready``  | out | 1     | clk          | input beat taken, from a register                           |
 +---------------+-----+-------+--------------+-------------------------------------------------------------+
-| ``in_data``   | in  | 128   | clk          | one head slice of Q, K or V                                 |
+| ``in_data``   | in  | 128   | clk          | one head slice of Q, K or V, into a register                |
 +---------------+-----+-------+--------------+-------------------------------------------------------------+
-| ``in_coord``  | in  | 32    | clk          | voxel coordinate, sampled on beat 0 of a voxel              |
+| ``in_coord``  | in  | 32    | clk          | voxel coordinate, sampled on beat 0 of a voxel, bits 15:0   |
+|               |     |       |              | into a register                                             |
 +---------------+-----+-------+--------------+-------------------------------------------------------------+
 | ``out_valid`` | out | 1     | clk          | output beat offered, from a register                        |
 +---------------+-----+-------+--------------+-------------------------------------------------------------+
-| ``out_ready`` | in  | 1     | clk          | output beat taken                                           |
+| ``out_ready`` | in  | 1     | clk          | output beat taken, into the register of ``out_valid``       |
 +---------------+-----+-------+--------------+-------------------------------------------------------------+
-| ``out_data``  | out | 128   | clk          | one head slice of an attention row                          |
+| ``out_data``  | out | 128   | clk          | one head slice of an attention row, from a register         |
 +---------------+-----+-------+--------------+-------------------------------------------------------------+
-| ``out_index`` | out | 8     | clk          | arrival index of the row's voxel                            |
+| ``out_index`` | out | 8     | clk          | arrival index of the row's voxel, from a register           |
 +---------------+-----+-------+--------------+-------------------------------------------------------------+
 | ``csr_req``   | in  | 1     | ctl_clk      | access request                                              |
 +---------------+-----+-------+--------------+-------------------------------------------------------------+
@@ -74,25 +75,33 @@ Input stream
 A beat transfers on a rising edge of ``clk`` at which ``in_valid`` and
 ``in_ready`` are both high. ``in_valid`` may rise and fall in any cycle, so the
 source may insert bubbles freely. There is no framing signal, and the block
-counts beats.
+counts beats. ``in_valid``, ``in_data`` and ``in_coord`` go straight into
+registers at the pins that load in every cycle, and ``in_ready`` comes from a
+register, so the block sees each beat one cycle after it transfers.
 
 A voxel is 24 beats: Q heads 0 to 7, then K heads 0 to 7, then V heads 0 to 7.
 ``in_coord`` is sampled on beat 0 of each voxel, with x in bits 7:0 and y in
 bits 15:8. Bits 31:16, and ``in_coord`` on beats 1 to 23, are ignored. A region
 is N voxels, 24N beats, where N is the value of REGION_SIZE copied at the
-region start. The region start is the cycle in which the region's first beat is
-accepted at the port. The voxels of a region are numbered in arrival order from
-0, and this arrival index comes back on ``out_index``.
+region start. The region start is the cycle after the one in which the region's
+first beat is accepted at the port, when the block takes that beat from its
+input register. Up to release 1.3 it was the cycle of the acceptance itself,
+one cycle earlier. The voxels of a region are numbered in arrival order from 0,
+and this arrival index comes back on ``out_index``.
 
 Once the block can take a region, ``in_ready`` stays high until that region's
-last beat, so a source without bubbles delivers a region in 24N cycles. It is
-low from the cycle after a region's last beat until the block can write the
-next region into its buffers, which is when the previous region has made its
-last read of them. No beat of the next region is accepted before that, so the
-skid buffer of the input never holds a beat of a region while the region before
-it is still computing. At two lanes and N = 256, ``in_ready`` stays low for
-about 66,700 cycles after a region's last beat. ``in_ready`` is also low while
-the core is in reset.
+last beat is due, so a source without bubbles delivers a region in 24N cycles.
+Because the block sees a beat only a cycle after it transfers, ``in_ready`` is
+low in the second cycle in which the last beat is due, whether or not the beat
+was taken in the first. While the last beat is not taken, ``in_ready`` is then
+high and low in turn, so a source that leaves a bubble there may wait one
+cycle more for the last beat. ``in_ready`` is low from the cycle after a
+region's last beat until the block can write the next region into its buffers,
+which is when the previous region has made its last read of them. No beat of
+the next region is accepted before that, so the input register never holds a
+beat of a region while the region before it is still computing. At two lanes
+and N = 256, ``in_ready`` stays low for about 66,700 cycles after a region's
+last beat. ``in_ready`` is also low while the core is in reset.
 
 Output stream
 -------------
@@ -100,9 +109,11 @@ Output stream
 A beat transfers on a rising edge of ``clk`` at which ``out_valid`` and
 ``out_ready`` are both high. Once ``out_valid`` is high it stays high, with
 ``out_data`` and ``out_index`` stable, until the beat is accepted. Between
-beats ``out_valid`` may be low for any number of cycles. ``out_ready`` may
-change in any cycle, and it drives only the hold enable of the output register
-and its skid buffer.
+beats ``out_valid`` may be low for any number of cycles, and it is low for at
+least the one cycle after each accepted beat, so the block offers at most one
+beat in two cycles. Up to release 1.3 it could offer a beat in every cycle.
+``out_ready`` may change in any cycle, and it drives only the register of
+``out_valid``.
 
 A row is 8 beats, head 0 to head 7, and ``out_index`` holds the arrival index
 of the row's voxel for all 8. A region of N voxels gives exactly N rows. Rows

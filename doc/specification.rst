@@ -23,9 +23,9 @@ Units and data flow
 | control    | ``swa_csr``         | ``ctl_clk`` front end and the core-side registers, joined by a        |
 | port       |                     | four-phase handshake through synchronizers, and the core reset        |
 +------------+---------------------+-----------------------------------------------------------------------+
-| loader     | ``swa_loader``      | skid buffer on the input, pairs two beats into a 256-bit word for the |
-|            |                     | region buffers, writes the index list entries, counts the first radix |
-|            |                     | digit                                                                 |
+| loader     | ``swa_loader``      | input registers at the pins, pairs two beats into a 256-bit word for  |
+|            |                     | the region buffers, writes the index list entries, counts the first   |
+|            |                     | radix digit                                                           |
 +------------+---------------------+-----------------------------------------------------------------------+
 | sorter     | ``swa_sorter``      | four stable radix passes between index lists A and B                  |
 +------------+---------------------+-----------------------------------------------------------------------+
@@ -138,6 +138,14 @@ start finds the drain idle. When the normalizer writes a bank in the same cycle
 that the drain wants to read it, the write goes first and the read waits one
 cycle.
 
+The drain's read data passes a FIFO of four entries into the output register,
+which drives ``out_valid``, ``out_data`` and ``out_index``. The output register
+loads a beat only in a cycle in which ``out_valid`` is low, so its hold enable
+comes from the register of ``out_valid`` and not from ``out_ready``. The price
+is one idle cycle after each accepted beat. A group of 64 rows then drains in
+about 1,030 cycles into a sink that is always ready, far inside the 16,384
+cycles of the next group.
+
 A slow sink therefore holds the normalizer, which holds the sequencer at the
 next query head, and no row is lost. Because the head loop is outside the query
 loop, a new group writes head 0 of row q about 32q cycles after it starts at
@@ -202,16 +210,19 @@ The region limit is 76,000 cycles at two lanes, from the first input beat of a
 +--------+----------------------------------------------------------------------------+--------------+
 | groups | 4 x 16,384                                                                 | 65,536       |
 +--------+----------------------------------------------------------------------------+--------------+
-| drain  | 64 rows x 8 beats of the last group, plus latency                          | about 520    |
+| drain  | 64 rows x 8 beats of the last group at one beat in two cycles, plus        | about 1,030  |
+|        | latency                                                                    |              |
 +--------+----------------------------------------------------------------------------+--------------+
-| total  |                                                                            | about 73,450 |
+| total  |                                                                            | about 73,960 |
 +--------+----------------------------------------------------------------------------+--------------+
 
-The margin is about 2,550 cycles (3.4%). With regions back to back, the next
-region's load starts when the last group has issued its last region-buffer and
-list-A read, a little before its last query head ends, so a new region starts
-about every 72,850 cycles. At one lane a region takes about 139,000 cycles, for
-which no limit is set.
+The margin is about 2,040 cycles (2.7%). The bench's workload run (seed 1)
+measures 73,999 cycles on the RTL of the 1.5 GHz grade, against 73,488 with
+release 1.3's RTL, whose output register sent a beat in every cycle. With
+regions back to back, the next region's load starts when the last group has
+issued its last region-buffer and list-A read, a little before its last query
+head ends, so a new region starts about every 72,850 cycles. At one lane a
+region takes about 139,000 cycles, for which no limit is set.
 
 Attention arithmetic
 --------------------
@@ -557,7 +568,7 @@ One lane removes about a third of the estimated cells.
 |                        | tiles. The lanes may reach west into the corridor.                              |
 +------------------------+---------------------------------------------------------------------------------+
 | east edge              | the two output buffers flush with the edge, pins facing west, with the output   |
-|                        | pins, output register and skid buffer between them at mid-height                |
+|                        | pins and output register between them at mid-height                             |
 +------------------------+---------------------------------------------------------------------------------+
 | north edge             | the ``csr_`` pins, both clocks and resets near the centre, and the test ports   |
 +------------------------+---------------------------------------------------------------------------------+
@@ -630,28 +641,67 @@ Euporie-SWA integration notes. The clock tree keeps every port register within
 left below. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF
 in the constraints, and the minimum delays are 0.
 
-+-----------------------------------------+------+-------------+--------------+----------------------------+
-| ports                                   | mode | input delay | output delay | time left inside for setup |
-+=========================================+======+=============+==============+============================+
-| ``in_valid``, ``in_data``, ``in_coord`` | func | 330 ps      |              | 388.7 ps                   |
-+-----------------------------------------+------+-------------+--------------+----------------------------+
-| ``in_ready``                            | func |             | 330 ps       | 388.7 ps                   |
-+-----------------------------------------+------+-------------+--------------+----------------------------+
-| ``out_ready``                           | func | 300 ps      |              | 418.7 ps                   |
-+-----------------------------------------+------+-------------+--------------+----------------------------+
-| ``out_valid``, ``out_data``,            | func |             | 300 ps       | 418.7 ps                   |
-| ``out_index``                           |      |             |              |                            |
-+-----------------------------------------+------+-------------+--------------+----------------------------+
-| ``csr_`` ports                          | func | 2.5 ns      | 2.5 ns       | 2,478 ps                   |
-+-----------------------------------------+------+-------------+--------------+----------------------------+
-| every port in ``shift``, and ``scan_``  | both | 30% of the  | 30% of the   | 70% of the period less 22  |
-| and ``test_mode`` in both modes         |      | period      | period       | ps                         |
-+-----------------------------------------+------+-------------+--------------+----------------------------+
++-----------------------------------------+-------+----------------+----------------+-----------------+-----------------+
+| ports                                   | mode  | input delay    | output delay   | time left at    | time left at    |
+|                                         |       |                |                | 740.7 ps        | 666.6 ps        |
++=========================================+=======+================+================+=================+=================+
+| ``in_valid``, ``in_data``, ``in_coord`` | func  | 330 ps         |                | 388.7 ps        | 314.6 ps        |
++-----------------------------------------+-------+----------------+----------------+-----------------+-----------------+
+| ``in_ready``                            | func  |                | 330 ps         | 388.7 ps        | 314.6 ps        |
++-----------------------------------------+-------+----------------+----------------+-----------------+-----------------+
+| ``out_ready``                           | func  | 300 ps         |                | 418.7 ps        | 344.6 ps        |
++-----------------------------------------+-------+----------------+----------------+-----------------+-----------------+
+| ``out_valid``, ``out_data``,            | func  |                | 300 ps         | 418.7 ps        | 344.6 ps        |
+| ``out_index``                           |       |                |                |                 |                 |
++-----------------------------------------+-------+----------------+----------------+-----------------+-----------------+
+| ``csr_`` ports                          | func  | 2.5 ns         | 2.5 ns         | 2,478 ps        | 2,478 ps        |
++-----------------------------------------+-------+----------------+----------------+-----------------+-----------------+
+| ``scan_`` ports on ``clk`` and          | func  | 30% of the     | 30% of the     | 496.5 ps (delay | 444.6 ps (delay |
+| ``test_mode``                           |       | period         | period         | 222.2 ps)       | 200.0 ps)       |
++-----------------------------------------+-------+----------------+----------------+-----------------+-----------------+
+| every port                              | shift | 30% of the     | 30% of the     | 6,978 ps        | 6,978 ps        |
+|                                         |       | period (10 ns) | period (10 ns) |                 |                 |
++-----------------------------------------+-------+----------------+----------------+-----------------+-----------------+
 
 The time left is the period less the port delay and the 22 ps of setup
-uncertainty. ``out_ready`` drives only the hold enable of the output register
-and the skid buffer, about 137 loads, which a buffer tree reaches in about 390
-ps. Timing is met at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+uncertainty. The 740.7 ps column is the 1.35 GHz grade and the 666.6 ps column
+the 1.5 GHz grade. The stream delays are fixed in picoseconds, so the 74.1 ps
+that the faster clock takes all comes out of the time inside. The control port
+runs on ``ctl_clk`` at 5 ns in both grades, and ``scan_in[16]`` and
+``scan_out[16]`` take 30% of that period.
+
+To fit the 1.5 GHz budgets, every stream port meets a register beside its pin.
+The input registers load in every cycle, with no clock gate, multiplexer or
+reset term in front of them, and the loader works from them one cycle later.
+The output registers drive their pins directly or through the gate that masks
+them with the core reset. ``out_ready`` has one load.
+
++-----------------------+--------------------------+-------------------------------------------------------+
+| port                  | register                 | logic between the pin and the register                |
++=======================+==========================+=======================================================+
+| ``in_valid``          | ``u_loader.in_valid_q``  | none                                                  |
++-----------------------+--------------------------+-------------------------------------------------------+
+| ``in_data``           | ``u_loader.in_data_q``   | none                                                  |
++-----------------------+--------------------------+-------------------------------------------------------+
+| ``in_coord[15:0]``    | ``u_loader.in_coord_q``  | none, and bits 31:16 are not read                     |
++-----------------------+--------------------------+-------------------------------------------------------+
+| ``in_ready``          | ``u_loader.in_ready_q``  | the core reset mask                                   |
++-----------------------+--------------------------+-------------------------------------------------------+
+| ``out_ready``         | ``u_outbuf.out_valid_q`` | a multiplexer that holds ``out_valid`` while          |
+|                       |                          | ``out_ready`` is low                                  |
++-----------------------+--------------------------+-------------------------------------------------------+
+| ``out_valid``         | ``u_outbuf.out_valid_q`` | the core reset mask                                   |
++-----------------------+--------------------------+-------------------------------------------------------+
+| ``out_data``          | ``u_outbuf.out_data_q``  | none                                                  |
++-----------------------+--------------------------+-------------------------------------------------------+
+| ``out_index``         | ``u_outbuf.out_index_q`` | none                                                  |
++-----------------------+--------------------------+-------------------------------------------------------+
+
+``out_ready`` cannot go into a plain register of its own. The stream rules need
+``out_valid`` and the output data to hold when the beat on offer is not
+accepted and to change when it is, so the register behind ``out_valid`` must
+see ``out_ready`` in the same cycle. Timing is met at SS, 0.63 V, 100 C with 5%
+OCV, and hold also at FF.
 
 Hold margins
 ~~~~~~~~~~~~
@@ -878,3 +928,93 @@ proves the fixed layout against the netlist synthesized from the patched RTL,
 and its frozen table holds the base layers, the pins and the outline, and
 every shape on M6 and above.
 
+
+Port registers of the 1.5 GHz grade
+-----------------------------------
+
+At 666.6 ps the stream budgets leave 314.6 ps inside the block on the input
+stream and 344.6 ps on the output stream, 74.1 ps less than at 740.7 ps. On
+release 1.3's fixed layout (run r17) the worst setup slacks at 740.7 ps were
++11.9 ps at the stream inputs, +4.2 ps at the stream outputs, +43.7 ps at
+``in_ready`` and +53.5 ps at ``out_ready``, so all four would miss.
+There, ``in_valid`` fed the clock gates of the configuration copy and of the
+input data and the loader's counters, and ``out_ready`` fed the output FIFO's
+count, credit and read pointer, the output clock gate and ``out_valid``. The
+1.5 GHz grade therefore puts a register beside every stream pin (section Port
+timing budgets).
+
+The loader takes ``in_valid``, ``in_data`` and ``in_coord[15:0]`` into
+registers that load in every cycle and accepts a beat one cycle after it
+transfers, when ``in_valid_q`` and ``ready_was_q`` (``in_ready`` as it stood at
+that edge) are both high. These registers also take the place of the loader's
+former input register and coordinate register, so pairing, the index list
+entries and ``load_done`` keep their cycles against the port. The index list
+entry of a region's first voxel takes the axis flag from ``cfg_live``, because
+the copy is still being made in that cycle.
+
+``in_ready_q`` cannot see whether the beat on offer is taken at the edge that
+sets it. The loader therefore closes the port for one cycle whenever the beat
+due next is the region's last, and opens it again in the next cycle if that
+beat was not taken. A source without bubbles sees ``in_ready`` fall in the
+cycle after the last beat, as before.
+
+The output register loads only while ``out_valid`` is low (section Output
+buffer), and ``out_ready`` goes only to the multiplexer in front of
+``out_valid_q``. ``out_valid`` falls only when its beat is taken, so the
+region's finish strobe is the fall of ``out_valid_q`` with ``out_end_q`` set,
+which keeps the strobe in the cycle after the last beat, as before.
+
++------------------------------------+-------------------------------------+-------------------------------------+
+| event, against the port            | release 1.3                         | 1.5 GHz grade                       |
++====================================+=====================================+=====================================+
+| region start: configuration copy   | the cycle in which the first beat   | one cycle later                     |
+| and REGION_COUNT started           | is accepted                         |                                     |
++------------------------------------+-------------------------------------+-------------------------------------+
+| region buffer and index list       | two cycles after the beat is        | unchanged                           |
+| writes, ``load_done``              | accepted                            |                                     |
++------------------------------------+-------------------------------------+-------------------------------------+
+| ``in_ready`` while a region's last | high                                | high and low in turn until the beat |
+| beat is due and not offered        |                                     | is taken                            |
++------------------------------------+-------------------------------------+-------------------------------------+
+| next ``out_valid`` after an        | the next cycle                      | at least one idle cycle             |
+| accepted beat                      |                                     |                                     |
++------------------------------------+-------------------------------------+-------------------------------------+
+| region finish strobe to the        | the cycle after the last beat is    | unchanged                           |
+| control port                       | accepted                            |                                     |
++------------------------------------+-------------------------------------+-------------------------------------+
+
+The loader's copy, the start strobe and BUSY all move with the region start, so
+the rule of section Changes after release 1.2 still holds with T as the new
+start cycle. A configuration write that takes effect in the cycle in which the
+first beat is accepted now reaches the region, and one a cycle later sets
+CONFIG_LATE. The interface defines the region start to match. In the bench's
+config_late run (seed 11), CONFIG_LATE is now set for region starts up to 6
+cycles after ``csr_req`` rose, against 7 with release 1.3's RTL. The sweep
+round region finishes gives release 1.3's flags at every offset but one
+REGION_SIZE write, where the clocks' phase differs after the earlier parts of
+the run. The probe of ``make check-probes`` passes on every run.
+
+The change adds 147 flip-flops and removes 161, so the block has 14 fewer:
+
++-----------------------------------------------------------+------+---------+
+| registers                                                 | bits | change  |
++===========================================================+======+=========+
+| ``u_loader.in_valid_q``, ``in_data_q``, ``in_coord_q``    | 145  | added   |
++-----------------------------------------------------------+------+---------+
+| ``u_loader.ready_was_q``                                  | 1    | added   |
++-----------------------------------------------------------+------+---------+
+| ``u_outbuf.out_valid_was_q``                              | 1    | added   |
++-----------------------------------------------------------+------+---------+
+| ``u_loader.beat_data_q``, ``beat_index_q``,               | 144  | removed |
+| ``beat_voxel_q``, ``beat_valid_q``, ``beat_first_q``,     |      |         |
+| ``beat_last_q``                                           |      |         |
++-----------------------------------------------------------+------+---------+
+| ``u_loader.coord_q``                                      | 16   | removed |
++-----------------------------------------------------------+------+---------+
+| the register of ``u_outbuf.region_finished``              | 1    | removed |
++-----------------------------------------------------------+------+---------+
+
+The clock gate ``u_loader.u_data_gate`` is removed as well. The 145 input
+registers are clocked in every cycle, where the 128 data bits of the former
+input register were clocked only with a beat, so the clock power of the loader
+rises while the port is idle. It has not been measured.

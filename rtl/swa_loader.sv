@@ -24,8 +24,20 @@ module swa_loader (
 
   localparam logic [4:0] LAST_BEAT = 5'd23;
 
-  // Port side
+  // Capture the stream at the pins
+  logic         in_valid_q;
+  logic [127:0] in_data_q;
+  logic [15:0]  in_coord_q;
+
+  always_ff @(posedge clk) begin
+    in_valid_q <= in_valid;
+    in_data_q <= in_data;
+    in_coord_q <= in_coord[15:0];
+  end
+
+  // Port side, one cycle behind the pins
   logic         in_ready_q;
+  logic         ready_was_q;
   logic         accept;
   logic         region_open_q;
   logic         region_start;
@@ -34,16 +46,36 @@ module swa_loader (
   logic [7:0]   voxel_q;
   logic         last_voxel_q;
   logic         final_beat_q;
+  logic         final_beat_next;
   logic         region_started_q;
   logic         cfg_clk;
   logic [137:0] load_cfg_q;
 
   assign in_ready = in_ready_q && !rst;
-  assign accept = in_valid && in_ready;
+
+  always_ff @(posedge clk) begin
+    ready_was_q <= in_ready;
+  end
+
+  assign accept = in_valid_q && ready_was_q;
   assign region_start = accept && !region_open_q;
   assign region_end = accept && final_beat_q;
 
-  // Gate the port while a region is loaded and not yet released
+  // Mark the beat due next when it is the region's last
+  always_comb begin
+    final_beat_next = final_beat_q;
+    if (region_end) begin
+      final_beat_next = 1'b0;
+    end else if (accept) begin
+      final_beat_next = beat_q == LAST_BEAT - 5'd1 && last_voxel_q;
+    end
+  end
+
+  // Close the port from the region's last beat until the release. A beat is
+  // seen a cycle after it is taken, so the port also closes for one cycle
+  // whenever the beat on offer may be the last, and opens again when it was
+  // not taken. After the last beat final_beat_next is clear, so the port
+  // stays closed.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_ready_q <= 1'b1;
@@ -51,10 +83,14 @@ module swa_loader (
       in_ready_q <= 1'b0;
     end else if (region_release) begin
       in_ready_q <= 1'b1;
+    end else if (in_ready_q) begin
+      in_ready_q <= !final_beat_next;
+    end else begin
+      in_ready_q <= final_beat_next;
     end
   end
 
-  // Track region, voxel and beat at the port
+  // Track region, voxel and beat
   always_ff @(posedge clk) begin
     if (rst) begin
       region_open_q <= 1'b0;
@@ -62,27 +98,25 @@ module swa_loader (
       voxel_q <= '0;
       last_voxel_q <= 1'b0;
       final_beat_q <= 1'b0;
-    end else if (region_end) begin
-      region_open_q <= 1'b0;
-      beat_q <= '0;
-      voxel_q <= '0;
-      last_voxel_q <= 1'b0;
-      final_beat_q <= 1'b0;
-    end else if (accept) begin
-      region_open_q <= 1'b1;
-      final_beat_q <= 1'b0;
-      if (beat_q == LAST_BEAT) begin
+    end else begin
+      final_beat_q <= final_beat_next;
+      if (region_end) begin
+        region_open_q <= 1'b0;
         beat_q <= '0;
-        voxel_q <= voxel_q + 8'd1;
-        last_voxel_q <= {1'b0, voxel_q} + 9'd2 == load_cfg_q[8:0];
-      end else begin
-        beat_q <= beat_q + 5'd1;
-        if (beat_q == LAST_BEAT - 5'd1) begin
-          final_beat_q <= last_voxel_q;
+        voxel_q <= '0;
+        last_voxel_q <= 1'b0;
+      end else if (accept) begin
+        region_open_q <= 1'b1;
+        if (beat_q == LAST_BEAT) begin
+          beat_q <= '0;
+          voxel_q <= voxel_q + 8'd1;
+          last_voxel_q <= {1'b0, voxel_q} + 9'd2 == load_cfg_q[8:0];
+        end else begin
+          beat_q <= beat_q + 5'd1;
         end
-      end
-      if (region_start) begin
-        last_voxel_q <= cfg_live[8:0] == 9'd1;
+        if (region_start) begin
+          last_voxel_q <= cfg_live[8:0] == 9'd1;
+        end
       end
     end
   end
@@ -110,51 +144,12 @@ module swa_loader (
   assign region_started = region_started_q;
   assign load_cfg = load_cfg_q;
 
-  // Input register
-  logic         beat_valid_q;
-  logic         beat_first_q;
-  logic         beat_last_q;
-  logic [4:0]   beat_index_q;
-  logic [7:0]   beat_voxel_q;
-  logic         data_clk;
-  logic [127:0] beat_data_q;
-  logic [15:0]  coord_q;
-  logic [15:0]  key;
+  // Form the key from x and y. The first voxel's axis is still being copied.
+  logic        axis;
+  logic [15:0] key;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      beat_valid_q <= 1'b0;
-      beat_first_q <= 1'b0;
-      beat_last_q <= 1'b0;
-    end else begin
-      beat_valid_q <= accept;
-      beat_first_q <= region_start;
-      beat_last_q <= region_end;
-    end
-  end
-
-  swa_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (accept || rst),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    beat_index_q <= beat_q;
-    beat_voxel_q <= voxel_q;
-    beat_data_q <= in_data;
-  end
-
-  // Sample the coordinate on beat 0
-  always_ff @(posedge clk) begin
-    if (accept && beat_q == 5'd0) begin
-      coord_q <= in_coord[15:0];
-    end
-  end
-
-  // Form the key from x and y
-  assign key = load_cfg_q[9] ? {coord_q[15:8], coord_q[7:0]} : {coord_q[7:0], coord_q[15:8]};
+  assign axis = region_start ? cfg_live[9] : load_cfg_q[9];
+  assign key = axis ? {in_coord_q[15:8], in_coord_q[7:0]} : {in_coord_q[7:0], in_coord_q[15:8]};
 
   // Pair beats into region buffer words
   logic         pair_valid;
@@ -166,11 +161,11 @@ module swa_loader (
   logic [7:0]   rb_waddr_q;
   logic         load_done_q;
 
-  assign pair_valid = beat_valid_q && beat_index_q[0];
+  assign pair_valid = accept && beat_q[0];
 
   swa_clock_gate u_even_gate (
     .clk         (clk),
-    .enable      ((beat_valid_q && !beat_index_q[0]) || rst),
+    .enable      ((accept && !beat_q[0]) || rst),
     .test_enable (scan_en),
     .gated_clk   (even_clk)
   );
@@ -183,12 +178,12 @@ module swa_loader (
   );
 
   always_ff @(posedge even_clk) begin
-    even_q <= beat_data_q;
+    even_q <= in_data_q;
   end
 
   always_ff @(posedge odd_clk) begin
-    odd_q <= beat_data_q;
-    rb_waddr_q <= beat_voxel_q;
+    odd_q <= in_data_q;
+    rb_waddr_q <= voxel_q;
   end
 
   // Select the buffer from beat number / 2
@@ -199,9 +194,9 @@ module swa_loader (
     end else begin
       rb_we_q <= '0;
       if (pair_valid) begin
-        rb_we_q[beat_index_q[4:1]] <= 1'b1;
+        rb_we_q[beat_q[4:1]] <= 1'b1;
       end
-      load_done_q <= beat_valid_q && beat_last_q;
+      load_done_q <= region_end;
     end
   end
 
@@ -220,7 +215,7 @@ module swa_loader (
   logic [15:0] digit_hot_q;
   logic [8:0]  hist_q [16];
 
-  assign entry_valid = beat_valid_q && beat_index_q == 5'd0;
+  assign entry_valid = accept && beat_q == 5'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -232,8 +227,8 @@ module swa_loader (
 
   always_ff @(posedge clk) begin
     if (entry_valid) begin
-      a_waddr_q <= beat_voxel_q;
-      a_wdata_q <= {key, beat_voxel_q};
+      a_waddr_q <= voxel_q;
+      a_wdata_q <= {key, voxel_q};
     end
   end
 
@@ -245,7 +240,7 @@ module swa_loader (
       digit_hot_q <= '0;
     end else begin
       count_valid_q <= entry_valid;
-      count_first_q <= entry_valid && beat_first_q;
+      count_first_q <= entry_valid && region_start;
       digit_hot_q <= '0;
       if (entry_valid) begin
         digit_hot_q[key[3:0]] <= 1'b1;

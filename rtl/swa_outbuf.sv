@@ -63,9 +63,9 @@ module swa_outbuf (
   logic         fifo_pop;
   logic [2:0]   credit_count;
 
-  logic         out_load;
   logic         out_clk;
   logic         out_valid_q;
+  logic         out_valid_was_q;
   logic         out_end_q;
   logic [127:0] out_data_q;
   logic [7:0]   out_index_q;
@@ -238,9 +238,10 @@ module swa_outbuf (
     end
   end
 
-  // Load the output register
-  assign out_load = !out_valid_q || out_ready;
-  assign fifo_pop = out_load && (fifo_count != 3'd0);
+  // Load the output register only while out_valid is low. Its hold enable
+  // then comes from out_valid_q, and out_ready reaches out_valid_q alone, at
+  // the cost of one idle cycle after each beat.
+  assign fifo_pop = !out_valid_q && (fifo_count != 3'd0);
 
   swa_clock_gate u_out_gate (
     .clk         (clk),
@@ -256,8 +257,10 @@ module swa_outbuf (
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid_q <= 1'b0;
-    end else if (out_load) begin
-      out_valid_q <= (fifo_count != 3'd0);
+    end else if (out_valid_q) begin
+      out_valid_q <= !out_ready;
+    end else begin
+      out_valid_q <= fifo_count != 3'd0;
     end
   end
 
@@ -265,13 +268,15 @@ module swa_outbuf (
   assign out_data = out_data_q;
   assign out_index = out_index_q;
 
-  // Count the region's last beat
+  // Count the region's last beat. out_valid falls only when its beat is taken.
   always_ff @(posedge clk) begin
     if (rst) begin
-      region_finished <= 1'b0;
+      out_valid_was_q <= 1'b0;
     end else begin
-      region_finished <= out_valid_q && out_ready && out_end_q;
+      out_valid_was_q <= out_valid_q;
     end
   end
+
+  assign region_finished = out_valid_was_q && !out_valid_q && out_end_q;
 
 endmodule
