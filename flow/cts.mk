@@ -20,3 +20,11 @@ export HOLD_SLACK_MARGIN = 7
 
 # Scan chains ordered after the tree, leaves within this many picoseconds of arrival taken by distance
 export SCAN_REORDER_SKEW_STEP = 5
+
+# Mean register clock arrival at SS of release 1.3, which the SoC's clock is balanced to, and how much later the
+# placement estimate after the tree reads than the routed layout (run of the unchanged RTL at 666.6 ps: 325.0 against
+# 308.4 ps for clk, 203.0 against 189.0 ps for ctl_clk). A clock that arrives earlier gets root delay buffers.
+export CLOCK_MEAN_TARGETS = clk 292.6 ctl_clk 178.4
+export CLOCK_MEAN_ESTIMATE_OFFSETS = clk 16.6 ctl_clk 14.0
+export CLOCK_ROOT_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+export CLOCK_ROOT_DELAY_TOLERANCE = 5

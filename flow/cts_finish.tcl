@@ -136,6 +136,10 @@ foreach entry $::memory_clocks {
     incr index
 }
 
+# Legalize the memory chains before any upsizing. Sized on positions from before legalization, a chain's first
+# buffer drove a next stage that legalization then moved 16 um away, which gave the tree's worst pin.
+detailed_placement
+
 # Upsize the clock buffers whose loads see a slow edge on the placement estimate, one size at a time. Routing and
 # extraction raised the clock transition at tree pins by up to 18 ps over this estimate (61.2 ps estimated against
 # 78.9 ps at sign-off at a gated trunk), so the estimate must stay within the 70 ps limit less that much.
@@ -166,6 +170,63 @@ for {set round 0} {$round < 3} {incr round} {
     puts "Clock tree: $upsized clock buffers upsized in round $round"
     if {!$upsized} break
     estimate_parasitics -placement
+}
+
+# Delay each clock at its root until the registers' mean clock arrival at the slow corner reaches release 1.3's, to
+# which the SoC balances its clock. The placement estimate reads later than the routed layout, by an offset per clock.
+proc mean_register_latency {clock} {
+    set head "($clock ^) r "
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set inst [$pin instance]
+        if {[get_property $inst is_macro] || [string match ICG* [get_property [get_property $inst liberty_cell] name]]} continue
+        with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+        set at [string first $head $text]
+        if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+            set sum [expr {$sum + ($early + $late) / 2.0}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "clock $clock: no register clock arrival found"
+    }
+    expr {$sum / $count}
+}
+set root_master [[ord::get_db] findMaster $::env(CLOCK_ROOT_DELAY_BUFFER)]
+foreach {clock target} $::env(CLOCK_MEAN_TARGETS) {
+    set goal [expr {$target + [dict get $::env(CLOCK_MEAN_ESTIMATE_OFFSETS) $clock]}]
+    set mean [mean_register_latency $clock]
+    set port_net [[$block findBTerm $clock] getNet]
+    set added 0
+    while {$mean < $goal - $::env(CLOCK_ROOT_DELAY_TOLERANCE) && $added < 12} {
+        set loads {}
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set location [[[lindex $loads 0] getInst] getLocation]
+        set buffer [odb::dbInst_create $block $root_master clkbuf_root_delay_${clock}_$added]
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clknet_root_delay_${clock}_$added]
+        $net setSigType CLOCK
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+        incr added
+        estimate_parasitics -placement
+        set mean [mean_register_latency $clock]
+    }
+    puts [format "Clock tree: %s mean register arrival %.1f ps at the slow corner on the estimate, goal %.1f ps (%.1f ps routed), %d root delay buffers" \
+        $clock $mean $goal $target $added]
+    if {$mean > $goal + $::env(CLOCK_ROOT_DELAY_TOLERANCE)} {
+        puts [format "Clock tree: %s arrives %.1f ps after its goal, which a root delay cannot take back" $clock [expr {$mean - $goal}]]
+    }
 }
 
 # Time the memory inputs' hold and the ports against the built tree
