@@ -150,6 +150,12 @@ for {set index 0} {$index < $chains} {incr index} {
         }
     }
 
+    # End the chain on its register nearest the scan output buffer, so that the path to the pin stays short within
+    # the test budget of 30% of the core period
+    lassign [location $output_buffer] x y
+    set last [nearest_index [lmap inst $order {list {*}[location $inst] $inst}] $x $y]
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
     # Stitch the new order between the chain's scan input and its output buffer
     set old_nets {}
     set net $head

@@ -56,8 +56,10 @@ report [expr {[llength $memories] == 18}] "18 memories placed ([llength $memorie
 puts "Outline"
 set aspect [expr {double([$core dx]) / [$core dy]}]
 report [expr {abs($aspect - 1.5) <= 0.015}] "core is a 1.5:1 rectangle ([um [$core dx]] x [um [$core dy]] um, [format %.3f $aspect]:1)"
+# The outline is release 1.3's and fixed, so the 1.5 GHz grade's added stages raise the starting utilization. It must
+# stay at or below 66%, which leaves the clock tree, the hold buffers and repair room to reach the placed ceiling.
 if {$stage eq "floorplan"} {
-    report [expr {abs($utilization - 62.0) <= 1.5}] "starting utilization within 1.5 points of 62% ([format %.1f $utilization]%)"
+    report [expr {$utilization <= 66.0}] "starting utilization at most 66% in the fixed outline ([format %.1f $utilization]%)"
 } else {
     report [expr {$utilization <= 72.0}] "placed utilization at most 72% ([format %.1f $utilization]%)"
 }
