@@ -55,7 +55,7 @@ FINISH_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,finish.mk final_report.tcl scan
 .PHONY: all synth outline place cts global-route route gds report-place check-floorplan check-layout early ci signoff clean check-tools FORCE \
 	check-four-state check-four-state-fault check-scan-shift check-scan-shift-fault check-vt-mix check-vt-mix-fault check-clocks \
 	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault check-handoff-arcs-fault handoff-nominal port-margins eco signoff-eco signoff-compat constraints check-constraints check-constraints-fault \
-	check-clocks-fault check-scan-shift-clock-fault check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco \
+	check-clocks-fault check-clocks-insertion-fault check-scan-shift-clock-fault check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco \
 	hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault check-spares check-spares-fault check-spares-eco \
 	check-eco-hold-fault check-eco-agreement-fault spare-leakage handoff-trace handoff-trace-fault
 .DEFAULT_GOAL := all
@@ -261,8 +261,21 @@ check-vt-mix-fault:
 	status=0; python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.def --max-slvt 28 || status=$$?; test $$status -eq 1
 
 # Clock insertion delay, skew, port register spread and clock slew, on the parasitics that sign-off extracted
+# Release 1.3's mean insertion delays by corner (its clock report of run r17), which the SoC's clock is balanced to
+CLOCK_INSERTION_REFERENCE = SS clk 292.6 SS ctl_clk 178.4 TT clk 219.8 TT ctl_clk 135.2 FF clk 179.3 FF ctl_clk 111.0
+CLOCK_INSERTION_TOLERANCE = 10
+export CLOCK_INSERTION_REFERENCE CLOCK_INSERTION_TOLERANCE
+
 check-clocks: $(FINAL_DEF)
 	scripts/clock_report.sh -p build/signoff/$(SIGNOFF_NAME)/parasitics $(FINAL_DEF) $(BUILD)/clock_report.txt
+
+# The same at SS with a reference 25 ps later than release 1.3's, which must fail on the insertion delay (exit 1)
+check-clocks-insertion-fault: $(FINAL_DEF)
+	mkdir -p $(BUILD)/clock_insertion_fault
+	status=0; CLOCK_INSERTION_REFERENCE='SS clk 317.6 SS ctl_clk 203.4' scripts/clock_report.sh -c SS -m func \
+		-p build/signoff/$(SIGNOFF_NAME)/parasitics $(FINAL_DEF) $(BUILD)/clock_insertion_fault/clock_report.txt \
+		> $(BUILD)/clock_insertion_fault/run.log 2>&1 || status=$$?; grep '^FAIL' $(BUILD)/clock_insertion_fault/clock_report.txt; \
+	test $$status -eq 1 && grep -q 'mean insertion delay .* from the reference' $(BUILD)/clock_insertion_fault/clock_report.txt
 
 # The same with a weak leaf buffer in the tree, which must fail on the clock transition (exit 1), not for want of a tool (exit 2)
 check-clocks-fault: $(FINAL_DEF)
@@ -583,7 +596,7 @@ ci: check-tools
 # checks on both layouts. The sign-off runs are made
 # afresh, and the target fails when any part fails.
 SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check-scan-shift check-vt-mix check-clocks \
-	check-clocks-fault check-m7-fill check-one-lane hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault \
+	check-clocks-fault check-clocks-insertion-fault check-m7-fill check-one-lane hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault \
 	check-spares check-spares-fault check-probes check-probes-fault
 ECO_CHECKS = check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco check-spares-eco check-eco-hold-fault \
 	check-eco-agreement-fault spare-leakage check-handoff \

@@ -287,6 +287,15 @@ proc run {} {
     set register_worst 0.0
     set slew_worst 0.0
     set figures {}
+    set insertion_failures {}
+    set insertion_reference [dict create]
+    set insertion_tolerance 10.0
+    if {[info exists ::env(CLOCK_INSERTION_REFERENCE)] && [string trim $::env(CLOCK_INSERTION_REFERENCE)] ne ""} {
+        foreach {corner name value} $::env(CLOCK_INSERTION_REFERENCE) {
+            dict set insertion_reference $corner $name $value
+        }
+        set insertion_tolerance $::env(CLOCK_INSERTION_TOLERANCE)
+    }
     dict for {name groups} $trees {
         set period [get_property [get_clocks $name] period]
         set count [expr {[llength [dict get $groups buffers]] + [llength [dict get $groups inverters]]}]
@@ -324,6 +333,19 @@ proc run {} {
         set slew_worst [expr {max($slew_worst, $clock_worst)}]
         lappend figures [format "%s insertion_ps %.1f min_ps %.1f max_ps %.1f skew_ps %.1f tree_slew_ps %.1f" \
             $name $clock_mean $earliest $latest [expr {$latest - $earliest}] $clock_worst]
+
+        # Compare the mean insertion delay in func mode with the reference that the SoC's clock is balanced to
+        if {$::mode eq "func" && [dict exists $insertion_reference $::corner $name]} {
+            set reference [dict get $insertion_reference $::corner $name]
+            set difference [expr {$clock_mean - $reference}]
+            lappend lines [format "  %-26s %8s %8.1f %8s   reference %.1f, difference %+.1f, limit +-%.0f" "mean insertion against" "" \
+                $clock_mean "" $reference $difference $insertion_tolerance]
+            lappend figures [format "%s insertion_reference_ps %.1f insertion_difference_ps %+.1f" $name $reference $difference]
+            if {abs($difference) > $insertion_tolerance} {
+                lappend insertion_failures [format "%s mean insertion delay %.1f ps is %+.1f ps from the reference %.1f ps, beyond +-%.0f ps" \
+                    $name $clock_mean $difference $reference $insertion_tolerance]
+            }
+        }
     }
     # Named clock nets, each with its driver and the worst transition at its loads
     set net_figures {}
@@ -411,6 +433,7 @@ proc run {} {
     if {$::corner eq "TT" && $register_over} {
         lappend failures "$register_over register clock pins have a slew above [format %.0f $register_limit] ps"
     }
+    lappend failures {*}$insertion_failures
     foreach failure $failures {
         lappend lines "FAIL $failure"
     }
