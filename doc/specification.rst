@@ -193,6 +193,48 @@ read the same tile entry. The 32 shift-and-add loops (16 accumulators and the
 row sum in each lane) are the one-cycle loops of the block, so rise and p x v
 are registered ahead of them.
 
+Normalizer pipeline
+~~~~~~~~~~~~~~~~~~~
+
+The normalizer starts one cycle after ``res_valid``. Its divider takes 16
+steps, and then it fetches four channels a cycle from the holding registers,
+lane 0 first, 4 x LANES fetches in all. Four multipliers take each fetch
+through five register stages. Each stage ends in at most one carry-propagate
+add, so no stage carries much more logic than the others.
+
++---------+-----------------------------------+---------------------------------------------------------------+
+| stage   | registers                         | logic ahead of the registers                                  |
++=========+===================================+===============================================================+
+| select  | ``select_acc``                    | four channels of the holding registers, chosen by lane and    |
+|         |                                   | channel group                                                 |
++---------+-----------------------------------+---------------------------------------------------------------+
+| operand | ``operand_acc``,                  | 3 x acc (a 26-bit add), and a copy of r for each multiplier,  |
+|         | ``operand_triple``,               | chosen by the lane of the select stage                        |
+|         | ``operand_reciprocal``            |                                                               |
++---------+-----------------------------------+---------------------------------------------------------------+
+| nibble  | ``nibble_product``                | acc x each nibble of r as 4 x M(d1) + M(d0), where d1 and d0  |
+|         |                                   | are the nibble's two-bit digits and M(d) is 0, acc, 2 x acc   |
+|         |                                   | or 3 x acc                                                    |
++---------+-----------------------------------+---------------------------------------------------------------+
+| partial | ``partial_low``,                  | acc x each byte of r, from two nibble products                |
+|         | ``partial_high``                  |                                                               |
++---------+-----------------------------------+---------------------------------------------------------------+
+| product | ``product``                       | acc x r, 40 bits, from the two byte products                  |
++---------+-----------------------------------+---------------------------------------------------------------+
+
+Rounding and saturation stand between the product stage and the lane's slice
+register, which takes four channels a cycle. r is taken a cycle after its
+channels. That is safe because the quotient and the held row sums do not
+change from the last divide step until the last product. While ``wr_ready``
+stays high, the holding registers report empty 23 + 5 x LANES cycles after
+``res_valid`` (33 at two lanes), within the 64 cycles that the schedule
+allows.
+
+Release 1.3 formed the nibble products as acc x nibble in one stage and had
+four stages. The fifth stage adds one cycle to the normalizer's latency and so
+to the region time. The interface sets no latency from a query head to its
+output, so the change is allowed there, and the group interval stays the same.
+
 Region timing
 ~~~~~~~~~~~~~
 

@@ -18,7 +18,7 @@ module swa_normalizer #(
 );
 
   // Four multipliers take four channels a cycle, so LANES results need
-  // 16 divide steps, 4*LANES fetches, four pipeline stages and LANES writes.
+  // 16 divide steps, 4*LANES fetches, five pipeline stages and LANES writes.
   localparam int MULTIPLIERS = 4;
   localparam int GROUPS = 16 / MULTIPLIERS;
   localparam int FETCHES = GROUPS * LANES;
@@ -160,37 +160,71 @@ module swa_normalizer #(
   end
 
   // Fetch four channels, with a copy of r for each multiplier to keep its
-  // fan-out low
-  logic                        operand_enable;
-  logic                        operand_clk;
-  logic [LANE_BITS-1:0]        fetch_lane;
-  logic [GROUP_BITS-1:0]       fetch_group;
-  logic [383:0]                fetch_row;
-  logic [15:0]                 fetch_reciprocal;
+  // fan-out low. The copies are taken in the operand stage.
+  logic                         select_enable;
+  logic                         select_clk;
+  logic [LANE_BITS-1:0]         fetch_lane;
+  logic [GROUP_BITS-1:0]        fetch_group;
+  logic [383:0]                 fetch_row;
   logic [MULTIPLIERS-1:0][23:0] fetch_acc;
-  logic                        operand_valid;
-  logic                        operand_last;
-  logic [LANE_BITS-1:0]        operand_lane;
-  logic signed [23:0]          operand_acc [MULTIPLIERS];
-  logic [15:0]                 operand_reciprocal [MULTIPLIERS];
+  logic                         select_valid;
+  logic                         select_last;
+  logic [LANE_BITS-1:0]         select_lane;
+  logic [15:0]                  select_reciprocal;
+  logic signed [23:0]           select_acc [MULTIPLIERS];
 
   assign fetch_lane = LANE_BITS'(step >> GROUP_BITS);
   assign fetch_group = step[GROUP_BITS-1:0];
-  assign operand_enable = fetch_valid | rst;
+  assign select_enable = fetch_valid | rst;
 
   always_comb begin
     fetch_row = hold_acc[0];
-    fetch_reciprocal = reciprocal[0];
     for (int l = 1; l < LANES; l++) begin
       if (fetch_lane == LANE_BITS'(l)) begin
         fetch_row = hold_acc[l];
-        fetch_reciprocal = reciprocal[l];
       end
     end
     for (int i = 0; i < MULTIPLIERS; i++) begin
       fetch_acc[i] = fetch_row[24*(MULTIPLIERS*fetch_group + i) +: 24];
     end
   end
+
+  swa_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_enable),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    for (int i = 0; i < MULTIPLIERS; i++) begin
+      select_acc[i] <= fetch_acc[i];
+    end
+  end
+
+  // Pick r by the lane of the select stage, a cycle after its channels. The
+  // quotient and the held sums do not change from the last divide step to
+  // the finish.
+  always_comb begin
+    select_reciprocal = reciprocal[0];
+    for (int l = 1; l < LANES; l++) begin
+      if (select_lane == LANE_BITS'(l)) begin
+        select_reciprocal = reciprocal[l];
+      end
+    end
+  end
+
+  // Form 3 acc for the two-bit digits of r, and copy r
+  logic                 operand_enable;
+  logic                 operand_clk;
+  logic                 operand_valid;
+  logic                 operand_last;
+  logic [LANE_BITS-1:0] operand_lane;
+  logic signed [23:0]   operand_acc [MULTIPLIERS];
+  logic signed [25:0]   operand_triple [MULTIPLIERS];
+  logic [15:0]          operand_reciprocal [MULTIPLIERS];
+
+  assign operand_enable = select_valid | rst;
 
   swa_clock_gate u_operand_gate (
     .clk         (clk),
@@ -201,20 +235,34 @@ module swa_normalizer #(
 
   always_ff @(posedge operand_clk) begin
     for (int i = 0; i < MULTIPLIERS; i++) begin
-      operand_acc[i] <= fetch_acc[i];
+      operand_acc[i] <= select_acc[i];
+      operand_triple[i] <= 26'(select_acc[i]) + (26'(select_acc[i]) <<< 1);
     end
     for (int i = 0; i < MULTIPLIERS; i++) begin
-      operand_reciprocal[i] <= fetch_reciprocal;
+      operand_reciprocal[i] <= select_reciprocal;
     end
   end
 
-  // Multiply acc by the four nibbles of r
+  // Multiply acc by the four nibbles of r, each as two digits of 0 to 3
   logic                 nibble_enable;
   logic                 nibble_clk;
   logic                 nibble_valid;
   logic                 nibble_last;
   logic [LANE_BITS-1:0] nibble_lane;
   logic signed [27:0]   nibble_product [MULTIPLIERS][4];
+
+  function automatic logic signed [25:0] multiple(
+    input logic signed [23:0] acc,
+    input logic signed [25:0] triple,
+    input logic [1:0]         digit
+  );
+    case (digit)
+      2'd0: multiple = '0;
+      2'd1: multiple = 26'(acc);
+      2'd2: multiple = 26'(acc) <<< 1;
+      default: multiple = triple;
+    endcase
+  endfunction
 
   assign nibble_enable = operand_valid | rst;
 
@@ -228,7 +276,9 @@ module swa_normalizer #(
   always_ff @(posedge nibble_clk) begin
     for (int i = 0; i < MULTIPLIERS; i++) begin
       for (int n = 0; n < 4; n++) begin
-        nibble_product[i][n] <= operand_acc[i] * $signed({1'b0, operand_reciprocal[i][4*n +: 4]});
+        nibble_product[i][n] <=
+          (28'(multiple(operand_acc[i], operand_triple[i], operand_reciprocal[i][4*n+2 +: 2])) <<< 2)
+          + 28'(multiple(operand_acc[i], operand_triple[i], operand_reciprocal[i][4*n +: 2]));
       end
     end
   end
@@ -284,12 +334,14 @@ module swa_normalizer #(
   // Track the multiplier pipeline
   always_ff @(posedge clk) begin
     if (rst) begin
+      select_valid <= 1'b0;
       operand_valid <= 1'b0;
       nibble_valid <= 1'b0;
       partial_valid <= 1'b0;
       product_valid <= 1'b0;
     end else begin
-      operand_valid <= fetch_valid;
+      select_valid <= fetch_valid;
+      operand_valid <= select_valid;
       nibble_valid <= operand_valid;
       partial_valid <= nibble_valid;
       product_valid <= partial_valid;
@@ -297,8 +349,10 @@ module swa_normalizer #(
   end
 
   always_ff @(posedge clk) begin
-    operand_last <= fetch_last;
-    operand_lane <= fetch_lane;
+    select_last <= fetch_last;
+    select_lane <= fetch_lane;
+    operand_last <= select_last;
+    operand_lane <= select_lane;
     nibble_last <= operand_last;
     nibble_lane <= operand_lane;
     partial_last <= nibble_last;
