@@ -1,9 +1,11 @@
 # Clock tree settings
 
-# Tree of BUFx12-class buffers, with the memories hung on it afterwards
+# Tree of BUFx12-class buffers, with the memories hung on it afterwards. Leaf clusters of at most 20 registers within
+# 30 um keep the leaf nets short: on the placed 1.5 GHz design they took the mean register arrival 8.5 ps earlier on the
+# placement estimate than clusters of 24 within 40 um (313.3 against 321.8 ps), toward release 1.3's insertion delay.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
-export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 40
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 20 -sink_clustering_max_diameter 30
 
 # Memory clocks tapped so far up the tree that they arrive this lead before the nearest leaf, at the fast corner,
 # with each added buffer and its wire counted at the stage delay
