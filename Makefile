@@ -54,7 +54,7 @@ FINISH_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,finish.mk final_report.tcl scan
 
 .PHONY: all synth outline place cts global-route route gds report-place check-floorplan check-layout early ci signoff clean check-tools FORCE \
 	check-four-state check-four-state-fault check-scan-shift check-scan-shift-fault check-vt-mix check-vt-mix-fault check-clocks \
-	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault check-handoff-arcs-fault handoff-nominal port-margins eco signoff-eco signoff-compat constraints check-constraints check-constraints-fault \
+	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault check-handoff-arcs-fault handoff-nominal port-margins eco signoff-eco signoff-compat path-groups path-groups-fault constraints check-constraints check-constraints-fault \
 	check-clocks-fault check-clocks-insertion-fault check-scan-shift-clock-fault check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco \
 	hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault check-spares check-spares-fault check-spares-eco \
 	check-eco-hold-fault check-eco-agreement-fault spare-leakage handoff-trace handoff-trace-fault
@@ -179,6 +179,24 @@ report-place: $(PLACED_DEF)
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
 		TIMING_REPORT=$(abspath $(BUILD))/place_timing.rpt
 	python3 $(PROJECT_DIR)/scripts/path_summary.py $(BUILD)/place_timing.rpt 20 | tee $(BUILD)/place_paths.txt
+
+# Worst setup path to each endpoint of a routed layout at SS, grouped by start and end register bank. PATHS_DEF,
+# PATHS_SPEF and PATHS_SDC name another layout, its parasitics and a grade's constraints.
+PATHS_DEF ?= $(FINAL_DEF)
+PATHS_SPEF ?= build/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef
+PATHS_SDC ?= $(SDC_FILE)
+PATHS_BELOW ?= 0
+PATHS_DIR = $(BUILD)/path_groups
+path-groups:
+	mkdir -p $(PATHS_DIR)
+	PATHS_LEFS='$(SYNTH_LEFS)' PATHS_LIBS='$(call handoff_libs,SS)' PATHS_DEF=$(PATHS_DEF) PATHS_SPEF=$(PATHS_SPEF) \
+	PATHS_SDC=$(PATHS_SDC) PATHS_REPORT=$(PATHS_DIR)/summary.txt \
+	openroad -exit -no_splash -no_init -threads $(THREADS) $(PROJECT_DIR)/scripts/path_groups.tcl 2>&1 | grep -v '^\[INFO' | tee $(PATHS_DIR)/run.log
+	python3 scripts/path_groups.py $(PATHS_DIR)/summary.txt --below $(PATHS_BELOW) | tee $(PATHS_DIR)/groups.txt
+
+# The grouping on a report with a line it cannot read, which must fail (exit 1)
+path-groups-fault:
+	status=0; python3 scripts/path_groups.py tests/cases/path_groups_garbled.txt || status=$$?; test $$status -eq 1
 
 # Floorplan targets
 check-floorplan: $(PLACED_DEF)
@@ -580,7 +598,7 @@ check-constraints-fault:
 
 # Continuous integration: the function checks of the sources, the flow through detailed
 # routing, the constraints on the placed layout, the layout rules, equivalence, and the project's checks with their faults
-CI_CHECKS = check-constraints check-constraints-fault check-floorplan check-layout equivalence check-four-state check-four-state-fault check-scan-shift \
+CI_CHECKS = check-constraints check-constraints-fault path-groups-fault check-floorplan check-layout equivalence check-four-state check-four-state-fault check-scan-shift \
 	check-scan-shift-fault check-scan-shift-clock-fault check-vt-mix check-vt-mix-fault check-m7-fill check-m7-fill-fault \
 	check-one-lane check-one-lane-fault check-hold-margins-fault check-spares check-spares-fault check-probes check-probes-fault
 ci: check-tools
