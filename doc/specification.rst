@@ -158,9 +158,8 @@ Pipeline budget
 
 The requirement allows at most 18 cycles from tile read to the final
 accumulator. The tile read and the register beside the tile take 2 of them,
-outside the lane, and the lane has at most 16 from its key input to
-``res_valid``. The split below is the plan, and the RTL may move cycles between
-stages within the total.
+outside the lane, and the lane takes 15 from its key input to ``res_valid``.
+The table gives the split in the RTL, which leaves one cycle free.
 
 +-------------------------------------------------+--------+
 | stage                                           | cycles |
@@ -169,29 +168,50 @@ stages within the total.
 +-------------------------------------------------+--------+
 | tile select and broadcast register at the lanes | 1      |
 +-------------------------------------------------+--------+
-| 16 INT8 products                                | 2      |
+| 32 half products, INT8 by a 4-bit key nibble    | 1      |
 +-------------------------------------------------+--------+
-| adder tree                                      | 2      |
+| adder tree: four channels for each key nibble,  | 3      |
+| three partial sums, dot product                 |        |
 +-------------------------------------------------+--------+
 | scale multiply and rounding to the score        | 3      |
 +-------------------------------------------------+--------+
-| running maximum and rise                        | 1      |
+| running maximum and table read                  | 1      |
 +-------------------------------------------------+--------+
-| table read and shift to p                       | 2      |
+| shift to p and rise                             | 1      |
 +-------------------------------------------------+--------+
-| p x v products                                  | 2      |
+| V slice and 3v registers, digit selects of p    | 1      |
++-------------------------------------------------+--------+
+| p x v products                                  | 3      |
 +-------------------------------------------------+--------+
 | shift-and-add into the accumulators             | 1      |
 +-------------------------------------------------+--------+
-| total, against 18                               | 16     |
+| total, against 18                               | 17     |
 +-------------------------------------------------+--------+
 
-The V slice waits in a delay line beside the K path until p is ready. The
-products, adder tree, scale, maximum and table stages are 10 cycles, so the
-lane parameter ``V_LAG`` is 10. One delay line serves both lanes, because they
-read the same tile entry. The 32 shift-and-add loops (16 accumulators and the
-row sum in each lane) are the one-cycle loops of the block, so rise and p x v
-are registered ahead of them.
+The V slice waits in a delay line beside the K path until p is ready. The lane
+registers p in its tenth cycle and takes the V slice together with the digit
+selects of p one cycle later, so the lane parameter ``V_LAG`` must be at least
+10, and it is 10. One delay line of ``V_LAG`` 128-bit registers serves both
+lanes, because they read the same tile entry. The result tag moves to the accumulator stage with the first
+key of a query head, so a query head must be at least ``V_LAG`` + 4 keys long.
+Every head that the sequencer issues is 64 keys long.
+
+The lane registers 3v beside v, and p as four radix-4 digits, each a one-hot
+select of v, 2v or 3v. The 3v adder sits on the wires from the delay line,
+which have time to spare. The p x v product then takes three steps: the sum of
+two selected multiples for each half of p, the halves added above and below
+bit 10 apart, and the carry of the lower part taken into the upper part.
+
+The 32 shift-and-add loops (16 accumulators and the row sum in each lane) are
+the one-cycle loops of the block, so rise and p x v are registered ahead of
+them. The rise is decoded one cycle ahead into one-hot selects of a coarse
+shift by 0, 8 or 16 and a fine shift by 0 to 7. A rise of 24 or more leaves no
+coarse select, so the shifted accumulator is 0, and the row sum has no coarse
+select from 16 on. The coarse shift comes first, so each accumulator bit feeds
+only three select terms. Each accumulator has its own copy of the coarse
+selects for every 8-bit slice and of the fine selects for each 12-bit half, and
+the row sum has a copy of both for each byte, so no select bit drives more than
+12 terms inside a loop.
 
 Normalizer pipeline
 ~~~~~~~~~~~~~~~~~~~

@@ -25,29 +25,35 @@ module swa_lane #(
 
   // Stages, counted in cycles after a key is at the lane inputs:
   //   1 broadcast register, next query moves to current
-  //   2 channel products              3 sums of four products
-  //   4 dot product                   5 scale nibble products
-  //   6 scale byte products           7 score t
-  //   8 running maximum, difference and table value
-  //   9 weight p and rise             10 .. V_LAG weight delay
-  //   V_LAG+1 value register and weight copies
-  //   V_LAG+2 partial p*v products    V_LAG+3 p*v, shift selects
-  //   V_LAG+4 accumulators, row sum and res_valid
+  //   2 half products q*k[3:0] and q*k[7:4]
+  //   3 sums over four channels for each key nibble
+  //   4 three partial sums of the dot product
+  //   5 dot product, a copy for each scale nibble
+  //   6 scale nibble products         7 scale byte products
+  //   8 score t
+  //   9 running maximum, difference and table value
+  //   10 weight p and rise            11 .. V_LAG weight delay
+  //   V_LAG+1 value and 3v registers, digit selects of p
+  //   V_LAG+2 p*v halves              V_LAG+3 p*v above and below bit 10
+  //   V_LAG+4 p*v, shift selects
+  //   V_LAG+5 accumulators, row sum and res_valid
   // The value slice of a key arrives V_LAG cycles after its key slice and
-  // meets p in stage V_LAG+1, so V_LAG must be at least 9. The result tag is
+  // meets p in stage V_LAG+1, so V_LAG must be at least 10. The result tag is
   // taken over with the first key in the accumulator stage, so a query head
-  // must be at least V_LAG+3 keys long.
+  // must be at least V_LAG+4 keys long.
   localparam int PRODUCT_STAGE = 2;
   localparam int QUAD_STAGE = 3;
-  localparam int DOT_STAGE = 4;
-  localparam int NIBBLE_STAGE = 5;
-  localparam int BYTE_STAGE = 6;
-  localparam int SCORE_STAGE = 7;
-  localparam int COMPARE_STAGE = 8;
-  localparam int WEIGHT_STAGE = 9;
+  localparam int PART_STAGE = 4;
+  localparam int DOT_STAGE = 5;
+  localparam int NIBBLE_STAGE = 6;
+  localparam int BYTE_STAGE = 7;
+  localparam int SCORE_STAGE = 8;
+  localparam int COMPARE_STAGE = 9;
+  localparam int WEIGHT_STAGE = 10;
   localparam int VALUE_STAGE = V_LAG + 1;
   localparam int SPLIT_STAGE = V_LAG + 2;
-  localparam int PV_STAGE = V_LAG + 3;
+  localparam int CARRY_STAGE = V_LAG + 3;
+  localparam int PV_STAGE = V_LAG + 4;
   localparam int PAIRS = 8;
 
   // Track valid, first, last and mask per stage
@@ -133,10 +139,11 @@ module swa_lane #(
     key <= k_data;
   end
 
-  // Multiply the channels
+  // Multiply the channels by the two key nibbles
   logic               product_enable;
   logic               product_clk;
-  logic signed [15:0] product [16];
+  logic signed [11:0] half_low [16];
+  logic signed [11:0] half_high [16];
 
   assign product_enable = stage_active[PRODUCT_STAGE-1] | rst;
 
@@ -149,14 +156,16 @@ module swa_lane #(
 
   always_ff @(posedge product_clk) begin
     for (int c = 0; c < 16; c++) begin
-      product[c] <= $signed(query[8*c +: 8]) * $signed(key[8*c +: 8]);
+      half_low[c] <= $signed(query[8*c +: 8]) * $signed({1'b0, key[8*c +: 4]});
+      half_high[c] <= $signed(query[8*c +: 8]) * $signed(key[8*c+4 +: 4]);
     end
   end
 
-  // Sum groups of four products
+  // Sum the products of each key nibble over groups of four channels
   logic               quad_enable;
   logic               quad_clk;
-  logic signed [17:0] quad_sum [4];
+  logic signed [13:0] quad_low [4];
+  logic signed [13:0] quad_high [4];
 
   assign quad_enable = stage_active[QUAD_STAGE-1] | rst;
 
@@ -169,15 +178,39 @@ module swa_lane #(
 
   always_ff @(posedge quad_clk) begin
     for (int g = 0; g < 4; g++) begin
-      quad_sum[g] <= 18'(product[4*g]) + 18'(product[4*g+1])
-                   + 18'(product[4*g+2]) + 18'(product[4*g+3]);
+      quad_low[g] <= 14'(half_low[4*g]) + 14'(half_low[4*g+1])
+                   + 14'(half_low[4*g+2]) + 14'(half_low[4*g+3]);
+      quad_high[g] <= 14'(half_high[4*g]) + 14'(half_high[4*g+1])
+                    + 14'(half_high[4*g+2]) + 14'(half_high[4*g+3]);
     end
   end
 
-  // Add up the dot product
+  // Sum three groups of each key nibble, and the two nibbles of the last group
+  logic               part_enable;
+  logic               part_clk;
+  logic signed [15:0] part_low;
+  logic signed [15:0] part_high;
+  logic signed [17:0] part_rest;
+
+  assign part_enable = stage_active[PART_STAGE-1] | rst;
+
+  swa_clock_gate u_part_gate (
+    .clk         (clk),
+    .enable      (part_enable),
+    .test_enable (scan_en),
+    .gated_clk   (part_clk)
+  );
+
+  always_ff @(posedge part_clk) begin
+    part_low <= 16'(quad_low[0]) + 16'(quad_low[1]) + 16'(quad_low[2]);
+    part_high <= 16'(quad_high[0]) + 16'(quad_high[1]) + 16'(quad_high[2]);
+    part_rest <= 18'(quad_low[3]) + (18'(quad_high[3]) <<< 4);
+  end
+
+  // Add up the dot product, one copy for each scale nibble to keep its fan-out low
   logic               dot_enable;
   logic               dot_clk;
-  logic signed [19:0] dot;
+  logic signed [19:0] dot [4];
 
   assign dot_enable = stage_active[DOT_STAGE-1] | rst;
 
@@ -189,7 +222,9 @@ module swa_lane #(
   );
 
   always_ff @(posedge dot_clk) begin
-    dot <= 20'(quad_sum[0]) + 20'(quad_sum[1]) + 20'(quad_sum[2]) + 20'(quad_sum[3]);
+    for (int n = 0; n < 4; n++) begin
+      dot[n] <= 20'(part_low) + (20'(part_high) <<< 4) + 20'(part_rest);
+    end
   end
 
   // Hand the scale on with the first key
@@ -217,7 +252,7 @@ module swa_lane #(
 
   always_ff @(posedge nibble_clk) begin
     for (int n = 0; n < 4; n++) begin
-      scale_nibble_product[n] <= dot * $signed({1'b0, scale[4*n +: 4]});
+      scale_nibble_product[n] <= dot[n] * $signed({1'b0, scale[4*n +: 4]});
     end
   end
 
@@ -395,19 +430,27 @@ module swa_lane #(
     end
   end
 
-  // Copy p for each pair of channels to keep the fan-out of its bits low
-  logic [7:0] weight_copy [PAIRS];
+  // Decode p into radix-4 digits, each a one-hot select of v, 2v or 3v, with
+  // a copy for each pair of channels to keep the fan-out of the selects low
+  logic [2:0] digit_select [PAIRS][4];
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < PAIRS; g++) begin
-      weight_copy[g] <= weight[VALUE_STAGE-1];
+      for (int j = 0; j < 4; j++) begin
+        digit_select[g][j] <= {weight[VALUE_STAGE-1][2*j +: 2] == 2'd3,
+                               weight[VALUE_STAGE-1][2*j +: 2] == 2'd2,
+                               weight[VALUE_STAGE-1][2*j +: 2] == 2'd1};
+      end
     end
   end
 
-  // Register the value slice
-  logic         value_enable;
-  logic         value_clk;
-  logic [127:0] value;
+  // Register the value slice and 3v. The adder sits on the wires from the
+  // delay line, which have time to spare, so that the products need no
+  // partial product tree.
+  logic               value_enable;
+  logic               value_clk;
+  logic [127:0]       value;
+  logic signed [9:0]  value_triple [16];
 
   assign value_enable = stage_active[V_LAG] | rst;
 
@@ -420,13 +463,33 @@ module swa_lane #(
 
   always_ff @(posedge value_clk) begin
     value <= v_data;
+    for (int c = 0; c < 16; c++) begin
+      value_triple[c] <= 10'($signed(v_data[8*c +: 8])) + (10'($signed(v_data[8*c +: 8])) <<< 1);
+    end
+  end
+
+  // Select the multiple of v for each digit of p
+  logic signed [9:0] value_single;
+  logic signed [9:0] value_double;
+  logic signed [9:0] digit_row [16][4];
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      value_single = 10'($signed(value[8*c +: 8]));
+      value_double = value_single <<< 1;
+      for (int j = 0; j < 4; j++) begin
+        digit_row[c][j] = ({10{digit_select[c/2][j][0]}} & value_single)
+                        | ({10{digit_select[c/2][j][1]}} & value_double)
+                        | ({10{digit_select[c/2][j][2]}} & value_triple[c]);
+      end
+    end
   end
 
   // Multiply v by the two halves of p
   logic               split_enable;
   logic               split_clk;
-  logic signed [12:0] weighted_low [16];
-  logic signed [12:0] weighted_high [16];
+  logic signed [11:0] weighted_low [16];
+  logic signed [11:0] weighted_high [16];
 
   assign split_enable = stage_active[VALUE_STAGE] | rst;
 
@@ -439,17 +502,40 @@ module swa_lane #(
 
   always_ff @(posedge split_clk) begin
     for (int c = 0; c < 16; c++) begin
-      weighted_low[c] <= $signed({1'b0, weight_copy[c/2][3:0]}) * $signed(value[8*c +: 8]);
-      weighted_high[c] <= $signed({1'b0, weight_copy[c/2][7:4]}) * $signed(value[8*c +: 8]);
+      weighted_low[c] <= 12'(digit_row[c][0]) + (12'(digit_row[c][1]) <<< 2);
+      weighted_high[c] <= 12'(digit_row[c][2]) + (12'(digit_row[c][3]) <<< 2);
     end
   end
 
-  // Add the halves to p*v
+  // Add the halves above and below bit 10 apart, so that the last step only
+  // takes the carry of the lower part into the upper part
+  logic               carry_enable;
+  logic               carry_clk;
+  logic signed [6:0]  weighted_upper [16];
+  logic        [10:0] weighted_lower [16];
+
+  assign carry_enable = stage_active[SPLIT_STAGE] | rst;
+
+  swa_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (carry_enable),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    for (int c = 0; c < 16; c++) begin
+      weighted_upper[c] <= 7'(weighted_low[c] >>> 10) + 7'(weighted_high[c] >>> 6);
+      weighted_lower[c] <= {1'b0, weighted_low[c][9:0]} + {1'b0, weighted_high[c][5:0], 4'd0};
+    end
+  end
+
+  // Take the carry into the upper part to p*v
   logic               weighted_enable;
   logic               weighted_clk;
   logic signed [16:0] weighted [16];
 
-  assign weighted_enable = stage_active[SPLIT_STAGE] | rst;
+  assign weighted_enable = stage_active[CARRY_STAGE] | rst;
 
   swa_clock_gate u_weighted_gate (
     .clk         (clk),
@@ -460,44 +546,53 @@ module swa_lane #(
 
   always_ff @(posedge weighted_clk) begin
     for (int c = 0; c < 16; c++) begin
-      weighted[c] <= 17'(weighted_low[c]) + (17'(weighted_high[c]) <<< 4);
+      weighted[c] <= {weighted_upper[c] + 7'(weighted_lower[c][10]), weighted_lower[c][9:0]};
     end
   end
 
-  // Decode the rise into one-hot selects of shifts by 0..3 and by 0, 4 .. 20,
-  // with no high select for 24 and more. Each channel and the row sum have
-  // their own copy to keep the fan-out inside the accumulator loop low.
-  logic [3:0] low_select [16];
-  logic [5:0] high_select [16];
-  logic [3:0] sum_low_select;
-  logic [3:0] sum_high_select;
-  logic [3:0] low_decode;
-  logic [5:0] high_decode;
+  // Decode the rise into one-hot shifts by 0, 8 and 16 and by 0 .. 7. A rise
+  // of 24 or more shifts the coarse one out and leaves no coarse select.
+  logic [2:0] shift_coarse;
+  logic [7:0] shift_fine;
 
-  always_comb begin
-    low_decode = 4'b0001 << rise[SPLIT_STAGE][1:0];
-    high_decode = '0;
-    if (rise[SPLIT_STAGE] < 5'd24) begin
-      high_decode = 6'b000001 << rise[SPLIT_STAGE][4:2];
-    end
+  always_ff @(posedge clk) begin
+    shift_coarse <= 3'b001 << rise[SPLIT_STAGE][4:3];
+    shift_fine <= 8'b00000001 << rise[SPLIT_STAGE][2:0];
   end
+
+  // Copy the selects for each 8-bit slice (coarse) and 12-bit half (fine) of
+  // every accumulator and for each byte of the row sum, to keep the fan-out
+  // inside the accumulator loops low
+  logic [2:0] coarse_select [16][3];
+  logic [7:0] fine_select [16][2];
+  logic [1:0] sum_coarse_select [2];
+  logic [7:0] sum_fine_select [2];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 16; c++) begin
-      low_select[c] <= low_decode;
-      high_select[c] <= high_decode;
+      for (int s = 0; s < 3; s++) begin
+        coarse_select[c][s] <= shift_coarse;
+      end
+      for (int h = 0; h < 2; h++) begin
+        fine_select[c][h] <= shift_fine;
+      end
     end
-    sum_low_select <= low_decode;
-    sum_high_select <= high_decode[3:0];
+    for (int s = 0; s < 2; s++) begin
+      sum_coarse_select[s] <= shift_coarse[1:0];
+      sum_fine_select[s] <= shift_fine;
+    end
   end
 
-  // Shift on a rise; the first key has no high select and clears
+  // Shift on a rise, coarse first so that the accumulator bits see only three
+  // select terms; the first key has no coarse select and clears
   logic               acc_enable;
   logic               acc_clk;
   logic signed [23:0] acc_step;
-  logic signed [23:0] acc_low [16];
+  logic        [23:0] coarse_mask;
+  logic        [23:0] fine_mask;
+  logic signed [23:0] acc_coarse [16];
   logic signed [23:0] acc_shifted [16];
-  logic        [15:0] sum_low;
+  logic        [15:0] sum_coarse;
   logic        [15:0] sum_shifted;
   logic signed [23:0] acc [16];
   logic        [15:0] sum;
@@ -506,24 +601,26 @@ module swa_lane #(
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      acc_low[c] = '0;
+      acc_coarse[c] = '0;
       acc_shifted[c] = '0;
-      for (int k = 0; k < 4; k++) begin
-        acc_step = acc[c] >>> k;
-        acc_low[c] = acc_low[c] | ({24{low_select[c][k]}} & acc_step);
+      for (int k = 0; k < 3; k++) begin
+        coarse_mask = {{8{coarse_select[c][2][k]}}, {8{coarse_select[c][1][k]}}, {8{coarse_select[c][0][k]}}};
+        acc_step = acc[c] >>> (8*k);
+        acc_coarse[c] = acc_coarse[c] | (coarse_mask & acc_step);
       end
-      for (int k = 0; k < 6; k++) begin
-        acc_step = acc_low[c] >>> (4*k);
-        acc_shifted[c] = acc_shifted[c] | ({24{high_select[c][k]}} & acc_step);
+      for (int k = 0; k < 8; k++) begin
+        fine_mask = {{12{fine_select[c][1][k]}}, {12{fine_select[c][0][k]}}};
+        acc_step = acc_coarse[c] >>> k;
+        acc_shifted[c] = acc_shifted[c] | (fine_mask & acc_step);
       end
     end
-    sum_low = '0;
+    sum_coarse = '0;
     sum_shifted = '0;
-    for (int k = 0; k < 4; k++) begin
-      sum_low = sum_low | ({16{sum_low_select[k]}} & (sum >> k));
+    for (int k = 0; k < 2; k++) begin
+      sum_coarse = sum_coarse | ({{8{sum_coarse_select[1][k]}}, {8{sum_coarse_select[0][k]}}} & (sum >> (8*k)));
     end
-    for (int k = 0; k < 4; k++) begin
-      sum_shifted = sum_shifted | ({16{sum_high_select[k]}} & (sum_low >> (4*k)));
+    for (int k = 0; k < 8; k++) begin
+      sum_shifted = sum_shifted | ({{8{sum_fine_select[1][k]}}, {8{sum_fine_select[0][k]}}} & (sum_coarse >> k));
     end
   end
 
