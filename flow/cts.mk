@@ -23,10 +23,15 @@ export HOLD_SLACK_MARGIN = 7
 # Scan chains ordered after the tree, leaves within this many picoseconds of arrival taken by distance
 export SCAN_REORDER_SKEW_STEP = 5
 
-# Mean register clock arrival at SS of release 1.3, which the SoC's clock is balanced to, and how much later the
-# placement estimate after the tree reads than the routed layout (run of the unchanged RTL at 666.6 ps: 325.0 against
-# 308.4 ps for clk, 203.0 against 189.0 ps for ctl_clk). A clock that arrives earlier gets root delay buffers.
-export CLOCK_MEAN_TARGETS = clk 292.6 ctl_clk 178.4
-export CLOCK_MEAN_ESTIMATE_OFFSETS = clk 16.6 ctl_clk 14.0
+# Mean register clock arrival at SS that the root delay aims at, and how much later the placement estimate after the
+# tree reads than the routed layout. The SoC's clock is balanced to release 1.3's means (clk 292.6, 219.8 and 179.3 ps
+# at SS, TT and FF; ctl_clk 178.4, 135.2 and 111.0 ps), and each corner must stay within 10 ps of them. The 1.5 GHz
+# clk tree, SLVT above its leaves, scales from SS as about 0.767 at TT and 0.644 at FF (release 1.3's: 0.751 and
+# 0.613), so an SS mean between 282.6 and 292.6 ps meets all three, and the aim is 288 ps. ctl_clk aims at release
+# 1.3's SS mean. The offsets are the means of three routed trials of the 1.5 GHz RTL (clk 10.1, 12.0 and 11.1 ps;
+# ctl_clk 8.7, 9.0 and 9.3 ps).
+export CLOCK_MEAN_TARGETS = clk 288.0 ctl_clk 178.4
+export CLOCK_MEAN_ESTIMATE_OFFSETS = clk 11.1 ctl_clk 9.0
+# Root delay buffer, about 12 ps a step at SS
 export CLOCK_ROOT_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export CLOCK_ROOT_DELAY_TOLERANCE = 5

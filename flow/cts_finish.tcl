@@ -172,8 +172,37 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
 }
 
+# Swap the tree's buffers above the leaves to SLVT. In LVT the 1.5 GHz placement gave trees 10 to 20 ps later than
+# release 1.3's, which the SoC's clock is balanced to, and upsizing their buffers only made them later. The leaf
+# buffers stay LVT, because a tree that is SLVT throughout scales less from SS to FF than release 1.3's, which left
+# no SS mean within 10 ps of release 1.3's at all three corners. The root delay below takes the tree back to the aim.
+proc drives_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]
+            && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+set swapped 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set name [[$driver getMaster] getName]
+        if {![regexp {^BUF.*_ASAP7_75t_L$} $name] || [drives_registers $net]} continue
+        $driver swapMaster [[ord::get_db] findMaster [string map {_75t_L _75t_SL} $name]]
+        incr swapped
+    }
+}
+puts "Clock tree: $swapped clock buffers swapped to SLVT"
+estimate_parasitics -placement
+
 # Delay each clock at its root until the registers' mean clock arrival at the slow corner reaches release 1.3's, to
 # which the SoC balances its clock. The placement estimate reads later than the routed layout, by an offset per clock.
+# Buffers are added while the mean falls short of the goal, and the last one stays only if it brings the mean closer.
 proc mean_register_latency {clock} {
     set head "($clock ^) r "
     set sum 0.0
@@ -199,7 +228,8 @@ foreach {clock target} $::env(CLOCK_MEAN_TARGETS) {
     set mean [mean_register_latency $clock]
     set port_net [[$block findBTerm $clock] getNet]
     set added 0
-    while {$mean < $goal - $::env(CLOCK_ROOT_DELAY_TOLERANCE) && $added < 12} {
+    set step 10.0
+    while {$mean < $goal && $added < 20} {
         set loads {}
         foreach iterm [$port_net getITerms] {
             if {[$iterm isInputSignal]} {
@@ -220,7 +250,23 @@ foreach {clock target} $::env(CLOCK_MEAN_TARGETS) {
         [$buffer findITerm Y] connect $net
         incr added
         estimate_parasitics -placement
+        set before $mean
         set mean [mean_register_latency $clock]
+        set step [expr {max($mean - $before, 1.0)}]
+
+        # Take the buffer out again where it leaves the mean further from the goal
+        if {abs($mean - $goal) > abs($before - $goal)} {
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $port_net
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            incr added -1
+            estimate_parasitics -placement
+            set mean $before
+            break
+        }
     }
     puts [format "Clock tree: %s mean register arrival %.1f ps at the slow corner on the estimate, goal %.1f ps (%.1f ps routed), %d root delay buffers" \
         $clock $mean $goal $target $added]
