@@ -54,7 +54,7 @@ FINISH_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,finish.mk final_report.tcl scan
 
 .PHONY: all synth outline place cts global-route route gds report-place check-floorplan check-layout early ci signoff clean check-tools FORCE \
 	check-four-state check-four-state-fault check-scan-shift check-scan-shift-fault check-vt-mix check-vt-mix-fault check-clocks \
-	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault check-handoff-arcs-fault handoff-nominal port-margins eco signoff-eco signoff-compat path-groups path-groups-fault constraints check-constraints check-constraints-fault \
+	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault check-handoff-arcs-fault handoff-nominal port-margins eco signoff-eco signoff-compat check-lef check-lef-fault path-groups path-groups-fault constraints check-constraints check-constraints-fault \
 	check-clocks-fault check-clocks-insertion-fault check-scan-shift-clock-fault check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco \
 	hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault check-spares check-spares-fault check-spares-eco \
 	check-eco-hold-fault check-eco-agreement-fault spare-leakage handoff-trace handoff-trace-fault
@@ -467,7 +467,7 @@ check-spares-eco: $(ECO_DEF) $(PLACED_DEF)
 HANDOFF_DIR = build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS = SS FF
-handoff_views = $(addprefix $(1)/$(DESIGN_NAME),.lef .v .sdc .gds $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+handoff_views = $(addprefix $(1)/$(DESIGN_NAME),.lef .v .sdc _1g35.sdc .gds $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
 HANDOFF_VIEWS = $(call handoff_views,$(HANDOFF_DIR))
 HANDOFF_SCRIPT = $(PROJECT_DIR)/flow/handoff.tcl
 handoff_run = HANDOFF_DEF=$(1) HANDOFF_LEFS='$(SYNTH_LEFS)' HANDOFF_CELL=$(DESIGN_NAME) HANDOFF_WORK=$(2) \
@@ -498,6 +498,10 @@ $(1)/$(DESIGN_NAME).v: $(2)
 	cp $(3) $$@
 
 $(1)/$(DESIGN_NAME).sdc: $(SDC_FILE)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)/$(DESIGN_NAME)_1g35.sdc: $(PROJECT_DIR)/constraints/euporie_swa_1g35.sdc
 	mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -536,6 +540,22 @@ check-handoff-arcs-fault: handoff $(ROUTED_DEF)
 		--fast $(HANDOFF_DIR)/$(DESIGN_NAME)_FF.lib --work $(HANDOFF_WORK)/arcs_fault > $(HANDOFF_WORK)/arcs_fault/check.log 2>&1 \
 		|| status=$$?; cat $(HANDOFF_WORK)/arcs_fault/check.log; \
 	test $$status -eq 1 && grep -q 'ps optimistic' $(HANDOFF_WORK)/arcs_fault/check.log
+
+# The abstract against release 1.3's, which the SoC's floorplan holds: pins must be identical, and the obstructions of
+# the power grid's top layers too. Release 1.3's abstract is a file of its release run r18.
+LEF_REFERENCE = tests/fixtures/release_13_euporie_swa.lef.gz
+COMPARE_LEF = python3 $(PROJECT_DIR)/scripts/compare_lef.py --cell $(DESIGN_NAME) --reference $(LEF_REFERENCE) \
+	--reference-name 'release 1.3' --frozen-layers 'M8 M9'
+check-lef: $(HANDOFF_DIR)/$(DESIGN_NAME).lef
+	$(COMPARE_LEF) --lef $< --report $(HANDOFF_WORK)/lef_changes.txt
+
+# The same with one shape of in_valid moved, which must fail on that pin (exit 1)
+check-lef-fault: $(HANDOFF_DIR)/$(DESIGN_NAME).lef
+	mkdir -p $(HANDOFF_WORK)/lef_fault
+	python3 tests/cases/lef_pin_moved.py $< $(HANDOFF_WORK)/lef_fault/$(DESIGN_NAME).lef in_valid
+	status=0; $(COMPARE_LEF) --lef $(HANDOFF_WORK)/lef_fault/$(DESIGN_NAME).lef --report $(HANDOFF_WORK)/lef_fault/lef_changes.txt \
+		> $(HANDOFF_WORK)/lef_fault/run.log 2>&1 || status=$$?; grep '^FAIL' $(HANDOFF_WORK)/lef_fault/run.log; \
+	test $$status -eq 1 && grep -q 'pin in_valid has 1 shapes removed and 1 added' $(HANDOFF_WORK)/lef_fault/run.log
 
 # Each port arc of the views traced step by step, the writer's timing in the layout tool against the check's
 HANDOFF_TRACE = python3 $(PROJECT_DIR)/scripts/handoff_trace.py --cell $(DESIGN_NAME) --def $(ECO_DEF) --sdc $(SDC_FILE) \
@@ -618,7 +638,8 @@ SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check
 	check-spares check-spares-fault check-probes check-probes-fault
 ECO_CHECKS = check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco check-spares-eco check-eco-hold-fault \
 	check-eco-agreement-fault spare-leakage check-handoff \
-	check-handoff-fault check-handoff-arcs-fault handoff-nominal handoff-trace handoff-trace-fault port-margins
+	check-handoff-fault check-handoff-arcs-fault handoff-nominal handoff-trace handoff-trace-fault port-margins \
+	check-lef check-lef-fault
 signoff: check-tools
 	$(MAKE) gds
 	rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(COMPAT_SIGNOFF_STATUS)

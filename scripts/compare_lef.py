@@ -2,6 +2,7 @@
 """Abstract comparison"""
 
 import argparse
+import gzip
 import sys
 import tomllib
 
@@ -19,7 +20,7 @@ def log(message):
 def read_macro(path, cell):
     """Return the size, {pin: (direction, use, {(layer, shape)})} and {layer: {shape}} of obstructions."""
     try:
-        with open(path) as text:
+        with (gzip.open(path, "rt") if path.endswith(".gz") else open(path)) as text:
             lines = text.read().splitlines()
     except OSError as error:
         raise Unusable(f"cannot read {path}: {error.strerror}") from error
@@ -88,17 +89,20 @@ def main():
     parser.add_argument("--cell", required=True)
     parser.add_argument("--reference", required=True, metavar="LEF", help="abstract of the earlier release")
     parser.add_argument("--lef", required=True, help="new abstract")
-    parser.add_argument("--frozen", required=True, metavar="TOML",
-                        help="sign-off configuration whose [frozen] layers must not change")
+    parser.add_argument("--frozen", metavar="TOML", help="sign-off configuration whose [frozen] layers must not change")
+    parser.add_argument("--frozen-layers", default="", metavar="LAYERS", help="layers whose obstructions must not change")
+    parser.add_argument("--reference-name", default="release 1.2", help="how the report names the reference")
     parser.add_argument("--report", required=True, metavar="TXT", help="list of the differences to write")
     options = parser.parse_args()
 
     try:
-        try:
-            with open(options.frozen, "rb") as config:
-                frozen = set(tomllib.load(config)["frozen"]["layers"])
-        except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
-            raise Unusable(f"no [frozen] layers in {options.frozen}: {error}") from error
+        frozen = set(options.frozen_layers.split())
+        if options.frozen:
+            try:
+                with open(options.frozen, "rb") as config:
+                    frozen |= set(tomllib.load(config)["frozen"]["layers"])
+            except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+                raise Unusable(f"no [frozen] layers in {options.frozen}: {error}") from error
         log(f"frozen layers {' '.join(sorted(frozen))}")
         log(f"reading {options.reference}")
         old_size, old_pins, old_obstructions = read_macro(options.reference, options.cell)
@@ -108,12 +112,13 @@ def main():
         log(f"cannot run: {error}")
         return 2
 
+    reference = options.reference_name
     lines = [f"{options.lef} against {options.reference}"]
     failures = []
 
     # Outline and pins
     if size != old_size:
-        failures.append(f"size is {' by '.join(size)} um, release 1.2's is {' by '.join(old_size)} um")
+        failures.append(f"size is {' by '.join(size)} um, {reference}'s is {' by '.join(old_size)} um")
     for name in sorted(set(old_pins) - set(pins)):
         failures.append(f"pin {name} is missing")
     for name in sorted(set(pins) - set(old_pins)):
@@ -123,17 +128,17 @@ def main():
         old_direction, old_use, old_shapes = old_pins[name]
         direction, use, shapes = pins[name]
         if (direction, use) != (old_direction, old_use):
-            failures.append(f"pin {name} is {direction} {use}, release 1.2's is {old_direction} {old_use}")
+            failures.append(f"pin {name} is {direction} {use}, {reference}'s is {old_direction} {old_use}")
         if shapes != old_shapes:
             changed_pins += 1
             removed, added = old_shapes - shapes, shapes - old_shapes
             failures.append(f"pin {name} has {len(removed)} shapes removed and {len(added)} added")
             lines += [f"  pin {name} removed {layer} {shown(shape)}" for layer, shape in sorted(removed)[:SHOWN]]
             lines += [f"  pin {name} added {layer} {shown(shape)}" for layer, shape in sorted(added)[:SHOWN]]
-    lines.append(f"pins: {len(pins)} here, {len(old_pins)} in release 1.2, {changed_pins} with other shapes")
+    lines.append(f"pins: {len(pins)} here, {len(old_pins)} in {reference}, {changed_pins} with other shapes")
 
     # Obstructions by layer
-    lines.append(f"  {'layer':<6} {'release 1.2':>12} {'here':>8} {'removed':>8} {'added':>8}  changed area")
+    lines.append(f"  {'layer':<6} {reference:>12} {'here':>8} {'removed':>8} {'added':>8}  changed area")
     details = []
     changed_layers = []
     for layer in sorted(set(obstructions) | set(old_obstructions)):
