@@ -245,3 +245,54 @@ to 18 in that review, and they are listed here by those numbers.
 |         | steps between leaves.         |          | modes are counted.       |                              |
 +---------+-------------------------------+----------+--------------------------+------------------------------+
 
+
+Review of the 1.5 GHz grade
+---------------------------
+
+The plan of release 2.0 (an all-layer spin at 666.6 ps on release 1.3's outline,
+pins and M7 bands, with release 1.3's function in the RTL) was reviewed in the
+same way. Its findings are numbered 19 to 23 in that review, and they are
+listed here by those numbers.
+
++---------+-------------------------------+----------+--------------------------+------------------------------+
+| finding | failing case                  | severity | fix                      | covered by                   |
++=========+===============================+==========+==========================+==============================+
+| 19      | The port budgets stay in ps,  | high     | Stream inputs go         | the port slacks of the       |
+|         | so the time inside the block  |          | straight into registers  | sign-off runs of run r20 in  |
+|         | falls by 74.1 ps, and release |          | at the pins,             | func and shift, and          |
+|         | 1.3's port slacks (+11.9 ps   |          | ``in_ready`` and the     | ``make port-margins``        |
+|         | at the stream inputs, +4.2 at |          | stream outputs come from |                              |
+|         | the outputs) become misses.   |          | registers, ``out_ready`` |                              |
+|         |                               |          | reaches one register,    |                              |
+|         |                               |          | and each scan chain ends |                              |
+|         |                               |          | on its register nearest  |                              |
+|         |                               |          | the scan output.         |                              |
++---------+-------------------------------+----------+--------------------------+------------------------------+
+| 20      | The two free pipeline cycles  | medium   | Every group under 0 ps   | ``make path-groups`` on      |
+|         | do not cover every lane group |          | at 666.6 ps on release   | release 1.3's layout (run    |
+|         | that fails at 666.6 ps: the   |          | 1.3's routed layout is   | r19), and the setup of the   |
+|         | products, adder tree, p x v   |          | listed (run r19) and     | sign-off runs of run r20     |
+|         | and the shift-and-add loops.  |          | given a cycle, a split   |                              |
+|         |                               |          | or a loop rework.        |                              |
++---------+-------------------------------+----------+--------------------------+------------------------------+
+| 21      | The SoC balances its clock to | medium   | The clock tree is SLVT   | the mean insertion delay     |
+|         | release 1.3's mean insertion  |          | above its leaves, and a  | against release 1.3's in     |
+|         | delay, and rebuilt trees of   |          | root delay aims the mean | ``make check-clocks-eco``,   |
+|         | this design moved the mean by |          | at release 1.3's at all  | and the compatibility        |
+|         | up to 9.5 ps, against 4.2 ps  |          | three corners.           | sign-off                     |
+|         | of output margin.             |          |                          |                              |
++---------+-------------------------------+----------+--------------------------+------------------------------+
+| 22      | One design file cannot serve  | medium   | ``design.json`` is at    | the power checks of the      |
+|         | both grades, because sign-off |          | 0.6666 ns and            | three sign-off runs of run   |
+|         | measures power at the design  |          | ``design_1g35.json``,    | r20                          |
+|         | file's period.                |          | written from it, at      |                              |
+|         |                               |          | 0.7407 ns for the        |                              |
+|         |                               |          | compatibility run.       |                              |
++---------+-------------------------------+----------+--------------------------+------------------------------+
+| 23      | The new locked bench and      | medium   | An earlier release is    | the README, section          |
+|         | limits make the lock check of |          | built in a clone with no | Earlier releases             |
+|         | releases 1.0 to 1.3 fail      |          | locked files beside it,  |                              |
+|         | beside the current lock.      |          | and its release run      |                              |
+|         |                               |          | records the lock check   |                              |
+|         |                               |          | of its time.             |                              |
++---------+-------------------------------+----------+--------------------------+------------------------------+

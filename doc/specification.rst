@@ -7,8 +7,10 @@ INT8 query, key and value rows of eight heads of 16 channels and an (x, y)
 coordinate. The block sorts the voxels of a region by a coordinate key, cuts
 the sorted order into groups of 64 and computes eight-head attention inside
 each group, so every voxel attends only to the unmasked members of its own
-group. It is one ASAP7 hard macro that closes at 1.35 GHz at the slow corner,
-and the accelerator carries two instances of it, one per sweep pipeline.
+group. It is one ASAP7 hard macro. Release 2.0 closes at 1.5 GHz at the slow
+corner, and the same layout is also signed off against release 1.3's 1.35 GHz
+limits, so it can take release 1.3's place. The accelerator carries two
+instances of it, one per sweep pipeline.
 
 This document gives the design, and the Euporie-SWA interface gives what you
 see at its ports and registers. The top module is ``euporie_swa``, with the
@@ -416,11 +418,12 @@ reads the word to ``rd_out``, and otherwise ``rd_out`` becomes unknown.
 Clocks, resets and test
 -----------------------
 
-``clk`` runs at 740.7 ps with 22 ps of setup and 8 ps of hold uncertainty, and
-``ctl_clk`` at 5 ns. The two are asynchronous. Every crossing goes through
+``clk`` runs at 666.6 ps (1.5 GHz) with 22 ps of setup and 8 ps of hold
+uncertainty, and ``ctl_clk`` at 5 ns. The constraints of the 1.35 GHz grade,
+written from the same source, differ only in the core period of 740.7 ps. The two are asynchronous. Every crossing goes through
 ``swa_sync`` or is held data qualified by a synchronized request or
 acknowledge. The constraints bound each crossing with
-``set_max_delay -ignore_clock_latency`` at one core period (740.7 ps in
+``set_max_delay -ignore_clock_latency`` at one core period (666.6 ps in
 ``func``), which is less than the time for which held data is stable before its
 qualifier arrives, and with ``set_false_path -hold``. Clock groups are never
 used for this.
@@ -449,7 +452,8 @@ handshake returning to idle.
 
 The clock transition must stay within 70 ps at every pin of both clock trees
 (buffers, inverters, clock gates, and register and memory clock pins) at every
-corner. The limit is 10% of the core period (74 ps), rounded down, and it keeps
+corner. The limit is 10% of release 1.3's core period of 740.7 ps, rounded
+down, and the 1.5 GHz grade keeps it, because it keeps
 the register's own cost of a slow edge small: at SS, ``SDFHx2_ASAP7_75t_R``
 takes 107.6 ps from CLK to QN with a 20 ps edge, 114.5 ps with 40 ps and
 125.1 ps with 80 ps, into 5.76 fF. The memories' 25 fF clock pins are
@@ -457,6 +461,21 @@ characterized from 9 to 227 ps in a typical-only view, so the limit also keeps
 them well inside their tables. The constraints set it with
 ``set_max_transition -clock_path``, and the tree builder aims the register
 clock pins below it.
+
+The SoC balances its clock to the block's mean insertion delay, so release 2.0
+keeps the mean register clock arrival of each clock within 10 ps of release
+1.3's at SS, TT and FF (``clk`` 292.6, 219.8 and 179.3 ps, ``ctl_clk`` 178.4,
+135.2 and 111.0 ps). On the 1.5 GHz placement an LVT tree came 10 to 20 ps later
+than that at SS, and neither other cluster sizes nor larger buffers brought it
+back. The buffers above the leaves are therefore SLVT, which made the tree
+about 35 ps earlier on the placement estimate, and the leaf buffers stay LVT, so that the tree scales
+from SS to FF nearly as release 1.3's did. Buffers at the root then delay each
+clock until its mean at SS on the placement estimate reaches an aim. For
+``clk`` the aim is 288 ps, the middle of the SS means that keep all three
+corners within 10 ps for this tree, which scales as about 0.767 at TT and
+0.644 at FF; ``ctl_clk`` aims at release 1.3's SS mean. The estimate reads
+about 11 ps later than the routed layout for ``clk`` and 9 ps for
+``ctl_clk``, and the aims allow for that.
 
 Each memory hangs on the register tree through a chain of buffers that starts
 beside a tree buffer and ends at its clock pin. The memories have 50 ps of hold
@@ -689,9 +708,16 @@ The grid runs from the M1 and M2 rails through straps on M5 and M6 to M8 and
 M9, with each macro's M4 stripes joined from M5. The via stacks from M8 down to
 M6 stand only in the gaps between the bands. Static IR drop must stay within 3%
 on each rail at the slow corner, 18.9 mV of 0.63 V. The analysis adds the
-assumed macro power to the simulated power: 4 mW for each 256x256 macro, 3 mW
-for each 256x128 and 64x256 macro and 1 mW for each 256x32 macro, 62 mW in all.
-The drop is measured from the block's M9 pins.
+assumed macro power to the simulated power. At 1.35 GHz that is 4 mW for each
+256x256 macro, 3 mW for each 256x128 and 64x256 macro and 1 mW for each 256x32
+macro, 62 mW in all. The 1.5 GHz grade scales these with frequency and rounds
+them up to 4.45, 3.34, 3.34 and 1.12 mW, 68.96 mW in all. The drop is measured
+from the block's M9 pins.
+
+Each row segment that ends at a memory's halo has an M5 strap pair over its
+first or last sites, unless a regular strap lies within 1 um. Without it the
+rails of a channel's mouth ended up to 4.7 um past their last via to M5, and
+the clock buffers crowded there gave release 1.3's worst drop.
 
 Port timing budgets
 -------------------
@@ -1080,3 +1106,46 @@ The clock gate ``u_loader.u_data_gate`` is removed as well. The 145 input
 registers are clocked in every cycle, where the 128 data bits of the former
 input register were clocked only with a beat, so the clock power of the loader
 rises while the port is idle. It has not been measured.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.5 GHz grade, an all-layer spin on release 1.3's outline,
+pin places and M7 bands. Its RTL is release 1.3's function, CONFIG_LATE
+included, with these changes for the shorter period. Each was made because a
+group of paths missed 666.6 ps on release 1.3's routed layout (run r19), and
+each passes the bench, coverage and mutants.
+
++---------------------------+--------------------------------------------------+------------------+
+| unit                      | change                                           | flip-flops       |
++===========================+==================================================+==================+
+| lane (two copies)         | half products, a four-stage adder tree, a        | +1,975           |
+|                           | three-step p x v from v and 3v, and shift        |                  |
+|                           | selects with more copies (section Pipeline       |                  |
+|                           | budget)                                          |                  |
++---------------------------+--------------------------------------------------+------------------+
+| normalizer                | one stage more, with 3 x acc formed ahead        | +203             |
+|                           | (section Normalizer pipeline)                    |                  |
++---------------------------+--------------------------------------------------+------------------+
+| loader and output buffer  | registers beside every stream pin (section Port  | -14              |
+|                           | registers of the 1.5 GHz grade)                  |                  |
++---------------------------+--------------------------------------------------+------------------+
+| block                     | 17,608 registers in release 1.3's synthesized    | +2,164           |
+|                           | netlist, 19,772 in release 2.0's                 |                  |
++---------------------------+--------------------------------------------------+------------------+
+
+RTL freeze of release 2.0 is at commit f4fa199. A later change of the RTL needs
+a reason from a path report, a review or a failing test.
+
+The layout keeps release 1.3's macro places. The outline is fixed, so the
+added stages raise the starting utilization, which the floorplan check holds
+at or below 66% in the fixed outline, and the clock tree, the hold buffers and
+repair still fit under the placed ceiling of 72%. The clock tree's buffers
+above the leaves are SLVT, with a root delay that keeps the mean insertion
+delay within 10 ps of release 1.3's (section Clocks, resets and test), and the
+power grid has straps at the row ends beside the memories (section Power
+grid). The clock buffers are legalized before they are upsized, because
+release 1.3's worst clock tree pin came from a buffer sized on its position
+before legalization. Each scan chain is ordered after the tree to end on its
+register nearest the scan output, so the path to the pin stays inside the test
+budget of 30% of the period (200 ps).
