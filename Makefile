@@ -54,7 +54,7 @@ FINISH_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,finish.mk final_report.tcl scan
 
 .PHONY: all synth outline place cts global-route route gds report-place check-floorplan check-layout early ci signoff clean check-tools FORCE \
 	check-four-state check-four-state-fault check-scan-shift check-scan-shift-fault check-vt-mix check-vt-mix-fault check-clocks \
-	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault check-handoff-arcs-fault handoff-nominal port-margins eco signoff-eco signoff-compat check-lef check-lef-fault path-groups path-groups-fault constraints check-constraints check-constraints-fault \
+	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault check-handoff-arcs-fault handoff-nominal port-margins eco signoff-eco signoff-compat port-margins-compat check-lef check-lef-fault path-groups path-groups-fault constraints check-constraints check-constraints-fault \
 	check-clocks-fault check-clocks-insertion-fault check-scan-shift-clock-fault check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco \
 	hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault check-spares check-spares-fault check-spares-eco \
 	check-eco-hold-fault check-eco-agreement-fault spare-leakage handoff-trace handoff-trace-fault
@@ -461,6 +461,20 @@ check-spares-eco: $(ECO_DEF) $(PLACED_DEF)
 	mkdir -p $(ECO_DIR)/spares
 	$(CHECK_SPARES) $(ECO_DEF) --reference $(PLACED_DEF) --table $(ECO_DIR)/spares/recovered.tsv --summary $(ECO_DIR)/spares/recovered.txt
 
+# The same against the 1.35 GHz grade's constraints, for a SoC that runs release 2.0 in release 1.3's place
+PORT_MARGINS_COMPAT_DIR = $(ECO_DIR)/port_margins_compat
+PORT_MARGINS_COMPAT_RUNS = SS:func:build/signoff/$(COMPAT_SIGNOFF_NAME)/parasitics/SS.spef:ss_func \
+	FF:func:build/signoff/$(COMPAT_SIGNOFF_NAME)/parasitics/FF.spef:ff_func
+port-margins-compat: $(ECO_DEF) $(COMPAT_SIGNOFF_STATUS)
+	mkdir -p $(PORT_MARGINS_COMPAT_DIR)
+	status=0; for run in $(PORT_MARGINS_COMPAT_RUNS); do IFS=: read -r corner mode spef name <<< "$$run"; \
+		GRADE_SDC=$(PROJECT_DIR)/constraints/euporie_swa_1g35.sdc PORT_CORNER=$$corner PORT_MODE=$$mode PORT_DEF=$(ECO_DEF) \
+		PORT_SPEF=$$spef PORT_REPORT=$(PORT_MARGINS_COMPAT_DIR)/$$name.txt \
+		$(OPENROAD_EXE) -no_splash -no_init -threads 2 -exit $(PROJECT_DIR)/scripts/port_margins.tcl \
+		> $(PORT_MARGINS_COMPAT_DIR)/$$name.log 2>&1 || status=1; \
+		grep '^port_margins:.*FAIL' $(PORT_MARGINS_COMPAT_DIR)/$$name.log || true; cat $(PORT_MARGINS_COMPAT_DIR)/$$name.txt || status=1; done; \
+	exit $$status
+
 # Views for the top from a layout: abstract, a timing view for each corner, netlist, parasitics, constraints and
 # layout. The rules are written once for a directory ($(1)), DEF ($(2)), netlist ($(3)), GDS ($(4)) and parasitics
 # with the M7 bands filled ($(5)), here for the recovered layout.
@@ -639,7 +653,7 @@ SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check
 ECO_CHECKS = check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco check-spares-eco check-eco-hold-fault \
 	check-eco-agreement-fault spare-leakage check-handoff \
 	check-handoff-fault check-handoff-arcs-fault handoff-nominal handoff-trace handoff-trace-fault port-margins \
-	check-lef check-lef-fault
+	check-lef check-lef-fault port-margins-compat
 signoff: check-tools
 	$(MAKE) gds
 	rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(COMPAT_SIGNOFF_STATUS)
