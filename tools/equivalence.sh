@@ -98,6 +98,17 @@ for port in ports:
 open(target, "w").write(text[:header.start()] + f"module {top}({kept});" + body + text[body_end:])
 EOF
 
+# Copy the synthesis stages as hints, when given
+# They tell the checker the fate of each register, such as the RTL's equal
+# registers that the golden keeps apart and synthesis joins.
+hints=none
+if [[ -n ${EQUIVALENCE_STAGES:-} ]]; then
+    [[ -f $EQUIVALENCE_STAGES/hints.lec ]] || { echo "equivalence: no hints.lec in $EQUIVALENCE_STAGES" >&2; exit 2; }
+    cp -r "$EQUIVALENCE_STAGES" "$outdir/inputs/stages"
+    hints="['inputs/stages']"
+    echo "equivalence: hints from $EQUIVALENCE_STAGES"
+fi
+
 # Write the job
 liberty_list=$(printf "'%s', " "${libraries[@]}")
 clock_list=$(printf "'%s', " $clocks)
@@ -106,6 +117,7 @@ sed -e "s|@TOP@|$top|g" \
     -e "s|@CLOCKS@|${clock_list%, }|" \
     -e "s|@THREADS@|$threads|" \
     -e "s|@BUDGET@|$budget|" \
+    -e "s|@HINTS@|$hints|" \
     "$project/tools/equivalence.yaml.in" > "$outdir/job.yaml"
 if grep -n '@[A-Z]*@' "$outdir/job.yaml"; then
     exit 2

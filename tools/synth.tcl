@@ -34,8 +34,8 @@ set_dont_touch [get_cells -hierarchical * -filter "ref_name =~ ICG*"]
 set ::env(SDC_MODE) func
 read_sdc -read_dir [file dirname [setting SYNTH_SDC_HELPER]] [setting SYNTH_SDC]
 
-# Build
-synthesize
+# Build, with the stages that guide the equivalence check; they do not change the netlist
+synthesize -stages [file join $out_dir stages]
 report_results
 report_cell_usage > $out_dir/cells.rpt
 report_design_area >> $out_dir/cells.rpt
