@@ -306,10 +306,10 @@ check-clocks-fault: $(FINAL_DEF)
 
 # Equivalence of the last netlist of the flow with the RTL
 equivalence: $(FINAL_DEF)
-	tools/equivalence.sh $(FINAL_NETLIST) $(BUILD)/equivalence
+	EQUIVALENCE_STAGES=$(BUILD)/synth/stages tools/equivalence.sh $(FINAL_NETLIST) $(BUILD)/equivalence
 
 check-equivalence-fault: $(FINAL_DEF)
-	tests/cases/equivalence_one_gate.sh $(FINAL_NETLIST) $(BUILD)/equivalence_fault
+	EQUIVALENCE_STAGES=$(BUILD)/synth/stages tests/cases/equivalence_one_gate.sh $(FINAL_NETLIST) $(BUILD)/equivalence_fault
 
 # Setup at SS with the M7 reservation bands filled as the SoC will fill them
 M7_FILL_DIR = $(BUILD)/m7_fill
@@ -411,7 +411,7 @@ check-vt-mix-eco: $(ECO_DEF)
 	python3 scripts/vt_mix.py $(ECO_DEF) --max-slvt 28 --min-rvt 35
 
 equivalence-eco: $(ECO_DEF)
-	tools/equivalence.sh $(ECO_NETLIST) $(ECO_DIR)/equivalence
+	EQUIVALENCE_STAGES=$(BUILD)/synth/stages tools/equivalence.sh $(ECO_NETLIST) $(ECO_DIR)/equivalence
 
 check-scan-shift-eco: $(ECO_DEF)
 	python3 scripts/scan_shift.py --netlist $(ECO_NETLIST) --chains $(SCAN_CHAINS) --work $(ECO_DIR)/scan_shift
