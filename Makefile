@@ -45,7 +45,7 @@ FLOW = SDC_MODE=$(FLOW_SDC_MODE) PROJECT_SDC=$(SDC_FILE) SCAN_CHAIN_FILE=$(abspa
 
 # Inputs of each stage, apart from the stage before
 FLOW_COMMON = $(SDC_FILE) $(PROJECT_DIR)/tools/tools.mk
-PLACE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk macro_place.tcl m7_bands.tcl m7_reservation.tcl pdn.tcl pins.tcl \
+PLACE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk macro_place.tcl m7_bands.tcl m7_reservation.tcl pdn.tcl pins.tcl pin_places.tsv \
 	scan_swap.tcl tapcell.tcl global_place_finish.tcl scan_stitch.tcl port_buffers.tcl spare_cells.tcl scan_chains.tcl)
 CTS_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,cts.mk cts_prepare.tcl cts_finish.tcl scan_reorder.tcl scan_chains.tcl)
 GLOBAL_ROUTE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,global_route.mk global_route_prepare.tcl global_route_finish.tcl)
@@ -54,7 +54,7 @@ FINISH_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,finish.mk final_report.tcl scan
 
 .PHONY: all synth outline place cts global-route route gds report-place check-floorplan check-layout early ci signoff clean check-tools FORCE \
 	check-four-state check-four-state-fault check-scan-shift check-scan-shift-fault check-vt-mix check-vt-mix-fault check-clocks \
-	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault check-handoff-arcs-fault handoff-nominal port-margins eco signoff-eco signoff-compat port-margins-compat check-lef check-lef-fault path-groups path-groups-fault constraints check-constraints check-constraints-fault \
+	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault check-handoff-arcs-fault handoff-nominal port-margins eco signoff-eco signoff-compat port-margins-compat check-lef check-lef-fault path-groups path-groups-fault pin-places check-pin-places check-pin-places-fault constraints check-constraints check-constraints-fault \
 	check-clocks-fault check-clocks-insertion-fault check-scan-shift-clock-fault check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco \
 	hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault check-spares check-spares-fault check-spares-eco \
 	check-eco-hold-fault check-eco-agreement-fault spare-leakage handoff-trace handoff-trace-fault
@@ -630,9 +630,22 @@ check-constraints-fault:
 	status=0; python3 scripts/grades.py --check --out-dir $(BUILD)/grades_fault > $(BUILD)/grades_fault/check.log 2>&1 || status=$$?; \
 	grep '^grades:' $(BUILD)/grades_fault/check.log; test $$status -eq 1 && grep -q 'euporie_swa_1g5.sdc differs' $(BUILD)/grades_fault/check.log
 
+# Pin places of release 1.3, which the floorplan fixes, written from its abstract; the check compares the committed
+# table with the abstract, and its fault case a table with one pin moved, which must fail (exit 1)
+pin-places:
+	python3 scripts/pin_places.py
+
+check-pin-places:
+	python3 scripts/pin_places.py --check
+
+check-pin-places-fault:
+	mkdir -p $(BUILD)/pin_places_fault
+	sed 's/^clk\tM5\t180.4920/clk\tM5\t182.2200/' flow/pin_places.tsv > $(BUILD)/pin_places_fault/pin_places.tsv
+	status=0; python3 scripts/pin_places.py --check --out $(BUILD)/pin_places_fault/pin_places.tsv || status=$$?; test $$status -eq 1
+
 # Continuous integration: the function checks of the sources, the flow through detailed
 # routing, the constraints on the placed layout, the layout rules, equivalence, and the project's checks with their faults
-CI_CHECKS = check-constraints check-constraints-fault path-groups-fault check-floorplan check-layout equivalence check-four-state check-four-state-fault check-scan-shift \
+CI_CHECKS = check-constraints check-constraints-fault check-pin-places check-pin-places-fault path-groups-fault check-floorplan check-layout equivalence check-four-state check-four-state-fault check-scan-shift \
 	check-scan-shift-fault check-scan-shift-clock-fault check-vt-mix check-vt-mix-fault check-m7-fill check-m7-fill-fault \
 	check-one-lane check-one-lane-fault check-hold-margins-fault check-spares check-spares-fault check-probes check-probes-fault
 ci: check-tools

@@ -38,6 +38,32 @@ proc corridor_at {x} {
     return [list [expr {$low + 2.0}] [expr {$high - 2.0}]]
 }
 
+# Place every signal pin where release 1.3 has it, fixed, so that the SoC's floorplan takes this block in its place.
+# The table is written from release 1.3's abstract by scripts/pin_places.py. The regions below are kept as the
+# rule that those places follow, and the check after placement holds the sides.
+set placed 0
+set table [open [file join [file dirname [info script]] pin_places.tsv]]
+while {[gets $table line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lassign [split $line "\t"] name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "pin places: no port $name in the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
+}
+close $table
+set ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr ports
+    }
+}
+if {$placed != $ports} {
+    error "pin places: $placed pins placed from the table, but the design has $ports signal ports"
+}
+puts "Pins: $placed placed as in release 1.3"
+
 # Input stream on the west edge, in the corridor
 lassign [corridor_at 5.0] low high
 set_io_pin_constraint -region left:$low-$high -pin_names [ports_matching {^in_}]
