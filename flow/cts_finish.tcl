@@ -146,7 +146,8 @@ detailed_placement
 estimate_parasitics -placement
 set upsize_slew $::env(CLOCK_UPSIZE_SLEW)
 set next_size {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R
+    ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
 for {set round 0} {$round < 3} {incr round} {
     set upsized 0
     foreach net [$block getNets] {
@@ -202,7 +203,8 @@ estimate_parasitics -placement
 
 # Delay each clock at its root until the registers' mean clock arrival at the slow corner reaches release 1.3's, to
 # which the SoC balances its clock. The placement estimate reads later than the routed layout, by an offset per clock.
-# Buffers are added while the mean falls short of the goal, and the last one stays only if it brings the mean closer.
+# Buffers are added while the mean falls short of the goal, and the last one takes the size that brings the mean
+# nearest to the goal, or is taken out again.
 proc mean_register_latency {clock} {
     set head "($clock ^) r "
     set sum 0.0
@@ -228,7 +230,6 @@ foreach {clock target} $::env(CLOCK_MEAN_TARGETS) {
     set mean [mean_register_latency $clock]
     set port_net [[$block findBTerm $clock] getNet]
     set added 0
-    set step 10.0
     while {$mean < $goal && $added < 20} {
         set loads {}
         foreach iterm [$port_net getITerms] {
@@ -252,21 +253,56 @@ foreach {clock target} $::env(CLOCK_MEAN_TARGETS) {
         estimate_parasitics -placement
         set before $mean
         set mean [mean_register_latency $clock]
-        set step [expr {max($mean - $before, 1.0)}]
 
-        # Take the buffer out again where it leaves the mean further from the goal
-        if {abs($mean - $goal) > abs($before - $goal)} {
-            foreach iterm $loads {
-                $iterm disconnect
-                $iterm connect $port_net
+        # Past the goal, give the last buffer the size that brings the mean nearest to it, or take it out again
+        if {$mean > $goal} {
+            set best_master [$buffer getMaster]
+            set best_mean $mean
+            foreach name $::env(CLOCK_ROOT_DELAY_TRIMS) {
+                $buffer swapMaster [[ord::get_db] findMaster $name]
+                estimate_parasitics -placement
+                set trial [mean_register_latency $clock]
+                if {abs($trial - $goal) < abs($best_mean - $goal)} {
+                    set best_master [$buffer getMaster]
+                    set best_mean $trial
+                }
             }
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $net
-            incr added -1
+            if {abs($before - $goal) <= abs($best_mean - $goal)} {
+                foreach iterm $loads {
+                    $iterm disconnect
+                    $iterm connect $port_net
+                }
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+                incr added -1
+                set mean $before
+            } else {
+                $buffer swapMaster $best_master
+                set mean $best_mean
+                puts [format "Clock tree: %s last root delay buffer %s" $clock [$best_master getName]]
+            }
             estimate_parasitics -placement
-            set mean $before
             break
         }
+    }
+    # Short of the goal, try the other sizes on the last buffer
+    if {$added && $mean < $goal} {
+        set buffer [$block findInst clkbuf_root_delay_${clock}_[expr {$added - 1}]]
+        set best_master [$buffer getMaster]
+        set best_mean $mean
+        foreach name $::env(CLOCK_ROOT_DELAY_TRIMS) {
+            $buffer swapMaster [[ord::get_db] findMaster $name]
+            estimate_parasitics -placement
+            set trial [mean_register_latency $clock]
+            if {abs($trial - $goal) < abs($best_mean - $goal)} {
+                set best_master [$buffer getMaster]
+                set best_mean $trial
+            }
+        }
+        $buffer swapMaster $best_master
+        estimate_parasitics -placement
+        set mean $best_mean
+        puts [format "Clock tree: %s last root delay buffer %s" $clock [$best_master getName]]
     }
     puts [format "Clock tree: %s mean register arrival %.1f ps at the slow corner on the estimate, goal %.1f ps (%.1f ps routed), %d root delay buffers" \
         $clock $mean $goal $target $added]
