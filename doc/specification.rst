@@ -470,12 +470,15 @@ than that at SS, and neither other cluster sizes nor larger buffers brought it
 back. The buffers above the leaves are therefore SLVT, which made the tree
 about 35 ps earlier on the placement estimate, and the leaf buffers stay LVT, so that the tree scales
 from SS to FF nearly as release 1.3's did. Buffers at the root then delay each
-clock until its mean at SS on the placement estimate reaches an aim. For
-``clk`` the aim is 288 ps, the middle of the SS means that keep all three
-corners within 10 ps for this tree, which scales as about 0.767 at TT and
-0.644 at FF; ``ctl_clk`` aims at release 1.3's SS mean. The estimate reads
-about 11 ps later than the routed layout for ``clk`` and 9 ps for
-``ctl_clk``, and the aims allow for that.
+clock until its mean at SS on the placement estimate reaches an aim, and the
+last of them takes the size among the LVT and RVT buffers that brings the mean
+nearest to it. This tree scales as about 0.77 at TT and 0.65 at FF, so only SS
+means from about 283 to 291 ps keep all three corners within 10 ps for
+``clk``. The estimate's offset from the routed mean moved between 5.6 and
+12.0 ps over the trial layouts, more than that window allows, so the aims are
+set on trial layouts of this RTL and flow, which repeat exactly at eight
+threads (``flow/cts.mk``). The clock gates are upsized with the buffers where a
+gated subtree's root sees a slow edge.
 
 Each memory hangs on the register tree through a chain of buffers that starts
 beside a tree buffer and ends at its clock pin. The memories have 50 ps of hold
@@ -808,18 +811,24 @@ check-hold-margins``):
 |                      | ends                  |                        | largest          |           |
 +======================+=======================+========================+==================+===========+
 | placement estimate   | 4.8 ps (r08),         | 13.5 ps (r08),         | 43.1 ps (r08),   | 7 ps      |
-|                      | 6.7 ps (r09 t4)       | 51.3 ps (r09 t4)       | 42.9 ps (r09 t4) |           |
+|                      | 6.7 ps (r09 t4),      | 51.3 ps (r09 t4),      | 42.9 ps (r09 t4),|           |
+|                      | 6.5 ps (r20)          | 31.1 ps (r20)          | 28.6 ps (r20)    |           |
 +----------------------+-----------------------+------------------------+------------------+-----------+
 | global-route estimate| 5.7 ps (r08),         | 10.3 ps (r08),         | 28.7 ps (r08),   | 7 ps      |
-|                      | 4.7 ps (r09 t4)       | 21.4 ps (r09 t4)       | 24.6 ps (r09 t4) |           |
+|                      | 4.7 ps (r09 t4),      | 21.4 ps (r09 t4),      | 24.6 ps (r09 t4),|           |
+|                      | 5.1 ps (r20)          | 15.0 ps (r20)          | 26.1 ps (r20)    |           |
 +----------------------+-----------------------+------------------------+------------------+-----------+
 | router's extraction  | 2.0 ps (r08),         | 5.0 ps (r08),          | 9.8 ps (r08),    | 6 ps, and |
-|                      | 2.4 ps (r09 t4)       | 4.3 ps (r09 t4)        | 9.3 ps (r09 t4)  | 12 ps at  |
-|                      |                       |                        |                  | memories  |
+|                      | 2.4 ps (r09 t4),      | 4.3 ps (r09 t4),       | 9.3 ps (r09 t4), | 12 ps at  |
+|                      | 2.4 ps (r20)          | 4.7 ps (r20)           | 8.2 ps (r20)     | memories  |
 +----------------------+-----------------------+------------------------+------------------+-----------+
 
 The margins before routing cover 99% of the register ends, rounded up, on the
-layouts they were derived from. On the layout of release 1.1 (run r11) 99% of
+layouts they were derived from. They were derived again on the 1.5 GHz layout
+(run r20), where 99% of the register ends moved by up to 6.5 ps from the
+placement estimate and 5.1 ps from the global-route estimate, and the margin
+after routing covered the largest change at registers (4.7 ps) and at memory
+inputs (8.2 ps), so every margin stays. On the layout of release 1.1 (run r11) 99% of
 the register ends moved by up to 7.4 ps from the placement estimate and 8.3 ps
 from the global-route estimate, above the 7 ps margins, while the margin after
 routing still covered the largest change (4.5 ps at registers, 10.7 ps at
@@ -1137,7 +1146,9 @@ each passes the bench, coverage and mutants.
 RTL freeze of release 2.0 is at commit f4fa199. A later change of the RTL needs
 a reason from a path report, a review or a failing test.
 
-The layout keeps release 1.3's macro places. The outline is fixed, so the
+The layout keeps release 1.3's macro places, and every signal pin is fixed at
+release 1.3's place, from a table written from release 1.3's abstract
+(``flow/pin_places.tsv``). The outline is fixed, so the
 added stages raise the starting utilization, which the floorplan check holds
 at or below 66% in the fixed outline, and the clock tree, the hold buffers and
 repair still fit under the placed ceiling of 72%. The clock tree's buffers
