@@ -2,8 +2,9 @@ Euporie-SWA interface
 =====================
 
 Euporie-SWA has an input stream on the west edge, an output stream on the east
-edge and a register port on the north edge. The streams run on ``clk`` (740.7
-ps) and the register port on ``ctl_clk`` (5 ns), which is asynchronous to it.
+edge and a register port on the north edge. The streams run on ``clk`` (666.6
+ps in the 1.5 GHz grade of release 2.0, 740.7 ps in the 1.35 GHz grade) and the
+register port on ``ctl_clk`` (5 ns), which is asynchronous to it.
 Both resets are active low and may change at any time, and both clocks must run
 while either reset is low. This document gives what you see at these ports,
 fully enough to verify the block from. The design behind it is in the
@@ -17,7 +18,7 @@ The ports are listed in the order of the module header of ``euporie_swa``.
 +---------------+-----+-------+--------------+-------------------------------------------------------------+
 | port          | dir | width | clock        | use                                                         |
 +===============+=====+=======+==============+=============================================================+
-| ``clk``       | in  | 1     |              | core clock, 740.7 ps                                        |
+| ``clk``       | in  | 1     |              | core clock, 666.6 ps (1.5 GHz) or 740.7 ps (1.35 GHz)       |
 +---------------+-----+-------+--------------+-------------------------------------------------------------+
 | ``rst_n``     | in  | 1     | async        | core reset, active low                                      |
 +---------------+-----+-------+--------------+-------------------------------------------------------------+
