@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Weak clock leaf buffer
 
-Copies a routed DEF with the first leaf buffer of the clock tree replaced by a
-small buffer, whose edge at the registers breaks the clock transition limit.
+Copies a routed DEF with the clock tree's leaf buffer of the most loads
+replaced by a small buffer, whose edge at the registers breaks the clock
+transition limit.
 """
 import re
 import sys
@@ -13,20 +14,28 @@ def main():
         print("usage: clock_slew_weak_buffer.py DEF OUT", file=sys.stderr)
         return 2
     source, target = sys.argv[1:]
-    pattern = re.compile(r"^(\s+- clkbuf_leaf_\S+ )BUFx\w+_ASAP7_75t_\w+( .*)$")
-    swapped = None
-    with open(source) as lines, open(target, "w") as out:
-        for line in lines:
-            if swapped is None:
-                match = pattern.match(line)
-                if match:
-                    line = match.group(1) + "BUFx2_ASAP7_75t_R" + match.group(2) + "\n"
-                    swapped = line.split()[1]
-            out.write(line)
-    if swapped is None:
+    text = open(source).read()
+
+    # Count the loads of each net that a leaf buffer drives
+    loads = {}
+    nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    for statement in nets.split(";"):
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+        drivers = [inst for inst, pin in pins if inst.startswith("clkbuf_leaf_") and pin == "Y"]
+        if drivers:
+            loads[drivers[0]] = len(pins) - 1
+    if not loads:
         print("clock_slew_weak_buffer: no clock leaf buffer in " + source, file=sys.stderr)
         return 2
-    print("clock_slew_weak_buffer: " + swapped + " is now BUFx2_ASAP7_75t_R")
+    chosen = max(sorted(loads), key=lambda name: loads[name])
+
+    pattern = re.compile(r"^(\s+- " + re.escape(chosen) + r" )BUFx\w+_ASAP7_75t_\w+( .*)$", re.M)
+    text, count = pattern.subn(lambda match: match.group(1) + "BUFx2_ASAP7_75t_R" + match.group(2), text)
+    if count != 1:
+        print(f"clock_slew_weak_buffer: {count} placements of {chosen} in {source}", file=sys.stderr)
+        return 2
+    open(target, "w").write(text)
+    print(f"clock_slew_weak_buffer: {chosen}, driving {loads[chosen]} loads, is now BUFx2_ASAP7_75t_R")
     return 0
 
 
