@@ -129,19 +129,23 @@ def main():
                     line = line.replace(f" {words[2]} ", f" {faster} ", 1)
             target.write(line)
 
-    # Show that the worst path must fail
+    # Show that some path must fail: the one whose launch gains the most against its slack
     for name, (master, faster) in swapped.items():
         print(f"recovery_hold_fault: {name} {master} to {faster}")
-    slack, start, end = paths[0]
-    name, pin = start.rsplit("/", 1)
-    if name not in swapped:
-        print(f"recovery_hold_fault: the worst path's launching flip-flop {name} cannot be made faster",
-              file=sys.stderr)
+    bounds = []
+    for slack, start, end in paths:
+        if "/" not in start:
+            continue
+        name, pin = start.rsplit("/", 1)
+        if name in swapped:
+            gain = least_gain(swapped[name][0], pin, swapped[name][1])
+            bounds.append((slack - gain + ALLOWANCE, slack, gain, start, end))
+    if not bounds:
+        print("recovery_hold_fault: no launching flip-flop of the listed paths can be made faster", file=sys.stderr)
         return 2
-    gain = least_gain(swapped[name][0], pin, swapped[name][1])
-    bound = slack - gain + ALLOWANCE
-    print(f"recovery_hold_fault: {len(swapped)} flip-flops swapped in {options.target}; the worst path's launch is "
-          f"at least {gain:.2f} ps faster at FF, so its hold falls from {slack:.2f} ps to at most {bound:.2f} ps")
+    bound, slack, gain, start, end = min(bounds)
+    print(f"recovery_hold_fault: {len(swapped)} flip-flops swapped in {options.target}; the launch of {start} is "
+          f"at least {gain:.2f} ps faster at FF, so the hold to {end} falls from {slack:.2f} ps to at most {bound:.2f} ps")
     if bound >= options.floor:
         print(f"recovery_hold_fault: that is not under {options.floor} ps, so the case would not fail",
               file=sys.stderr)
