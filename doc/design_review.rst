@@ -258,7 +258,7 @@ listed here by those numbers.
 | finding | failing case                  | severity | fix                      | covered by                   |
 +=========+===============================+==========+==========================+==============================+
 | 19      | The port budgets stay in ps,  | high     | Stream inputs go         | the port slacks of the       |
-|         | so the time inside the block  |          | straight into registers  | sign-off runs of run r20 in  |
+|         | so the time inside the block  |          | straight into registers  | sign-off runs of run r22 in  |
 |         | falls by 74.1 ps, and release |          | at the pins,             | func and shift, and          |
 |         | 1.3's port slacks (+11.9 ps   |          | ``in_ready`` and the     | ``make port-margins``        |
 |         | at the stream inputs, +4.2 at |          | stream outputs come from |                              |
@@ -271,7 +271,7 @@ listed here by those numbers.
 | 20      | The two free pipeline cycles  | medium   | Every group under 0 ps   | ``make path-groups`` on      |
 |         | do not cover every lane group |          | at 666.6 ps on release   | release 1.3's layout (run    |
 |         | that fails at 666.6 ps: the   |          | 1.3's routed layout is   | r19), and the setup of the   |
-|         | products, adder tree, p x v   |          | listed (run r19) and     | sign-off runs of run r20     |
+|         | products, adder tree, p x v   |          | listed (run r19) and     | sign-off runs of run r22     |
 |         | and the shift-and-add loops.  |          | given a cycle, a split   |                              |
 |         |                               |          | or a loop rework.        |                              |
 +---------+-------------------------------+----------+--------------------------+------------------------------+
@@ -284,7 +284,7 @@ listed here by those numbers.
 +---------+-------------------------------+----------+--------------------------+------------------------------+
 | 22      | One design file cannot serve  | medium   | ``design.json`` is at    | the power checks of the      |
 |         | both grades, because sign-off |          | 0.6666 ns and            | three sign-off runs of run   |
-|         | measures power at the design  |          | ``design_1g35.json``,    | r20                          |
+|         | measures power at the design  |          | ``design_1g35.json``,    | r22                          |
 |         | file's period.                |          | written from it, at      |                              |
 |         |                               |          | 0.7407 ns for the        |                              |
 |         |                               |          | compatibility run.       |                              |

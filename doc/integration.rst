@@ -10,23 +10,31 @@ in the Euporie-SWA interface, and the design behind them in the Euporie-SWA
 specification.
 
 Every figure below names the run that produced it. The figures are those of
-release 1.3, whose record run is r17. Release 1.3 is a metal-only fix on the
-recovered layout of release 1.2 (commit d7f36bb, record run r14). Run r17
-builds that layout again, checks it against release 1.2's byte for byte and
-then wires the fix, and r17 fixed is the result. The fixed layout is the
-product, and the hand-off views are those of r17 fixed. Release 1.0's figures
-are in the notes of commit c99c4de, release 1.1's in those of commit a9cbbe7,
-and release 1.2's in those of commit d7f36bb.
+release 2.0, the 1.5 GHz grade, whose record run is r22. Release 2.0 is an
+all-layer spin of the block on release 1.3's outline, pin places and M7 bands,
+and its recovered layout is the product. It is signed off with the core clock
+at 666.6 ps, and the same layout against release 1.3's 1.35 GHz limits, so you
+can run it at either grade. Release 1.3's figures are in the notes of commit
+7decdd8, and those of earlier releases in the notes of their commits.
 
-Release 1.3 adds the register field ``STATUS.CONFIG_LATE`` (Euporie-SWA
-interface, section Register port). It is built from 17 spare cells of island 18
-with new wiring on M1 to M4 and vias V1 to V3, and no cell is added, moved or
-resized. The pins are unchanged, and the LEF's 421 pins are identical to
-release 1.2's. The LEF's obstructions changed on M3 and M4 only, inside the
-block over the fix, and nothing above M4 changed, so the M7 reservation, the
-guard tracks and the M9 supply straps are those of release 1.2. The timing
-views, the SPEF, the netlist and the GDS are rebuilt from the fixed layout, and
-you must take them into the top's timing again.
+If you replace release 1.3 with release 2.0, these change for you:
+
+- The pins, the outline, the M7 reservation and the M9 supply straps are
+  release 1.3's, and the LEF's 421 pins are identical to release 1.3's. The
+  obstructions below M8 are those of the new layout.
+- The mean clock insertion delay of each clock is within 10 ps of release
+  1.3's at every corner (section Clocks), so a top balanced to release 1.3
+  needs no new balance, and the port margins below already allow for the
+  difference.
+- Every view is new: take the GDS, netlist, SPEF and timing views into the
+  top again. The hand-off carries one SDC for each grade.
+- The streams keep their rules, with three changes in timing (Euporie-SWA
+  interface): the region start is one cycle after the first beat is accepted,
+  ``in_ready`` may fall for a cycle while a region's last beat is due and not
+  offered, and the block offers at most one output beat in two cycles.
+- The block draws more power: 188.6 mW at 1.5 GHz and 169.9 mW at 1.35 GHz on
+  the workload run at SS, against release 1.3's 161.5 mW at 1.35 GHz
+  (estimates, in the Euporie-SWA leakage record).
 
 Outline and pins
 ----------------
@@ -34,14 +42,14 @@ Outline and pins
 +---------------------------+------------------------------------------+------+
 | item                      | value                                    | run  |
 +===========================+==========================================+======+
-| die                       | 356.352 x 239.490 um                     | r17  |
+| die                       | 356.352 x 239.490 um                     | r22  |
 +---------------------------+------------------------------------------+------+
-| core                      | 350.946 x 234.090 um, 2.7 um inside the  | r17  |
+| core                      | 350.946 x 234.090 um, 2.7 um inside the  | r22  |
 |                           | die on every side                        |      |
 +---------------------------+------------------------------------------+------+
 
 Each pin is a rectangle 0.084 um deep and 0.024 um wide at the die edge, as the
-LEF of r17 fixed gives them.
+LEF of r22 gives them, identical to release 1.3's (``make check-lef``).
 
 +------------+-----------------------------------------+-------+-------+--------------------------+
 | edge       | ports                                   | pins  | layer | span                     |
@@ -68,31 +76,32 @@ below. The obstruction section also carries the cells' threshold-voltage
 implant layers, which routing ignores.
 
 +-------+-----------------------------+-----------------------------+
-| layer | shapes, release 1.3         | shapes, release 1.2         |
-|       | (r17 fixed)                 | (r14 recovery)              |
+| layer | shapes, release 2.0 (r22)   | shapes, release 1.3         |
+|       |                             | (r17 fixed)                 |
 +=======+=============================+=============================+
 | M1    | 35                          | 35                          |
 +-------+-----------------------------+-----------------------------+
-| M2    | 681                         | 681                         |
+| M2    | 994                         | 681                         |
 +-------+-----------------------------+-----------------------------+
-| M3    | 8,089                       | 8,094                       |
+| M3    | 7,305                       | 8,089                       |
 +-------+-----------------------------+-----------------------------+
-| M4    | 5,570                       | 5,573                       |
+| M4    | 4,643                       | 5,570                       |
 +-------+-----------------------------+-----------------------------+
-| M5    | 7,375                       | 7,375                       |
+| M5    | 7,360                       | 7,375                       |
 +-------+-----------------------------+-----------------------------+
-| M6    | 3,839                       | 3,839                       |
+| M6    | 3,562                       | 3,839                       |
 +-------+-----------------------------+-----------------------------+
-| M7    | 1,479                       | 1,479                       |
+| M7    | 1,510                       | 1,479                       |
 +-------+-----------------------------+-----------------------------+
-| M8    | 66                          | 66                          |
+| M8    | 66, as release 1.3's        | 66                          |
 +-------+-----------------------------+-----------------------------+
-| M9    | 29                          | 29                          |
+| M9    | 29, as release 1.3's        | 29                          |
 +-------+-----------------------------+-----------------------------+
 
-The M3 shapes that changed lie between x = 134.0 and 183.8 um and y = 140.0
-and 152.8 um, and the M4 shapes between x = 149.0 and 157.1 um and y = 87.9
-and 236.8 um.
+Below M8 the obstructions are the new layout's own shapes, so they differ from
+release 1.3's all over the block. Their outer edge, the M7 reservation and its
+guard tracks, and the M8 and M9 supply straps are release 1.3's (``make
+check-lef`` compares them with release 1.3's LEF).
 
 Placing the macro under the M7 reservation
 ------------------------------------------
@@ -121,28 +130,28 @@ You can route the cluster bus on every reserved track at minimum width and
 pitch. The guard tracks carry no wire or via of the block and must carry none of
 yours either, so that every bus wire stays two pitches or more from the block's
 wires. The LEF leaves the reserved tracks open and obstructs each guard track
-over the die height. The hand-off check of r17 fixed finds all 116 guard tracks
-blocked and none of the 1,479 M7 obstructions on a reserved track.
+over the die height. The hand-off check of r22 finds all 116 guard tracks
+blocked and none of the 1,510 M7 obstructions on a reserved track.
 
 The hand-off parasitics, and the timing views written from them, were extracted
 with every reserved track filled by a grounded wire of minimum width over the
 core height and the guard tracks empty. The bus therefore adds no load that the
 views do not already carry, and the ports need no re-timing. The table gives
-the effect on r17 fixed, timed on OpenROAD's extraction. With the bands
-empty, that extraction finds 1.8 ps more setup slack than the sign-off of r17
-fixed (2.0 ps), so compare the two slack rows with each other rather than
-with the sign-off.
+the effect on the recovered layout of r22, timed on OpenROAD's extraction.
+With the bands empty, that extraction finds 1.0 ps more setup slack than the
+sign-off of r22 (2.1 ps), so compare the two slack rows with each other rather
+than with the sign-off.
 
 +-----------------------------------------------+--------------------+--------------+
-| effect of the filled bands at SS              | value              | run          |
+| effect of the filled bands at SS, 666.6 ps    | value              | run          |
 +===============================================+====================+==============+
-| capacitance added                             | 1,123.4 fF over    | r17 fixed    |
-|                                               | 10,042 nets, at    |              |
-|                                               | most 1.75 fF a net |              |
+| capacitance added                             | 1,119.3 fF over    | r22          |
+|                                               | 10,118 nets, at    |              |
+|                                               | most 1.66 fF a net |              |
 +-----------------------------------------------+--------------------+--------------+
-| worst setup slack, bands empty                | 3.8 ps             | r17 fixed    |
+| worst setup slack, bands empty                | 3.1 ps             | r22          |
 +-----------------------------------------------+--------------------+--------------+
-| worst setup slack, bands filled               | 3.7 ps             | r17 fixed    |
+| worst setup slack, bands filled               | 3.1 ps             | r22          |
 +-----------------------------------------------+--------------------+--------------+
 
 Power
@@ -154,10 +163,10 @@ above.
 +--------+-----------------------------------------------------------------------+--------------+
 | pin    | shapes                                                                | run          |
 +========+=======================================================================+==============+
-| VDD    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r17 fixed    |
+| VDD    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r22          |
 |        | x = 6.5 um, each from y = 2.691 to 236.799 um                         |              |
 +--------+-----------------------------------------------------------------------+--------------+
-| VSS    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r17 fixed    |
+| VSS    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r22          |
 |        | x = 3.9 um, each from y = 2.691 to 236.799 um                         |              |
 +--------+-----------------------------------------------------------------------+--------------+
 
@@ -171,15 +180,17 @@ so the share applies at both.
 | rail | limit at SS  | drop inside the block  | left for your grid, bumps to  | run          |
 |      |              |                        | the block's M9 straps         |              |
 +======+==============+========================+===============================+==============+
-| VDD  | 3% (18.9 mV) | 1.38% (8.72 mV)        | 1.62% (10.2 mV)               | r17 fixed    |
+| VDD  | 3% (18.9 mV) | 2.13% (13.4 mV)        | 0.87% (5.5 mV)                | r22          |
 +------+--------------+------------------------+-------------------------------+--------------+
-| VSS  | 3% (18.9 mV) | 1.22% (7.66 mV)        | 1.78% (11.2 mV)               | r17 fixed    |
+| VSS  | 3% (18.9 mV) | 2.15% (13.6 mV)        | 0.85% (5.3 mV)                | r22          |
 +------+--------------+------------------------+-------------------------------+--------------+
 
-The drop is that of the sign-off of r17 fixed. The fix adds no supply shape,
-and the worst drop on each rail is where release 1.2 had it, at x = 80.055,
-y = 112.050 um on VDD and x = 80.082, y = 112.320 um on VSS, about 75 um from
-island 18.
+The drop is that of the sign-off of the recovered layout at 1.5 GHz in r22,
+with the memories' assumed power scaled from 1.35 to 1.5 GHz. The worst drop on
+both rails is at ``clkbuf_5_0_0_clk`` (x = 80.6, y = 116.4 um on VDD and
+116.1 um on VSS), an SLVT clock buffer at the west end of the channel between
+the index lists, where release 1.3 had its worst drop too. At 1.35 GHz the
+drop is 1.94% (r22, compatibility sign-off).
 
 Clocks
 ------
@@ -193,33 +204,39 @@ on an ``in_*`` or ``out_*`` port path, and the block keeps it within 30 ps. For
 ``ctl_clk`` the table gives the offset of all 88 of its registers, the register
 port's among them.
 
-+-------------+-------------------+-----------+-----------------+------------------------+-----------+
-| clock       | corner            | mean (ps) | range (ps)      | spread at the port     | run       |
-|             |                   |           |                 | registers (ps)         |           |
-+=============+===================+===========+=================+========================+===========+
-| ``clk``     | SS, 0.63 V, 100 C | 292.6     | 274.1 to 316.3  | -18.0 to +17.0         | r17 fixed |
-+-------------+-------------------+-----------+-----------------+------------------------+-----------+
-| ``clk``     | TT, 0.70 V, 25 C  | 219.8     | 207.6 to 235.5  | -11.5 to +14.3         | r17 fixed |
-+-------------+-------------------+-----------+-----------------+------------------------+-----------+
-| ``clk``     | FF, 0.77 V, 0 C   | 179.3     | 168.1 to 194.6  | -9.7 to +12.4          | r17 fixed |
-+-------------+-------------------+-----------+-----------------+------------------------+-----------+
-| ``ctl_clk`` | SS, 0.63 V, 100 C | 178.4     | 175.6 to 180.8  | -2.8 to +2.4           | r17 fixed |
-+-------------+-------------------+-----------+-----------------+------------------------+-----------+
-| ``ctl_clk`` | TT, 0.70 V, 25 C  | 135.2     | 129.0 to 139.4  | -6.2 to +4.2           | r17 fixed |
-+-------------+-------------------+-----------+-----------------+------------------------+-----------+
-| ``ctl_clk`` | FF, 0.77 V, 0 C   | 111.0     | 102.9 to 116.4  | -8.1 to +5.4           | r17 fixed |
-+-------------+-------------------+-----------+-----------------+------------------------+-----------+
++-------------+-------------------+-----------+------------------+-----------------+------------------------+-------+
+| clock       | corner            | mean (ps) | release 1.3's    | range (ps)      | spread at the port     | run   |
+|             |                   |           | mean (ps)        |                 | registers (ps), within |       |
++=============+===================+===========+==================+=================+========================+=======+
+| ``clk``     | SS, 0.63 V, 100 C | 286.3     | 292.6            | 268.5 to 306.3  | 7.8                    | r22   |
++-------------+-------------------+-----------+------------------+-----------------+------------------------+-------+
+| ``clk``     | TT, 0.70 V, 25 C  | 220.8     | 219.8            | 206.3 to 239.2  | 7.4                    | r22   |
++-------------+-------------------+-----------+------------------+-----------------+------------------------+-------+
+| ``clk``     | FF, 0.77 V, 0 C   | 186.2     | 179.3            | 172.9 to 203.8  | 8.1                    | r22   |
++-------------+-------------------+-----------+------------------+-----------------+------------------------+-------+
+| ``ctl_clk`` | SS, 0.63 V, 100 C | 180.7     | 178.4            | 176.4 to 182.0  |                        | r22   |
++-------------+-------------------+-----------+------------------+-----------------+------------------------+-------+
+| ``ctl_clk`` | TT, 0.70 V, 25 C  | 137.5     | 135.2            | 134.2 to 141.7  |                        | r22   |
++-------------+-------------------+-----------+------------------+-----------------+------------------------+-------+
+| ``ctl_clk`` | FF, 0.77 V, 0 C   | 114.0     | 111.0            | 108.1 to 120.2  |                        | r22   |
++-------------+-------------------+-----------+------------------+-----------------+------------------------+-------+
 
 The figures come from the block's clock report in ``func`` mode on the
-parasitics of the sign-off of r17 fixed. The fix adds its two flip-flops to the
-leaf net ``clknet_leaf_140_clk``, whose worst transition is then 24.2 ps at SS.
-Against release 1.2's recovered layout the means are unchanged, the earliest
-``clk`` arrival is up to 0.4 ps later and the spread at the port registers
-differs by 0.1 ps at most. ``clk`` has 17,522 registers and the 18 memory
-clock pins behind 1,102 buffers and inverters and 66 clock gates, and
-``ctl_clk`` has 88 registers behind 20 and one. The memories are clocked
-about 25 ps ahead of their registers, from taps higher in the tree
-(Euporie-SWA specification, section Hold margins).
+parasitics of the sign-off of the routed layout of r22, which the leakage
+recovery leaves unchanged (the clock tree is not swapped). The means are the
+same at both grades. The tree's buffers above the leaves are SLVT and a root
+delay sets the mean, so that each clock stays within 10 ps of release 1.3's at
+every corner. If your top is balanced to release 1.3, release 2.0's registers
+are clocked by the difference of the two means later than your clock assumes
+(earlier where it is negative). The port margins below are given against the
+block's own mean, so take that difference off the margins that it shrinks:
+input setup and output hold where the block is early, input hold and output
+setup where it is late. The smallest margin after that is 7.1 ps, the hold of
+the stream inputs at FF (14.0 ps less 6.9 ps). ``clk`` has 19,702 registers and the 18 memory clock pins, and
+``ctl_clk`` has 88 registers. The memories are clocked about 25 ps ahead of
+their registers, from taps higher in the tree (Euporie-SWA specification,
+section Hold margins). The worst transition at a tree pin is 61.1 ps at SS
+(limit 70 ps).
 
 Port budgets and margins
 ------------------------
@@ -228,72 +245,68 @@ Port delays count from the mean clock arrival at the block's registers. The
 block's constraints drive every input with ``BUFx4_ASAP7_75t_R``, load every
 output with 5 fF and set every minimum delay to 0.
 
-+-----------------------------------------+------+-------------+--------------+----------------------------+
-| ports                                   | mode | input delay | output delay | time left inside for setup |
-+=========================================+======+=============+==============+============================+
-| ``in_valid``, ``in_data``, ``in_coord`` | func | 330 ps      |              | 388.7 ps                   |
-+-----------------------------------------+------+-------------+--------------+----------------------------+
-| ``in_ready``                            | func |             | 330 ps       | 388.7 ps                   |
-+-----------------------------------------+------+-------------+--------------+----------------------------+
-| ``out_ready``                           | func | 300 ps      |              | 418.7 ps                   |
-+-----------------------------------------+------+-------------+--------------+----------------------------+
-| ``out_valid``, ``out_data``,            | func |             | 300 ps       | 418.7 ps                   |
-| ``out_index``                           |      |             |              |                            |
-+-----------------------------------------+------+-------------+--------------+----------------------------+
-| ``csr_`` ports                          | func | 2.5 ns      | 2.5 ns       | 2,478 ps                   |
-+-----------------------------------------+------+-------------+--------------+----------------------------+
-| every port in ``shift``, and ``scan_``  | both | 30% of the  | 30% of the   | 70% of the period less     |
-| and ``test_mode`` in both modes         |      | period      | period       | 22 ps                      |
-+-----------------------------------------+------+-------------+--------------+----------------------------+
++-----------------------------------------+------+-------------+--------------+-----------------+-----------------+
+| ports                                   | mode | input delay | output delay | time left       | time left       |
+|                                         |      |             |              | inside at       | inside at       |
+|                                         |      |             |              | 666.6 ps        | 740.7 ps        |
++=========================================+======+=============+==============+=================+=================+
+| ``in_valid``, ``in_data``, ``in_coord`` | func | 330 ps      |              | 314.6 ps        | 388.7 ps        |
++-----------------------------------------+------+-------------+--------------+-----------------+-----------------+
+| ``in_ready``                            | func |             | 330 ps       | 314.6 ps        | 388.7 ps        |
++-----------------------------------------+------+-------------+--------------+-----------------+-----------------+
+| ``out_ready``                           | func | 300 ps      |              | 344.6 ps        | 418.7 ps        |
++-----------------------------------------+------+-------------+--------------+-----------------+-----------------+
+| ``out_valid``, ``out_data``,            | func |             | 300 ps       | 344.6 ps        | 418.7 ps        |
+| ``out_index``                           |      |             |              |                 |                 |
++-----------------------------------------+------+-------------+--------------+-----------------+-----------------+
+| ``csr_`` ports                          | func | 2.5 ns      | 2.5 ns       | 2,478 ps        | 2,478 ps        |
++-----------------------------------------+------+-------------+--------------+-----------------+-----------------+
+| every port in ``shift``, and ``scan_``  | both | 30% of the  | 30% of the   | 70% of the      | 70% of the      |
+| and ``test_mode`` in both modes         |      | period      | period       | period less     | period less     |
+|                                         |      |             |              | 22 ps           | 22 ps           |
++-----------------------------------------+------+-------------+--------------+-----------------+-----------------+
 
-The table below gives the block's worst slack on the port paths of r17 fixed
-under these budgets (``make port-margins-metal``). The columns with the bands
-empty were timed on the parasitics of its sign-off, and the column with the
-bands filled on OpenROAD's extraction with every reserved track filled, the
-extraction that the hand-off views carry. The two extractions differ, and the
-setup figures with the bands filled lie from 2.1 ps below to 12.0 ps above
-those with the bands empty, so take the lower setup figure. The ``shift`` mode
-gives the same hold margins at the ports as ``func``. With the bands filled,
-hold was timed at SS only, where it moved by -1.7 to +6.5 ps, and not at FF.
-At an input, a hold slack is how far ahead of the block's mean clock arrival
-your data may change. At an output, it is how far your capturing register's
-clock may lag that mean. In both cases your own minimum path delay adds to it,
-and at an output your register's hold time comes off it.
+The table below gives the block's worst slack on the port paths of the
+recovered layout of r22 under these budgets, at both grades, on the parasitics
+of its sign-off (``make port-margins`` and ``make port-margins-compat``). Hold
+does not depend on the grade. At an input, a hold slack is how far ahead of the
+block's mean clock arrival your data may change. At an output, it is how far
+your capturing register's clock may lag that mean. In both cases your own
+minimum path delay adds to it, and at an output your register's hold time
+comes off it. Every stream input and ``out_ready`` meets a register at the pin,
+and every stream output and ``in_ready`` leaves one.
 
-+-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
-| ports                                     | setup at SS,     | setup at SS,     | hold at FF,   | hold at FF,   | run       |
-|                                           | func, bands      | func, bands      | func          | shift         |           |
-|                                           | empty            | filled           |               |               |           |
-+===========================================+==================+==================+===============+===============+===========+
-| ``in_valid``, ``in_data``, ``in_coord``   | 11.9 ps          | 17.7 ps          | 26.2 ps       | 26.2 ps       | r17 fixed |
-+-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
-| ``in_ready``                              | 43.7 ps          | 55.7 ps          | 100.8 ps      | 100.8 ps      | r17 fixed |
-+-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
-| ``out_ready``                             | 53.5 ps          | 56.6 ps          | 24.6 ps       | 24.6 ps       | r17 fixed |
-+-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
-| ``out_valid``, ``out_data``,              | 4.2 ps           | 14.6 ps          | 22.9 ps       | 22.9 ps       | r17 fixed |
-| ``out_index``                             |                  |                  |               |               |           |
-+-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
-| ``csr_req``, ``csr_we``, ``csr_addr``,    | 1,663.9 ps       | 1,665.0 ps       | 17.3 ps       | 17.3 ps       | r17 fixed |
-| ``csr_wdata``                             |                  |                  |               |               |           |
-+-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
-| ``csr_ack``, ``csr_rdata``                | 2,085.9 ps       | 2,086.8 ps       | 71.2 ps       | 71.2 ps       | r17 fixed |
-+-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
-| ``scan_in[0]`` to ``scan_in[15]``         | 75.3 ps          | 73.2 ps          | 28.0 ps       | 28.0 ps       | r17 fixed |
-+-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
-| ``scan_out[0]`` to ``scan_out[15]``       | 36.9 ps          | 41.2 ps          | 42.9 ps       | 42.9 ps       | r17 fixed |
-+-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
-| ``scan_in[16]``                           | 3,321.2 ps       | 3,319.5 ps       | 17.0 ps       | 17.0 ps       | r17 fixed |
-+-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
-| ``scan_out[16]``                          | 3,285.4 ps       | 3,285.3 ps       | 54.8 ps       | 54.8 ps       | r17 fixed |
-+-------------------------------------------+------------------+------------------+---------------+---------------+-----------+
++-------------------------------------------+--------------+--------------+---------------+---------------+-------+
+| ports                                     | setup at SS, | setup at SS, | hold at FF,   | hold at FF,   | run   |
+|                                           | func,        | func,        | func          | shift         |       |
+|                                           | 666.6 ps     | 740.7 ps     |               |               |       |
++===========================================+==============+==============+===============+===============+=======+
+| ``in_valid``, ``in_data``, ``in_coord``   | 41.2 ps      | 115.3 ps     | 14.0 ps       | 14.0 ps       | r22   |
++-------------------------------------------+--------------+--------------+---------------+---------------+-------+
+| ``in_ready``                              | 28.3 ps      | 102.4 ps     | 87.2 ps       | 87.2 ps       | r22   |
++-------------------------------------------+--------------+--------------+---------------+---------------+-------+
+| ``out_ready``                             | 81.0 ps      | 155.1 ps     | 29.2 ps       | 29.2 ps       | r22   |
++-------------------------------------------+--------------+--------------+---------------+---------------+-------+
+| ``out_valid``, ``out_data``,              | 22.7 ps      | 96.8 ps      | 31.5 ps       | 31.5 ps       | r22   |
+| ``out_index``                             |              |              |               |               |       |
++-------------------------------------------+--------------+--------------+---------------+---------------+-------+
+| ``csr_req``, ``csr_we``, ``csr_addr``,    | 1,135.5 ps   | 1,135.5 ps   | 20.2 ps       | 20.2 ps       | r22   |
+| ``csr_wdata``                             |              |              |               |               |       |
++-------------------------------------------+--------------+--------------+---------------+---------------+-------+
+| ``csr_ack``, ``csr_rdata``                | 2,093.4 ps   | 2,093.4 ps   | 86.2 ps       | 86.2 ps       | r22   |
++-------------------------------------------+--------------+--------------+---------------+---------------+-------+
+| ``scan_in[0]`` to ``scan_in[15]``         | 32.5 ps      | 84.3 ps      | 25.6 ps       | 25.6 ps       | r22   |
++-------------------------------------------+--------------+--------------+---------------+---------------+-------+
+| ``scan_out[0]`` to ``scan_out[15]``       | 20.7 ps      | 72.6 ps      | 36.6 ps       | 36.6 ps       | r22   |
++-------------------------------------------+--------------+--------------+---------------+---------------+-------+
+| ``scan_in[16]``                           | 3,275.3 ps   | 3,275.3 ps   | 30.1 ps       | 30.1 ps       | r22   |
++-------------------------------------------+--------------+--------------+---------------+---------------+-------+
+| ``scan_out[16]``                          | 3,285.8 ps   | 3,285.8 ps   | 61.1 ps       | 61.1 ps       | r22   |
++-------------------------------------------+--------------+--------------+---------------+---------------+-------+
 
-Against release 1.2 the ``ctl_clk`` ports' margins are unchanged, and those of
-the ``clk`` ports moved by up to 7.7 ps (the output streams' hold at FF, 30.6 ps
-in release 1.2). The budgets are applied at the register nearest the mean clock
-arrival. The two new flip-flops moved the mean by less than 0.01 ps, but that
-made a register on another branch of the tree the nearest one at SS and at FF,
-and every ``clk`` port margin counts from it.
+The budgets are applied at the register nearest the mean clock arrival. Setup
+with the M7 bands filled is given in section Placing the macro under the M7
+reservation.
 
 Resets
 ------
@@ -323,7 +336,8 @@ drop any partial row it holds. Write the configuration again before the first
 region if it differs from the reset values. A control reset alone leaves the
 streams and the registers alone, and you should repeat the access that it
 interrupted. The constraints bound each reset input to one core period
-(740.7 ps) from the pin and check no hold on it.
+(666.6 ps at 1.5 GHz, 740.7 ps at 1.35 GHz) from the pin and check no hold on
+it.
 
 Scan
 ----
@@ -332,34 +346,30 @@ Every flip-flop is a scan flip-flop except the two stages of each synchronizer.
 In shift mode both clocks run at 10 ns, with ``scan_en`` and ``test_mode`` at
 1. In functional use both are tied to 0. ``test_mode`` also bypasses the reset
 synchronizers, so the resets then act directly. The chains were stitched after
-placement and ordered again after the clock tree, and the leakage recovery left
-them unchanged. The fix of release 1.3 puts its two flip-flops into chain 7 at
-positions 1,007 and 1,008, counted from 0 at ``scan_in[7]``.
+placement and ordered again after the clock tree, each ending on its register
+nearest its scan output, and the leakage recovery left them unchanged.
 
-+--------------+----------------------+--------------------+-------------+----------------------------+-----------+
-| chains       | ports                | shift clock        | flip-flops  | ``scan_out`` against       | run       |
-|              |                      |                    | each        | ``scan_in``                |           |
-+==============+======================+====================+=============+============================+===========+
-| 0 to 6, 8, 9 | ``scan_in[n]``,      | ``clk``            | 1,095       | inverted                   | r17 fixed |
-|              | ``scan_out[n]``      |                    |             |                            |           |
-+--------------+----------------------+--------------------+-------------+----------------------------+-----------+
-| 7            | ``scan_in[7]``,      | ``clk``            | 1,097       | inverted                   | r17 fixed |
-|              | ``scan_out[7]``      |                    |             |                            |           |
-+--------------+----------------------+--------------------+-------------+----------------------------+-----------+
-| 10 to 15     | ``scan_in[n]``,      | ``clk``            | 1,094       | same polarity              | r17 fixed |
-|              | ``scan_out[n]``      |                    |             |                            |           |
-+--------------+----------------------+--------------------+-------------+----------------------------+-----------+
-| 16           | ``scan_in[16]``,     | ``ctl_clk``        | 80          | same polarity              | r17 fixed |
-|              | ``scan_out[16]``     |                    |             |                            |           |
-+--------------+----------------------+--------------------+-------------+----------------------------+-----------+
++--------------+----------------------+--------------------+-------------+----------------------------+-------+
+| chains       | ports                | shift clock        | flip-flops  | ``scan_out`` against       | run   |
+|              |                      |                    | each        | ``scan_in``                |       |
++==============+======================+====================+=============+============================+=======+
+| 0 to 13      | ``scan_in[n]``,      | ``clk``            | 1,231       | inverted                   | r22   |
+|              | ``scan_out[n]``      |                    |             |                            |       |
++--------------+----------------------+--------------------+-------------+----------------------------+-------+
+| 14, 15       | ``scan_in[n]``,      | ``clk``            | 1,230       | same polarity              | r22   |
+|              | ``scan_out[n]``      |                    |             |                            |       |
++--------------+----------------------+--------------------+-------------+----------------------------+-------+
+| 16           | ``scan_in[16]``,     | ``ctl_clk``        | 81          | inverted                   | r22   |
+|              | ``scan_out[16]``     |                    |             |                            |       |
++--------------+----------------------+--------------------+-------------+----------------------------+-------+
 
-Each of the 17,596 flip-flops on the chains passes its bit on inverted,
+Each of the 19,775 flip-flops on the chains passes its bit on inverted,
 because the kit's scan flip-flop has only an inverting output, so a chain of
-odd length inverts from end to end. The 92 unused spare flip-flops are on none
-of them. The longest chain, chain 7, needs 1,097 shift cycles, and chain 16
-shifts on ``ctl_clk`` while the others shift on ``clk``. ``scan_en`` and
-``test_mode`` are held constant in both timing modes, so the timing views carry
-no arc for them.
+odd length inverts from end to end. The 94 spare flip-flops are on none of
+them. The longest chains need 1,231 shift cycles, and chain 16 shifts on
+``ctl_clk`` while the others shift on ``clk``. ``scan_en`` and ``test_mode``
+are held constant in both timing modes, so the timing views carry no arc for
+them.
 
 Spare cells
 -----------
@@ -372,9 +382,7 @@ clock pins tied low, so they are on no clock tree, take no clock power and are
 in no scan chain. They add no pin and no timing arc. A fix made with them comes
 to you as new metal and via masks for the macro together with new views, which
 you must take into the top's timing again. The specification, section Spare
-cells, gives the plan and what a fix must meet. Release 1.3 uses 17 cells of
-island 18. Its two flip-flops are now clocked by ``clk`` and sit in chain 7,
-and the other 1,017 spare cells are as described above.
+cells, gives the plan and what a fix must meet. Release 2.0 uses none of them.
 
 Hand-off views
 --------------
@@ -382,19 +390,20 @@ Hand-off views
 +--------------------+-------------------------------------------------------------------------------------+--------------+
 | view               | content                                                                             | run          |
 +====================+=====================================================================================+==============+
-| GDS                | the merged fixed layout                                                             | r17 fixed    |
+| GDS                | the merged recovered layout                                                         | r22          |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| LEF                | outline, pins, the M9 supply straps and the obstructions, with the M7 reserved      | r17 fixed    |
+| LEF                | outline, pins, the M9 supply straps and the obstructions, with the M7 reserved      | r22          |
 |                    | tracks open and the guard tracks blocked                                            |              |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| gate-level netlist | the fixed netlist, with the scan chains stitched                                    | r17 fixed    |
+| gate-level netlist | the recovered netlist, with the scan chains stitched                                | r22          |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| Liberty            | timing models at SS and at FF, each written in a session of its own, from           | r17 fixed    |
+| Liberty            | timing models at SS and at FF, each written in a session of its own, from           | r22          |
 |                    | parasitics extracted with the M7 bands filled                                       |              |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| SPEF               | the parasitics with the M7 bands filled, one extraction for both corners            | r17 fixed    |
+| SPEF               | the parasitics with the M7 bands filled, one extraction for both corners            | r22          |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| SDC                | the block's constraints by mode (``func`` and ``shift``), as in release 1.2         | r17 fixed    |
+| SDC                | the block's constraints by mode (``func`` and ``shift``) for each grade:            | r22          |
+|                    | ``euporie_swa.sdc`` at 666.6 ps and ``euporie_swa_1g35.sdc`` at 740.7 ps            |              |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
 
 The timing views
@@ -443,7 +452,12 @@ release 1.0 (run r08), up to 14.16 ps at SS and 8.52 ps at FF
 (``csr_wdata[0]`` hold time) on release 1.1 (run r11), and up to 16.34 ps at SS
 and 10.89 ps at FF (``csr_wdata[0]`` hold time) on release 1.2 (run r14). A
 nominal view is not delivered, and ``make handoff-nominal`` repeats the
-comparison. It was not repeated on the fixed layout of release 1.3.
+comparison. It was not repeated on the fixed layout of release 1.3. On release
+2.0 (run r22) it was: the nominal view was up to 28.12 ps optimistic on hold
+times and 25.23 ps on setup times at SS (both at ``in_data[0]``), and 18.59 and
+16.83 ps at FF, with clock-to-output arcs within 0.04 ps. At the ``ctl_clk``
+inputs it was up to 16.28 ps optimistic at SS and 10.54 ps at FF
+(``csr_wdata[0]`` hold time).
 
 +------------------------------------+---------------------------------+--------------------------------------------+
 | item                               | in the views                    | what you do                                |
@@ -515,7 +529,9 @@ such gate stands on a path.
 Every arc was within the limits on release 1.0 (run r08), release 1.1 (run
 r11), release 1.2 (run r14) and release 1.3 (r17 fixed). On release 1.3, as on
 release 1.2, every arc but ``csr_req``'s hold times was within 0.58 ps
-(``out_ready`` setup time at SS).
+(``out_ready`` setup time at SS). On release 2.0 (run
+r22) every arc was within the limits, the largest difference 5.82 ps
+pessimistic at SS and 2.27 ps at FF, again the hold time of ``csr_req``.
 
 The SRAM macros have typical-only Liberty, so every figure in these views that
 depends on them is an estimate.

@@ -200,3 +200,43 @@ run and is written by the sign-off command's ``--record`` option.
      - 0
      - 78,249, of them 17 spares in use
      - 12,621 of cells in a core of 82,153
+   * - `r19 path groups of release 1.3 at 1.5 GHz <r19_grade_paths.rst>`_
+     - fcaa0b3, on run r18's routed layout
+     - timing of release 1.3's routed layout under the 1.5 GHz constraints
+     - -32.0
+     - -9,115.1
+     - not timed
+     - not routed again
+     - not run
+     - 78,249, of them 1,034 spares
+     - 12,621 of cells in a core of 82,153
+   * - `r20 release 2.0 flow, first record <r20_record_20.rst>`_
+     - 37f58b8
+     - make signoff with --record, SIGNOFF PASS for all three configurations; the two equivalence checks without an answer; stopped on 210 moved pins
+     - +37.4 routed, +2.1 recovered
+     - 0.0
+     - +4.8 routed and recovered, at FF
+     - 0 router violations
+     - 0
+     - 80,310, of them 1,034 spares
+     - 13,686 of cells in a core of 82,153
+   * - `r21 release 1.3's wiring faults and DRC windows <r21_release13_items.rst>`_
+     - 8c6996d, on run r18's files
+     - the four wiring faults classified; none of the fix's shapes in a DRC window
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not run
+     - 78,249, of them 17 spares in use
+     - 12,621 of cells in a core of 82,153
+   * - `r22 release 2.0 flow, figures recorded <r22_record_20.rst>`_
+     - d72b792
+     - make signoff with --record, SIGNOFF PASS for all three configurations, every check passed; two fault cases too mild, mended after
+     - +40.3 routed, +2.1 recovered
+     - 0.0
+     - +5.6 routed, +5.3 recovered, at FF
+     - 0 router violations
+     - 0
+     - 80,504, of them 1,034 spares
+     - 13,696 of cells in a core of 82,153

@@ -13,7 +13,7 @@ hand-off checks, once its abstract showed moved pins (below)::
   leakage_recovery: PASS, setup SS 37.2 -> 2.1 ps, hold FF 4.8 -> 4.8 ps
   SIGNOFF PASS euporie_swa_1g5_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
   SIGNOFF PASS euporie_swa_1g5_compat: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-  equivalence: FAIL, no proof (exit 2, see eqcheck.out)
+  equivalence: FAIL, no proof (exit 2)
   make[1]: *** [Makefile:309: equivalence] Error 2
   make[1]: *** [Makefile:414: equivalence-eco] Error 2
   check_handoff: passed
