@@ -240,3 +240,13 @@ run and is written by the sign-off command's ``--record`` option.
      - 0
      - 80,504, of them 1,034 spares
      - 13,696 of cells in a core of 82,153
+   * - `r23 power trial: the input pin registers gated <r23_power_trial.rst>`_
+     - 4ba0a2d with a trial change of the loader
+     - layout to routing, sign-off's design, bench, parasitics and power checks
+     - +37.0 on the router's extraction
+     - 0.0
+     - +6.3 at FF on the router's extraction
+     - not checked
+     - not run
+     - not counted
+     - not measured
