@@ -206,111 +206,123 @@ module euporie_swa #(
 
   // Keep Q, K and V of the region
   swa_sram_256x256 u_region_q0 (
-    .clk   (clk),
-    .ce    (rb_ce[0]),
-    .we    (rb_we[0]),
-    .addr  (rb_addr[0]),
-    .wdata (rb_wdata),
-    .rdata (rb_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (rb_ce[0]),
+    .we      (rb_we[0]),
+    .addr    (rb_addr[0]),
+    .wdata   (rb_wdata),
+    .rdata   (rb_rdata[0])
   );
 
   swa_sram_256x256 u_region_q1 (
-    .clk   (clk),
-    .ce    (rb_ce[1]),
-    .we    (rb_we[1]),
-    .addr  (rb_addr[1]),
-    .wdata (rb_wdata),
-    .rdata (rb_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (rb_ce[1]),
+    .we      (rb_we[1]),
+    .addr    (rb_addr[1]),
+    .wdata   (rb_wdata),
+    .rdata   (rb_rdata[1])
   );
 
   swa_sram_256x256 u_region_q2 (
-    .clk   (clk),
-    .ce    (rb_ce[2]),
-    .we    (rb_we[2]),
-    .addr  (rb_addr[2]),
-    .wdata (rb_wdata),
-    .rdata (rb_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (rb_ce[2]),
+    .we      (rb_we[2]),
+    .addr    (rb_addr[2]),
+    .wdata   (rb_wdata),
+    .rdata   (rb_rdata[2])
   );
 
   swa_sram_256x256 u_region_q3 (
-    .clk   (clk),
-    .ce    (rb_ce[3]),
-    .we    (rb_we[3]),
-    .addr  (rb_addr[3]),
-    .wdata (rb_wdata),
-    .rdata (rb_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (rb_ce[3]),
+    .we      (rb_we[3]),
+    .addr    (rb_addr[3]),
+    .wdata   (rb_wdata),
+    .rdata   (rb_rdata[3])
   );
 
   swa_sram_256x256 u_region_k0 (
-    .clk   (clk),
-    .ce    (rb_ce[4]),
-    .we    (rb_we[4]),
-    .addr  (rb_addr[4]),
-    .wdata (rb_wdata),
-    .rdata (rb_rdata[4])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (rb_ce[4]),
+    .we      (rb_we[4]),
+    .addr    (rb_addr[4]),
+    .wdata   (rb_wdata),
+    .rdata   (rb_rdata[4])
   );
 
   swa_sram_256x256 u_region_k1 (
-    .clk   (clk),
-    .ce    (rb_ce[5]),
-    .we    (rb_we[5]),
-    .addr  (rb_addr[5]),
-    .wdata (rb_wdata),
-    .rdata (rb_rdata[5])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (rb_ce[5]),
+    .we      (rb_we[5]),
+    .addr    (rb_addr[5]),
+    .wdata   (rb_wdata),
+    .rdata   (rb_rdata[5])
   );
 
   swa_sram_256x256 u_region_k2 (
-    .clk   (clk),
-    .ce    (rb_ce[6]),
-    .we    (rb_we[6]),
-    .addr  (rb_addr[6]),
-    .wdata (rb_wdata),
-    .rdata (rb_rdata[6])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (rb_ce[6]),
+    .we      (rb_we[6]),
+    .addr    (rb_addr[6]),
+    .wdata   (rb_wdata),
+    .rdata   (rb_rdata[6])
   );
 
   swa_sram_256x256 u_region_k3 (
-    .clk   (clk),
-    .ce    (rb_ce[7]),
-    .we    (rb_we[7]),
-    .addr  (rb_addr[7]),
-    .wdata (rb_wdata),
-    .rdata (rb_rdata[7])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (rb_ce[7]),
+    .we      (rb_we[7]),
+    .addr    (rb_addr[7]),
+    .wdata   (rb_wdata),
+    .rdata   (rb_rdata[7])
   );
 
   swa_sram_256x256 u_region_v0 (
-    .clk   (clk),
-    .ce    (rb_ce[8]),
-    .we    (rb_we[8]),
-    .addr  (rb_addr[8]),
-    .wdata (rb_wdata),
-    .rdata (rb_rdata[8])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (rb_ce[8]),
+    .we      (rb_we[8]),
+    .addr    (rb_addr[8]),
+    .wdata   (rb_wdata),
+    .rdata   (rb_rdata[8])
   );
 
   swa_sram_256x256 u_region_v1 (
-    .clk   (clk),
-    .ce    (rb_ce[9]),
-    .we    (rb_we[9]),
-    .addr  (rb_addr[9]),
-    .wdata (rb_wdata),
-    .rdata (rb_rdata[9])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (rb_ce[9]),
+    .we      (rb_we[9]),
+    .addr    (rb_addr[9]),
+    .wdata   (rb_wdata),
+    .rdata   (rb_rdata[9])
   );
 
   swa_sram_256x256 u_region_v2 (
-    .clk   (clk),
-    .ce    (rb_ce[10]),
-    .we    (rb_we[10]),
-    .addr  (rb_addr[10]),
-    .wdata (rb_wdata),
-    .rdata (rb_rdata[10])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (rb_ce[10]),
+    .we      (rb_we[10]),
+    .addr    (rb_addr[10]),
+    .wdata   (rb_wdata),
+    .rdata   (rb_rdata[10])
   );
 
   swa_sram_256x256 u_region_v3 (
-    .clk   (clk),
-    .ce    (rb_ce[11]),
-    .we    (rb_we[11]),
-    .addr  (rb_addr[11]),
-    .wdata (rb_wdata),
-    .rdata (rb_rdata[11])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (rb_ce[11]),
+    .we      (rb_we[11]),
+    .addr    (rb_addr[11]),
+    .wdata   (rb_wdata),
+    .rdata   (rb_rdata[11])
   );
 
   // Schedule groups, heads and queries

@@ -225,21 +225,23 @@ module swa_gather #(
   end
 
   swa_sram_64x256 u_tile0 (
-    .clk   (clk),
-    .ce    (tile_ce[0]),
-    .we    (tile_write[0]),
-    .addr  (tile_addr[0]),
-    .wdata (tile_wdata_q),
-    .rdata (tile_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (tile_ce[0]),
+    .we      (tile_write[0]),
+    .addr    (tile_addr[0]),
+    .wdata   (tile_wdata_q),
+    .rdata   (tile_rdata[0])
   );
 
   swa_sram_64x256 u_tile1 (
-    .clk   (clk),
-    .ce    (tile_ce[1]),
-    .we    (tile_write[1]),
-    .addr  (tile_addr[1]),
-    .wdata (tile_wdata_q),
-    .rdata (tile_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (tile_ce[1]),
+    .we      (tile_write[1]),
+    .addr    (tile_addr[1]),
+    .wdata   (tile_wdata_q),
+    .rdata   (tile_rdata[1])
   );
 
   // Delay key controls to the tile data

@@ -104,21 +104,23 @@ module swa_outbuf (
   end
 
   swa_sram_256x128 u_bank0 (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_write[0]),
-    .addr  (bank_addr[0]),
-    .wdata (wr_data),
-    .rdata (bank_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[0]),
+    .we      (bank_write[0]),
+    .addr    (bank_addr[0]),
+    .wdata   (wr_data),
+    .rdata   (bank_rdata[0])
   );
 
   swa_sram_256x128 u_bank1 (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_write[1]),
-    .addr  (bank_addr[1]),
-    .wdata (wr_data),
-    .rdata (bank_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[1]),
+    .we      (bank_write[1]),
+    .addr    (bank_addr[1]),
+    .wdata   (wr_data),
+    .rdata   (bank_rdata[1])
   );
 
   // Keep arrival index of each row

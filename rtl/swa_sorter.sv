@@ -161,21 +161,23 @@ module swa_sorter (
   assign list_b_addr = list_b_we ? write_addr_q : read_index_q;
 
   swa_sram_256x32 u_list_a (
-    .clk   (clk),
-    .ce    (list_a_ce),
-    .we    (list_a_we),
-    .addr  (list_a_addr),
-    .wdata (list_a_wdata),
-    .rdata (list_a_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (list_a_ce),
+    .we      (list_a_we),
+    .addr    (list_a_addr),
+    .wdata   (list_a_wdata),
+    .rdata   (list_a_rdata)
   );
 
   swa_sram_256x32 u_list_b (
-    .clk   (clk),
-    .ce    (list_b_ce),
-    .we    (list_b_we),
-    .addr  (list_b_addr),
-    .wdata (write_data_q),
-    .rdata (list_b_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (list_b_ce),
+    .we      (list_b_we),
+    .addr    (list_b_addr),
+    .wdata   (write_data_q),
+    .rdata   (list_b_rdata)
   );
 
   assign seq_a_rdata = list_a_rdata;

@@ -2,6 +2,7 @@
 
 module swa_sram_64x256 (
   input  logic clk,
+  input  logic scan_en,
   input  logic ce,
   input  logic we,
   input  logic [5:0] addr,
@@ -9,12 +10,21 @@ module swa_sram_64x256 (
   output logic [255:0] rdata
 );
 
+  logic macro_clk;
   logic read_q;
   logic [255:0] macro_rdata;
   logic [255:0] rdata_q;
 
+  // Clock the macro only in cycles that access it
+  swa_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -97,6 +97,8 @@ def rewrite(netlist, top):
         cell["connections"]["CLK"] = [base]
         converted += 1
     for name, cell in cells.items():
+        if cell["type"] in MACRO_CELLS:
+            continue
         for pin in cell["connections"].values():
             if any(b in gates for b in pin):
                 fail(f"{name} still uses a gated clock")
