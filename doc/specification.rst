@@ -404,16 +404,25 @@ The macro area is 40,139 um2 (12 x 2,793.0 + 2 x 351.1 + 2 x 1,556.1 + 2 x
 macro output is registered beside the macro before it goes any distance. A
 wrapper's ``rdata`` is that registered read data, so a read issued with ``ce``
 = 1 and ``we`` = 0 in cycle c appears in cycle c+2. The wrapper ports are
-``clk``, ``ce``, ``we``, ``addr``, ``wdata`` and ``rdata``, plus ``scan_en``
-only if the wrapper holds a clock gate, and the macro inside is named
-``u_macro``.
+``clk``, ``scan_en``, ``ce``, ``we``, ``addr``, ``wdata`` and ``rdata``, and
+the macro inside is named ``u_macro``. Each wrapper clocks its macro through a
+clock gate of its own (``u_clock_gate``), enabled by ``ce``, so that the macro
+sees a clock edge only in a cycle that reads or writes it; the read strobe and
+the read data register stay on the wrapper's clock. In the workload of the
+power check the memories are enabled in 1.0% (region), 2.1 and 1.4% (index
+lists), 2.8% (output banks) and 45.9% (tiles) of the cycles, and the macro
+Liberty charges 1.345 pJ at each clock edge whatever ``ce`` is, so the
+ungated macro clock pins drew 72.7 mW of release 2.0's first record (run r22).
 
 The kit ships no model of fakeram7_64x256, and its other models OR the write
 data into the word. The project therefore has its own behavioural model of each
 of the four macros in rtl/macros, outside the synthesis file list and named in
 the sign-off configuration. On a rising ``clk`` with ``ce_in`` and ``we_in``
 high the model overwrites the word, with ``ce_in`` high and ``we_in`` low it
-reads the word to ``rd_out``, and otherwise ``rd_out`` becomes unknown.
+reads the word to ``rd_out``, and otherwise ``rd_out`` becomes unknown. Behind
+the clock gate the macro is clocked only with ``ce_in`` high, so a write makes
+``rd_out`` unknown and an idle cycle keeps it; the wrapper takes ``rd_out``
+only in the cycle after a read in either case.
 
 Clocks, resets and test
 -----------------------
@@ -477,8 +486,12 @@ means from about 283 to 291 ps keep all three corners within 10 ps for
 ``clk``. The estimate's offset from the routed mean moved between 5.6 and
 12.0 ps over the trial layouts, more than that window allows, so the aims are
 set on trial layouts of this RTL and flow, which repeat exactly at eight
-threads (``flow/cts.mk``). The clock gates are upsized with the buffers where a
-gated subtree's root sees a slow edge.
+threads (``flow/cts.mk``). Once the memories' clocks were gated, the smallest
+root delay step (about 10 ps at SS) was coarser than the window: the tree
+without it was 11.6 ps early at SS, and with it 10.2 ps late at FF. The buffers
+of the ``clk`` tree's top two levels therefore stay LVT, which adds about 9 ps
+at SS and 3 ps at FF, and ``clk`` takes no root delay. The clock gates are
+upsized with the buffers where a gated subtree's root sees a slow edge.
 
 Each memory hangs on the register tree through a chain of buffers that starts
 beside a tree buffer and ends at its clock pin. The memories have 50 ps of hold
@@ -495,7 +508,11 @@ pin, with one more buffer for each 60 um beyond 45 um, because the pin's load at
 the end of a long wire would otherwise break the limit. A tree net takes at most
 three chains, and a chain starts at most three levels above the leaf, because
 each chain's input pin adds to the net's transition and the upper nets are long
-trunks. After the memories are hung, every clock buffer whose loads see more
+trunks. The memory's clock gate is taken off the tree in place of the memory's
+pin, and goes into the chain just before its last buffer, beside the memory,
+because the ICG cannot drive the pin's 25 fF within the limit (an
+``ICGx3_ASAP7_75t_L`` gives about 93 ps of edge into 23 fF at SS); it counts as
+one more stage of the chain. After the memories are hung, every clock buffer whose loads see more
 than 52 ps on the placement estimate is upsized by one size, up to three times,
 because routing and extraction raised the transition at a gated trunk by 18 ps
 over that estimate (r09 t10).
@@ -1139,12 +1156,24 @@ each passes the bench, coverage and mutants.
 | loader and output buffer  | registers beside every stream pin (section Port  | -14              |
 |                           | registers of the 1.5 GHz grade)                  |                  |
 +---------------------------+--------------------------------------------------+------------------+
+| memory wrappers           | a clock gate for each macro, enabled by ``ce``   | none (18 clock   |
+|                           | (section Memories), after the RTL freeze         | gates)           |
++---------------------------+--------------------------------------------------+------------------+
 | block                     | 17,608 registers in release 1.3's synthesized    | +2,164           |
 |                           | netlist, 19,772 in release 2.0's                 |                  |
 +---------------------------+--------------------------------------------------+------------------+
 
 RTL freeze of release 2.0 is at commit f4fa199. A later change of the RTL needs
-a reason from a path report, a review or a failing test.
+a reason from a path report, a review or a failing test. One change came
+after it, for a power report: run r22's recovered layout missed both power
+limits (188.585 mW against 188.5 at 1.5 GHz, 169.924 against 169.6 at
+1.35 GHz), and its instance report gave the 18 macro clock pins 72.7 mW,
+although the memories are enabled in at most 45.9% of the cycles and most in
+1 to 3%. Each memory wrapper therefore gates its macro's clock with ``ce``
+(section Memories). The function is unchanged: the wrapper takes the macro's
+read data only in the cycle after a read, and bench, coverage and mutants
+pass on the changed RTL with the same five surviving mutants as before (run
+r24).
 
 The layout keeps release 1.3's macro places, and every signal pin is fixed at
 release 1.3's place, from a table written from release 1.3's abstract

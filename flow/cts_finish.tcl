@@ -40,7 +40,8 @@ proc output_arrival {inst} {
 # Hang each memory on the register tree under its own clock, through a chain that starts with a small buffer beside a
 # tree buffer, sharing its input, so that the tree's wires stay as the tree builder made them. A BUFx12f drives the
 # memory's 25 fF clock pin, and a chain longer than 45 um gets one more buffer for each further 60 um, because a long
-# wire otherwise breaks the clock transition limit.
+# wire otherwise breaks the clock transition limit. A memory's own clock gate goes into the chain just before that
+# last buffer, beside the memory, since a clock gate cannot drive the pin's 25 fF within the limit.
 set microns [$block getDbUnitsPerMicron]
 set single_reach 45.0
 set stage_length 60.0
@@ -57,9 +58,11 @@ set tapped_nets {}
 set taps_per_net 3
 set most_levels 3
 foreach entry $::memory_clocks {
-    lassign $entry name net_name
+    lassign $entry name net_name gate_name
     set pin [[$block findInst $name] findITerm clk]
     set pin_box [$pin getBBox]
+    set gate [expr {$gate_name eq "" ? "" : [$block findInst $gate_name]}]
+    set gate_stages [expr {$gate eq "" ? 0 : 1}]
     set source [$block findNet $net_name]
     set leaf_buffer ""
     set best_distance inf
@@ -78,6 +81,9 @@ foreach entry $::memory_clocks {
         }
     }
     if {$leaf_buffer eq ""} {
+        if {$gate ne ""} {
+            set pin [$gate findITerm CLK]
+        }
         $pin connect $source
         puts "Clock tree: $name on $net_name, which has no tree"
         continue
@@ -98,7 +104,7 @@ foreach entry $::memory_clocks {
     # trunks close to the transition limit.
     set target [expr {[output_arrival $leaf_buffer] - $memory_lead}]
     set levels 0
-    while {$levels < $most_levels && ([output_arrival $start_buffer] + ($stages - 1) * $stage_delay > $target
+    while {$levels < $most_levels && ([output_arrival $start_buffer] + ($stages - 1 + $gate_stages) * $stage_delay > $target
            || [llength [lsearch -all -exact $tapped_nets $input]] >= $taps_per_net)} {
         set driver [$input getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
@@ -121,6 +127,14 @@ foreach entry $::memory_clocks {
         set y [expr {round($leaf_y + $fraction * ([$pin_box yMin] - $leaf_y))}]
         set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
         set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        if {$gate ne "" && $stage == $stages - 1} {
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
+            [$gate findITerm CLK] connect $input
+            set input [[$gate findITerm GCLK] getNet]
+            $input setSigType CLOCK
+            $pin disconnect
+        }
         set buffer [odb::dbInst_create $block $master clkbuf_memory_${index}_$stage]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -131,8 +145,9 @@ foreach entry $::memory_clocks {
         set input $net
     }
     $pin connect $input
-    puts [format "Clock tree: %s by %d buffers from %s, %.1f um away, predicted %.1f ps against the leaf's %.1f ps" $name $stages \
-        [$start_buffer getName] $length [expr {[output_arrival $start_buffer] + ($stages - 1) * $stage_delay}] [output_arrival $leaf_buffer]]
+    puts [format "Clock tree: %s by %d buffers%s from %s, %.1f um away, predicted %.1f ps against the leaf's %.1f ps" $name $stages \
+        [expr {$gate eq "" ? "" : " and its clock gate"}] [$start_buffer getName] $length \
+        [expr {[output_arrival $start_buffer] + ($stages - 1 + $gate_stages) * $stage_delay}] [output_arrival $leaf_buffer]]
     incr index
 }
 
@@ -186,6 +201,29 @@ proc drives_registers {net} {
     }
     return 0
 }
+# The buffers of a clock's first levels below its port, as many as CLOCK_LVT_ROOT_LEVELS gives for it, stay LVT as
+# well: a root delay buffer adds at least 10 ps at SS, and this finer step sets the mean between its steps.
+set kept_lvt {}
+foreach {clock levels} $::env(CLOCK_LVT_ROOT_LEVELS) {
+    set nets [list [[$block findBTerm $clock] getNet]]
+    for {set level 0} {$level < $levels} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {![string match BUF* [[$inst getMaster] getName]]} continue
+                lappend kept_lvt [$inst getName]
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend next $output
+                }
+            }
+        }
+        set nets $next
+    }
+}
+puts "Clock tree: [llength $kept_lvt] buffers at the top of the tree kept LVT"
 set swapped 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -194,6 +232,7 @@ foreach net [$block getNets] {
         set driver [$iterm getInst]
         set name [[$driver getMaster] getName]
         if {![regexp {^BUF.*_ASAP7_75t_L$} $name] || [drives_registers $net]} continue
+        if {[lsearch -exact $kept_lvt [$driver getName]] >= 0} continue
         $driver swapMaster [[ord::get_db] findMaster [string map {_75t_L _75t_SL} $name]]
         incr swapped
     }
