@@ -250,3 +250,13 @@ run and is written by the sign-off command's ``--record`` option.
      - not run
      - not counted
      - not measured
+   * - `r24 memory clock gates and clock aims <r24_memory_clock_gates.rst>`_
+     - 571598f, c40d07d
+     - function checks on the RTL; seven layouts to routing; sign-off subset on the committed one
+     - +37.4
+     - 0.0
+     - +4.7 at FF
+     - not checked
+     - not run
+     - 81,461
+     - not measured
