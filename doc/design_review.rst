@@ -258,9 +258,9 @@ listed here by those numbers.
 | finding | failing case                  | severity | fix                      | covered by                   |
 +=========+===============================+==========+==========================+==============================+
 | 19      | The port budgets stay in ps,  | high     | Stream inputs go         | the port slacks of the       |
-|         | so the time inside the block  |          | straight into registers  | sign-off runs of run r22 in  |
-|         | falls by 74.1 ps, and release |          | at the pins,             | func and shift, and          |
-|         | 1.3's port slacks (+11.9 ps   |          | ``in_ready`` and the     | ``make port-margins``        |
+|         | so the time inside the block  |          | straight into registers  | sign-off runs of runs r22    |
+|         | falls by 74.1 ps, and release |          | at the pins,             | and r25 in func and shift,   |
+|         | 1.3's port slacks (+11.9 ps   |          | ``in_ready`` and the     | and ``make port-margins``    |
 |         | at the stream inputs, +4.2 at |          | stream outputs come from |                              |
 |         | the outputs) become misses.   |          | registers, ``out_ready`` |                              |
 |         |                               |          | reaches one register,    |                              |
@@ -271,20 +271,21 @@ listed here by those numbers.
 | 20      | The two free pipeline cycles  | medium   | Every group under 0 ps   | ``make path-groups`` on      |
 |         | do not cover every lane group |          | at 666.6 ps on release   | release 1.3's layout (run    |
 |         | that fails at 666.6 ps: the   |          | 1.3's routed layout is   | r19), and the setup of the   |
-|         | products, adder tree, p x v   |          | listed (run r19) and     | sign-off runs of run r22     |
-|         | and the shift-and-add loops.  |          | given a cycle, a split   |                              |
+|         | products, adder tree, p x v   |          | listed (run r19) and     | sign-off runs of runs r22    |
+|         | and the shift-and-add loops.  |          | given a cycle, a split   | and r25                      |
 |         |                               |          | or a loop rework.        |                              |
 +---------+-------------------------------+----------+--------------------------+------------------------------+
 | 21      | The SoC balances its clock to | medium   | The clock tree is SLVT   | the mean insertion delay     |
-|         | release 1.3's mean insertion  |          | above its leaves, and a  | against release 1.3's in     |
-|         | delay, and rebuilt trees of   |          | root delay aims the mean | ``make check-clocks-eco``,   |
-|         | this design moved the mean by |          | at release 1.3's at all  | and the compatibility        |
-|         | up to 9.5 ps, against 4.2 ps  |          | three corners.           | sign-off                     |
-|         | of output margin.             |          |                          |                              |
+|         | release 1.3's mean insertion  |          | above its leaves but for | against release 1.3's in     |
+|         | delay, and rebuilt trees of   |          | the clk tree's top two   | ``make check-clocks-eco``,   |
+|         | this design moved the mean by |          | levels, and a root delay | and the compatibility        |
+|         | up to 9.5 ps, against 4.2 ps  |          | aims the mean at release | sign-off                     |
+|         | of output margin.             |          | 1.3's at all three       |                              |
+|         |                               |          | corners (run r24).       |                              |
 +---------+-------------------------------+----------+--------------------------+------------------------------+
 | 22      | One design file cannot serve  | medium   | ``design.json`` is at    | the power checks of the      |
 |         | both grades, because sign-off |          | 0.6666 ns and            | three sign-off runs of run   |
-|         | measures power at the design  |          | ``design_1g35.json``,    | r22                          |
+|         | measures power at the design  |          | ``design_1g35.json``,    | r22 and of run r25           |
 |         | file's period.                |          | written from it, at      |                              |
 |         |                               |          | 0.7407 ns for the        |                              |
 |         |                               |          | compatibility run.       |                              |

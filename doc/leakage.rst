@@ -193,52 +193,52 @@ Release 2.0
 
 Release 2.0 is an all-layer spin at 1.5 GHz, closed and recovered anew. The
 recovery is the same script with the same 2 ps setup margin. The figures come
-from run r22 (``runs/r22_record_20.rst``). The block closes with more SLVT
+from run r25 (``runs/r25_record_20.rst``). The block closes with more SLVT
 than release 1.2's, because 666.6 ps leaves less slack, and the clock tree's
-buffers above the leaves are SLVT too, for the insertion delay (Euporie-SWA
-specification, section Clocks, resets and test); the recovery does not swap
-the clock tree.
+buffers above the leaves, but for its top two levels, are SLVT too, for the
+insertion delay (Euporie-SWA specification, section Clocks, resets and test);
+the recovery does not swap the clock tree.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - 1.3, fixed (r17 fixed)
-     - 2.0, before recovery (r22)
-     - 2.0, after recovery (r22)
+     - 2.0, before recovery (r25)
+     - 2.0, after recovery (r25)
    * - Vt mix of the standard cells (SLVT / LVT / RVT)
      - 2.2% / 13.6% / 84.2%
-     - 15.9% / 17.4% / 66.7%
-     - 3.2% / 12.1% / 84.7%
+     - 12.4% / 18.4% / 69.3%
+     - 3.3% / 12.9% / 83.8%
    * - standard cells (without taps, fill and decap)
      - 78,249, of them 1,034 spares
-     - 80,504, of them 1,034 spares
-     - 80,504
+     - 81,461, of them 1,034 spares
+     - 81,461
    * - TT leakage of the standard cells
      - 0.0408 mW
-     - 0.1831 mW
-     - 0.0682 mW (62.8% less)
+     - 0.1617 mW
+     - 0.0704 mW (56.5% less)
    * - TT leakage of the block (estimate)
      - 2.3610 mW
-     - 2.5033 mW
-     - 2.3884 mW
+     - 2.4819 mW
+     - 2.3906 mW
    * - SS leakage of the standard cells
      - 0.3614 mW (1.2, r14)
-     - 1.2564 mW
-     - 0.5506 mW
+     - 1.1177 mW
+     - 0.5592 mW
    * - setup slack at SS, func mode, recovery's session
      - +2.0 ps
-     - +37.1 ps
+     - +35.8 ps
      - +2.0 ps
    * - hold slack at FF, recovery's fresh sessions
      - +6.4 ps
-     - +5.6 ps
-     - +5.2 ps
+     - +4.8 ps
+     - +4.6 ps
 
-The recovery swapped 7,500 logic cells from LVT to RVT, 4,889 from SLVT to RVT
-and 4,296 from SLVT to LVT, and 1,663 flip-flops from LVT to RVT, 429 from
-SLVT to RVT and 621 from SLVT to LVT, none of them undone for hold. Its
-session agreed with fresh sessions within 0.0000 ps at the 573 endpoints
+The recovery swapped 6,966 logic cells from LVT to RVT, 3,153 from SLVT to RVT
+and 2,910 from SLVT to LVT, and 1,261 flip-flops from LVT to RVT, 459 from
+SLVT to RVT and 901 from SLVT to LVT, none of them undone for hold. Its
+session agreed with fresh sessions within 0.0000 ps at the 572 endpoints
 within 14.0 ps of the worst. The 2 ps margin was kept, because the sign-off of
 the recovered layout read +2.1 ps at SS against the session's +2.0 ps.
 
@@ -247,43 +247,49 @@ the recovered layout read +2.1 ps at SS against the session's +2.0 ps.
 
    * - power at SS, workload run (estimate)
      - 1.3, fixed, 1.35 GHz (r17 fixed)
-     - 2.0, before recovery, 1.5 GHz (r22)
-     - 2.0, after recovery, 1.5 GHz (r22)
-     - 2.0, after recovery, 1.35 GHz (r22)
+     - 2.0, before recovery, 1.5 GHz (r25)
+     - 2.0, after recovery, 1.5 GHz (r25)
+     - 2.0, after recovery, 1.35 GHz (r25)
    * - total
      - 161.542 mW
-     - 190.772 mW
-     - 188.585 mW
-     - 169.924 mW
+     - 120.981 mW
+     - 119.207 mW
+     - 107.486 mW
    * - clock tree
      - 9.591 mW
-     - 14.808 mW
-     - 14.789 mW
-     - 13.334 mW
+     - 14.179 mW
+     - 14.161 mW
+     - 12.768 mW
    * - flip-flops
      - 16.651 mW
-     - 23.964 mW
-     - 23.081 mW
-     - 20.791 mW
+     - 23.819 mW
+     - 22.880 mW
+     - 20.612 mW
    * - logic
      - 5.393 mW
-     - 7.734 mW
-     - 6.449 mW
-     - 5.827 mW
+     - 6.936 mW
+     - 6.120 mW
+     - 5.531 mW
    * - memories (Liberty and stated power)
      - 129.908 mW
-     - 144.267 mW
-     - 144.267 mW
-     - 129.972 mW
+     - 76.047 mW
+     - 76.047 mW
+     - 68.575 mW
    * - instances by kind: internal / switching / leakage
      - 87.051 / 9.764 / 2.726 mW
-     - 105.008 / 13.037 / 3.727 mW
-     - 103.706 / 12.952 / 2.927 mW
-     - 93.339 / 11.658 / 2.927 mW
+     - 36.169 / 12.272 / 3.540 mW
+     - 35.064 / 12.204 / 2.939 mW
+     - 31.562 / 10.985 / 2.939 mW
 
 The limits are 188.5 mW at 1.5 GHz, release 1.3's power scaled by frequency
-plus 5%, and 169.6 mW at 1.35 GHz, release 1.3's plus 5%, and both are missed,
-by 0.085 and 0.324 mW. Against release 1.3 scaled to 1.5 GHz, the lanes'
-new pipeline stages add about 5 mW and the clock tree about 4 mW, from more
-buffers, 2,164 more registers and SLVT above the leaves. The memories' stated
-power scales with the clock and is 144.3 mW of the total at 1.5 GHz.
+plus 5%, and 169.6 mW at 1.35 GHz, release 1.3's plus 5%, and both are met,
+by 69.3 and 62.1 mW. Release 2.0's first record (run r22, 188.585 and
+169.924 mW) missed both: the macro Liberty charges 1.345 pJ at each clock edge
+whatever the chip enable is, and the 18 ungated macro clock pins drew 72.7 mW
+at 1.5 GHz. Each memory wrapper now gates its macro's clock with the chip
+enable (Euporie-SWA specification, section Memories), so the memories' Liberty
+power fell to 7.1 mW at 1.5 GHz, and the memories' stated power of the limits,
+68.96 mW at 1.5 GHz, is most of what is left of them. Against release 1.3
+scaled to 1.5 GHz, the lanes' new pipeline stages add about 5 mW and the clock
+tree about 4 mW, from more buffers, 2,164 more registers and SLVT above the
+leaves.

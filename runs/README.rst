@@ -260,3 +260,13 @@ run and is written by the sign-off command's ``--record`` option.
      - not run
      - 81,461
      - not measured
+   * - `r25 release 2.0 with gated memory clocks, figures recorded <r25_record_20.rst>`_
+     - 79075a7
+     - make signoff with --record, SIGNOFF PASS for all three configurations, every check and fault case passed
+     - +37.4 routed, +2.1 recovered
+     - 0.0
+     - +4.7 routed, +4.6 recovered, at FF
+     - 0 router violations
+     - 0
+     - 81,461, of them 1,034 spares
+     - 13,650 of cells in a core of 82,153
