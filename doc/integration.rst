@@ -10,7 +10,7 @@ in the Euporie-SWA interface, and the design behind them in the Euporie-SWA
 specification.
 
 Every figure below names the run that produced it. The figures are those of
-release 2.0, the 1.5 GHz grade, whose record run is r22. Release 2.0 is an
+release 2.0, the 1.5 GHz grade, whose record run is r25. Release 2.0 is an
 all-layer spin of the block on release 1.3's outline, pin places and M7 bands,
 and its recovered layout is the product. It is signed off with the core clock
 at 666.6 ps, and the same layout against release 1.3's 1.35 GHz limits, so you
@@ -32,9 +32,10 @@ If you replace release 1.3 with release 2.0, these change for you:
   interface): the region start is one cycle after the first beat is accepted,
   ``in_ready`` may fall for a cycle while a region's last beat is due and not
   offered, and the block offers at most one output beat in two cycles.
-- The block draws more power: 188.6 mW at 1.5 GHz and 169.9 mW at 1.35 GHz on
+- The block draws less power: 119.2 mW at 1.5 GHz and 107.5 mW at 1.35 GHz on
   the workload run at SS, against release 1.3's 161.5 mW at 1.35 GHz
-  (estimates, in the Euporie-SWA leakage record).
+  (estimates, in the Euporie-SWA leakage record). Both are below release 1.3's
+  because each memory's clock is gated by its chip enable.
 
 Outline and pins
 ----------------
@@ -42,14 +43,14 @@ Outline and pins
 +---------------------------+------------------------------------------+------+
 | item                      | value                                    | run  |
 +===========================+==========================================+======+
-| die                       | 356.352 x 239.490 um                     | r22  |
+| die                       | 356.352 x 239.490 um                     | r25  |
 +---------------------------+------------------------------------------+------+
-| core                      | 350.946 x 234.090 um, 2.7 um inside the  | r22  |
+| core                      | 350.946 x 234.090 um, 2.7 um inside the  | r25  |
 |                           | die on every side                        |      |
 +---------------------------+------------------------------------------+------+
 
 Each pin is a rectangle 0.084 um deep and 0.024 um wide at the die edge, as the
-LEF of r22 gives them, identical to release 1.3's (``make check-lef``).
+LEF of r25 gives them, identical to release 1.3's (``make check-lef``).
 
 +------------+-----------------------------------------+-------+-------+--------------------------+
 | edge       | ports                                   | pins  | layer | span                     |
@@ -76,22 +77,22 @@ below. The obstruction section also carries the cells' threshold-voltage
 implant layers, which routing ignores.
 
 +-------+-----------------------------+-----------------------------+
-| layer | shapes, release 2.0 (r22)   | shapes, release 1.3         |
+| layer | shapes, release 2.0 (r25)   | shapes, release 1.3         |
 |       |                             | (r17 fixed)                 |
 +=======+=============================+=============================+
 | M1    | 35                          | 35                          |
 +-------+-----------------------------+-----------------------------+
-| M2    | 994                         | 681                         |
+| M2    | 873                         | 681                         |
 +-------+-----------------------------+-----------------------------+
-| M3    | 7,305                       | 8,089                       |
+| M3    | 6,882                       | 8,089                       |
 +-------+-----------------------------+-----------------------------+
-| M4    | 4,643                       | 5,570                       |
+| M4    | 5,007                       | 5,570                       |
 +-------+-----------------------------+-----------------------------+
-| M5    | 7,360                       | 7,375                       |
+| M5    | 7,008                       | 7,375                       |
 +-------+-----------------------------+-----------------------------+
-| M6    | 3,562                       | 3,839                       |
+| M6    | 3,767                       | 3,839                       |
 +-------+-----------------------------+-----------------------------+
-| M7    | 1,510                       | 1,479                       |
+| M7    | 1,513                       | 1,479                       |
 +-------+-----------------------------+-----------------------------+
 | M8    | 66, as release 1.3's        | 66                          |
 +-------+-----------------------------+-----------------------------+
@@ -130,28 +131,28 @@ You can route the cluster bus on every reserved track at minimum width and
 pitch. The guard tracks carry no wire or via of the block and must carry none of
 yours either, so that every bus wire stays two pitches or more from the block's
 wires. The LEF leaves the reserved tracks open and obstructs each guard track
-over the die height. The hand-off check of r22 finds all 116 guard tracks
-blocked and none of the 1,510 M7 obstructions on a reserved track.
+over the die height. The hand-off check of r25 finds all 116 guard tracks
+blocked and none of the 1,513 M7 obstructions on a reserved track.
 
 The hand-off parasitics, and the timing views written from them, were extracted
 with every reserved track filled by a grounded wire of minimum width over the
 core height and the guard tracks empty. The bus therefore adds no load that the
 views do not already carry, and the ports need no re-timing. The table gives
-the effect on the recovered layout of r22, timed on OpenROAD's extraction.
-With the bands empty, that extraction finds 1.0 ps more setup slack than the
-sign-off of r22 (2.1 ps), so compare the two slack rows with each other rather
+the effect on the recovered layout of r25, timed on OpenROAD's extraction.
+With the bands empty, that extraction finds 1.2 ps more setup slack than the
+sign-off of r25 (2.1 ps), so compare the two slack rows with each other rather
 than with the sign-off.
 
 +-----------------------------------------------+--------------------+--------------+
 | effect of the filled bands at SS, 666.6 ps    | value              | run          |
 +===============================================+====================+==============+
-| capacitance added                             | 1,119.3 fF over    | r22          |
-|                                               | 10,118 nets, at    |              |
-|                                               | most 1.66 fF a net |              |
+| capacitance added                             | 1,077.6 fF over    | r25          |
+|                                               | 9,913 nets, at     |              |
+|                                               | most 1.57 fF a net |              |
 +-----------------------------------------------+--------------------+--------------+
-| worst setup slack, bands empty                | 3.1 ps             | r22          |
+| worst setup slack, bands empty                | 3.3 ps             | r25          |
 +-----------------------------------------------+--------------------+--------------+
-| worst setup slack, bands filled               | 3.1 ps             | r22          |
+| worst setup slack, bands filled               | 3.3 ps             | r25          |
 +-----------------------------------------------+--------------------+--------------+
 
 Power
@@ -163,10 +164,10 @@ above.
 +--------+-----------------------------------------------------------------------+--------------+
 | pin    | shapes                                                                | run          |
 +========+=======================================================================+==============+
-| VDD    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r22          |
+| VDD    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r25          |
 |        | x = 6.5 um, each from y = 2.691 to 236.799 um                         |              |
 +--------+-----------------------------------------------------------------------+--------------+
-| VSS    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r22          |
+| VSS    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r25          |
 |        | x = 3.9 um, each from y = 2.691 to 236.799 um                         |              |
 +--------+-----------------------------------------------------------------------+--------------+
 
@@ -180,17 +181,18 @@ so the share applies at both.
 | rail | limit at SS  | drop inside the block  | left for your grid, bumps to  | run          |
 |      |              |                        | the block's M9 straps         |              |
 +======+==============+========================+===============================+==============+
-| VDD  | 3% (18.9 mV) | 2.13% (13.4 mV)        | 0.87% (5.5 mV)                | r22          |
+| VDD  | 3% (18.9 mV) | 0.93% (5.8 mV)         | 2.07% (13.1 mV)               | r25          |
 +------+--------------+------------------------+-------------------------------+--------------+
-| VSS  | 3% (18.9 mV) | 2.15% (13.6 mV)        | 0.85% (5.3 mV)                | r22          |
+| VSS  | 3% (18.9 mV) | 1.34% (8.5 mV)         | 1.66% (10.4 mV)               | r25          |
 +------+--------------+------------------------+-------------------------------+--------------+
 
-The drop is that of the sign-off of the recovered layout at 1.5 GHz in r22,
+The drop is that of the sign-off of the recovered layout at 1.5 GHz in r25,
 with the memories' assumed power scaled from 1.35 to 1.5 GHz. The worst drop on
-both rails is at ``clkbuf_5_0_0_clk`` (x = 80.6, y = 116.4 um on VDD and
-116.1 um on VSS), an SLVT clock buffer at the west end of the channel between
-the index lists, where release 1.3 had its worst drop too. At 1.35 GHz the
-drop is 1.94% (r22, compatibility sign-off).
+VDD is at ``clkbuf_leaf_21_clk`` (x = 339.12, y = 112.05 um), an SLVT buffer of
+the ``clk`` tree near the east edge. The worst drop on VSS is at
+``clkbuf_memory_5_1`` (x = 122.526, y = 177.12 um), an SLVT buffer in the clock
+chain of the memory of ``u_region_k1``. At 1.35 GHz the drop is 0.83% on VDD and
+1.21% on VSS (r25, compatibility sign-off).
 
 Clocks
 ------
@@ -208,35 +210,45 @@ port's among them.
 | clock       | corner            | mean (ps) | release 1.3's    | range (ps)      | spread at the port     | run   |
 |             |                   |           | mean (ps)        |                 | registers (ps), within |       |
 +=============+===================+===========+==================+=================+========================+=======+
-| ``clk``     | SS, 0.63 V, 100 C | 286.3     | 292.6            | 268.5 to 306.3  | 7.8                    | r22   |
+| ``clk``     | SS, 0.63 V, 100 C | 291.1     | 292.6            | 276.4 to 309.6  | 12.4                   | r25   |
 +-------------+-------------------+-----------+------------------+-----------------+------------------------+-------+
-| ``clk``     | TT, 0.70 V, 25 C  | 220.8     | 219.8            | 206.3 to 239.2  | 7.4                    | r22   |
+| ``clk``     | TT, 0.70 V, 25 C  | 223.1     | 219.8            | 208.9 to 238.7  | 11.5                   | r25   |
 +-------------+-------------------+-----------+------------------+-----------------+------------------------+-------+
-| ``clk``     | FF, 0.77 V, 0 C   | 186.2     | 179.3            | 172.9 to 203.8  | 8.1                    | r22   |
+| ``clk``     | FF, 0.77 V, 0 C   | 187.3     | 179.3            | 172.7 to 205.1  | 13.9                   | r25   |
 +-------------+-------------------+-----------+------------------+-----------------+------------------------+-------+
-| ``ctl_clk`` | SS, 0.63 V, 100 C | 180.7     | 178.4            | 176.4 to 182.0  |                        | r22   |
+| ``ctl_clk`` | SS, 0.63 V, 100 C | 177.2     | 178.4            | 171.6 to 181.0  |                        | r25   |
 +-------------+-------------------+-----------+------------------+-----------------+------------------------+-------+
-| ``ctl_clk`` | TT, 0.70 V, 25 C  | 137.5     | 135.2            | 134.2 to 141.7  |                        | r22   |
+| ``ctl_clk`` | TT, 0.70 V, 25 C  | 136.5     | 135.2            | 133.8 to 138.9  |                        | r25   |
 +-------------+-------------------+-----------+------------------+-----------------+------------------------+-------+
-| ``ctl_clk`` | FF, 0.77 V, 0 C   | 114.0     | 111.0            | 108.1 to 120.2  |                        | r22   |
+| ``ctl_clk`` | FF, 0.77 V, 0 C   | 114.6     | 111.0            | 110.1 to 118.8  |                        | r25   |
 +-------------+-------------------+-----------+------------------+-----------------+------------------------+-------+
 
 The figures come from the block's clock report in ``func`` mode on the
-parasitics of the sign-off of the routed layout of r22, which the leakage
+parasitics of the sign-off of the routed layout of r25, which the leakage
 recovery leaves unchanged (the clock tree is not swapped). The means are the
-same at both grades. The tree's buffers above the leaves are SLVT and a root
-delay sets the mean, so that each clock stays within 10 ps of release 1.3's at
-every corner. If your top is balanced to release 1.3, release 2.0's registers
-are clocked by the difference of the two means later than your clock assumes
-(earlier where it is negative). The port margins below are given against the
-block's own mean, so take that difference off the margins that it shrinks:
-input setup and output hold where the block is early, input hold and output
-setup where it is late. The smallest margin after that is 7.1 ps, the hold of
-the stream inputs at FF (14.0 ps less 6.9 ps). ``clk`` has 19,702 registers and the 18 memory clock pins, and
-``ctl_clk`` has 88 registers. The memories are clocked about 25 ps ahead of
-their registers, from taps higher in the tree (Euporie-SWA specification,
-section Hold margins). The worst transition at a tree pin is 61.1 ps at SS
-(limit 70 ps).
+same at both grades. Most of the tree's buffers above the leaves are SLVT, and
+the top two levels of the ``clk`` tree stay LVT. ``clk`` takes no root
+delay and ``ctl_clk`` takes one root delay buffer, and with these each clock
+stays within 10 ps of release 1.3's mean at every corner. If your top is
+balanced to release 1.3, release 2.0's registers are clocked by the difference
+of the two means later than your clock assumes (earlier where it is negative).
+The port margins below are given against the block's own mean, so take that
+difference off the margins that it shrinks: input setup and output hold where
+the block is early, input hold and output setup where it is late. The smallest
+margin after that is 9.6 ps, the hold of the stream inputs at FF (17.6 ps less
+8.0 ps). ``clk`` has 19,684 registers and the 18 memory clock pins, and
+``ctl_clk`` has 88 registers. The worst transition at a tree pin is 56.4 ps at
+SS (limit 70 ps).
+
+Each SRAM wrapper gates its memory's clock with the chip enable. Each memory's
+clock chain is tapped higher in the tree so that the memory is clocked 25 ps
+ahead of the registers of its nearest leaf (Euporie-SWA specification, section
+Clocks, resets and test). In r25 six chains are predicted to reach their
+memories no earlier than those registers, namely those of ``u_region_k0``,
+``u_region_k2``, ``u_region_v0``, ``u_region_v2`` and both output banks. The clock gate adds a
+stage to each memory's clock chain, and these six chains could not be moved
+higher in the tree, so the write data of these memories takes hold buffers
+instead.
 
 Port budgets and margins
 ------------------------
@@ -267,7 +279,7 @@ output with 5 fF and set every minimum delay to 0.
 +-----------------------------------------+------+-------------+--------------+-----------------+-----------------+
 
 The table below gives the block's worst slack on the port paths of the
-recovered layout of r22 under these budgets, at both grades, on the parasitics
+recovered layout of r25 under these budgets, at both grades, on the parasitics
 of its sign-off (``make port-margins`` and ``make port-margins-compat``). Hold
 does not depend on the grade. At an input, a hold slack is how far ahead of the
 block's mean clock arrival your data may change. At an output, it is how far
@@ -281,27 +293,27 @@ and every stream output and ``in_ready`` leaves one.
 |                                           | func,        | func,        | func          | shift         |       |
 |                                           | 666.6 ps     | 740.7 ps     |               |               |       |
 +===========================================+==============+==============+===============+===============+=======+
-| ``in_valid``, ``in_data``, ``in_coord``   | 41.2 ps      | 115.3 ps     | 14.0 ps       | 14.0 ps       | r22   |
+| ``in_valid``, ``in_data``, ``in_coord``   | 51.4 ps      | 125.5 ps     | 17.6 ps       | 17.6 ps       | r25   |
 +-------------------------------------------+--------------+--------------+---------------+---------------+-------+
-| ``in_ready``                              | 28.3 ps      | 102.4 ps     | 87.2 ps       | 87.2 ps       | r22   |
+| ``in_ready``                              | 14.3 ps      | 88.4 ps      | 95.9 ps       | 95.9 ps       | r25   |
 +-------------------------------------------+--------------+--------------+---------------+---------------+-------+
-| ``out_ready``                             | 81.0 ps      | 155.1 ps     | 29.2 ps       | 29.2 ps       | r22   |
+| ``out_ready``                             | 110.4 ps     | 184.5 ps     | 24.3 ps       | 24.3 ps       | r25   |
 +-------------------------------------------+--------------+--------------+---------------+---------------+-------+
-| ``out_valid``, ``out_data``,              | 22.7 ps      | 96.8 ps      | 31.5 ps       | 31.5 ps       | r22   |
+| ``out_valid``, ``out_data``,              | 10.6 ps      | 84.7 ps      | 29.3 ps       | 29.3 ps       | r25   |
 | ``out_index``                             |              |              |               |               |       |
 +-------------------------------------------+--------------+--------------+---------------+---------------+-------+
-| ``csr_req``, ``csr_we``, ``csr_addr``,    | 1,135.5 ps   | 1,135.5 ps   | 20.2 ps       | 20.2 ps       | r22   |
+| ``csr_req``, ``csr_we``, ``csr_addr``,    | 1,787.8 ps   | 1,787.8 ps   | 15.9 ps       | 15.9 ps       | r25   |
 | ``csr_wdata``                             |              |              |               |               |       |
 +-------------------------------------------+--------------+--------------+---------------+---------------+-------+
-| ``csr_ack``, ``csr_rdata``                | 2,093.4 ps   | 2,093.4 ps   | 86.2 ps       | 86.2 ps       | r22   |
+| ``csr_ack``, ``csr_rdata``                | 2,055.5 ps   | 2,055.5 ps   | 85.8 ps       | 85.8 ps       | r25   |
 +-------------------------------------------+--------------+--------------+---------------+---------------+-------+
-| ``scan_in[0]`` to ``scan_in[15]``         | 32.5 ps      | 84.3 ps      | 25.6 ps       | 25.6 ps       | r22   |
+| ``scan_in[0]`` to ``scan_in[15]``         | 38.5 ps      | 90.4 ps      | 21.6 ps       | 21.6 ps       | r25   |
 +-------------------------------------------+--------------+--------------+---------------+---------------+-------+
-| ``scan_out[0]`` to ``scan_out[15]``       | 20.7 ps      | 72.6 ps      | 36.6 ps       | 36.6 ps       | r22   |
+| ``scan_out[0]`` to ``scan_out[15]``       | 12.7 ps      | 64.6 ps      | 55.0 ps       | 55.0 ps       | r25   |
 +-------------------------------------------+--------------+--------------+---------------+---------------+-------+
-| ``scan_in[16]``                           | 3,275.3 ps   | 3,275.3 ps   | 30.1 ps       | 30.1 ps       | r22   |
+| ``scan_in[16]``                           | 3,264.4 ps   | 3,264.4 ps   | 37.3 ps       | 37.3 ps       | r25   |
 +-------------------------------------------+--------------+--------------+---------------+---------------+-------+
-| ``scan_out[16]``                          | 3,285.8 ps   | 3,285.8 ps   | 61.1 ps       | 61.1 ps       | r22   |
+| ``scan_out[16]``                          | 3,278.4 ps   | 3,278.4 ps   | 67.4 ps       | 67.4 ps       | r25   |
 +-------------------------------------------+--------------+--------------+---------------+---------------+-------+
 
 The budgets are applied at the register nearest the mean clock arrival. Setup
@@ -353,13 +365,13 @@ nearest its scan output, and the leakage recovery left them unchanged.
 | chains       | ports                | shift clock        | flip-flops  | ``scan_out`` against       | run   |
 |              |                      |                    | each        | ``scan_in``                |       |
 +==============+======================+====================+=============+============================+=======+
-| 0 to 13      | ``scan_in[n]``,      | ``clk``            | 1,231       | inverted                   | r22   |
+| 0 to 13      | ``scan_in[n]``,      | ``clk``            | 1,231       | inverted                   | r25   |
 |              | ``scan_out[n]``      |                    |             |                            |       |
 +--------------+----------------------+--------------------+-------------+----------------------------+-------+
-| 14, 15       | ``scan_in[n]``,      | ``clk``            | 1,230       | same polarity              | r22   |
+| 14, 15       | ``scan_in[n]``,      | ``clk``            | 1,230       | same polarity              | r25   |
 |              | ``scan_out[n]``      |                    |             |                            |       |
 +--------------+----------------------+--------------------+-------------+----------------------------+-------+
-| 16           | ``scan_in[16]``,     | ``ctl_clk``        | 81          | inverted                   | r22   |
+| 16           | ``scan_in[16]``,     | ``ctl_clk``        | 81          | inverted                   | r25   |
 |              | ``scan_out[16]``     |                    |             |                            |       |
 +--------------+----------------------+--------------------+-------------+----------------------------+-------+
 
@@ -390,19 +402,19 @@ Hand-off views
 +--------------------+-------------------------------------------------------------------------------------+--------------+
 | view               | content                                                                             | run          |
 +====================+=====================================================================================+==============+
-| GDS                | the merged recovered layout                                                         | r22          |
+| GDS                | the merged recovered layout                                                         | r25          |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| LEF                | outline, pins, the M9 supply straps and the obstructions, with the M7 reserved      | r22          |
+| LEF                | outline, pins, the M9 supply straps and the obstructions, with the M7 reserved      | r25          |
 |                    | tracks open and the guard tracks blocked                                            |              |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| gate-level netlist | the recovered netlist, with the scan chains stitched                                | r22          |
+| gate-level netlist | the recovered netlist, with the scan chains stitched                                | r25          |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| Liberty            | timing models at SS and at FF, each written in a session of its own, from           | r22          |
+| Liberty            | timing models at SS and at FF, each written in a session of its own, from           | r25          |
 |                    | parasitics extracted with the M7 bands filled                                       |              |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| SPEF               | the parasitics with the M7 bands filled, one extraction for both corners            | r22          |
+| SPEF               | the parasitics with the M7 bands filled, one extraction for both corners            | r25          |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| SDC                | the block's constraints by mode (``func`` and ``shift``) for each grade:            | r22          |
+| SDC                | the block's constraints by mode (``func`` and ``shift``) for each grade:            | r25          |
 |                    | ``euporie_swa.sdc`` at 666.6 ps and ``euporie_swa_1g35.sdc`` at 740.7 ps            |              |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
 
@@ -453,11 +465,11 @@ release 1.0 (run r08), up to 14.16 ps at SS and 8.52 ps at FF
 and 10.89 ps at FF (``csr_wdata[0]`` hold time) on release 1.2 (run r14). A
 nominal view is not delivered, and ``make handoff-nominal`` repeats the
 comparison. It was not repeated on the fixed layout of release 1.3. On release
-2.0 (run r22) it was: the nominal view was up to 28.12 ps optimistic on hold
-times and 25.23 ps on setup times at SS (both at ``in_data[0]``), and 18.59 and
-16.83 ps at FF, with clock-to-output arcs within 0.04 ps. At the ``ctl_clk``
-inputs it was up to 16.28 ps optimistic at SS and 10.54 ps at FF
-(``csr_wdata[0]`` hold time).
+2.0 (run r25) it was: the nominal view was up to 28.07 ps optimistic on hold
+times (at ``in_valid``) and 25.51 ps on setup times (at ``in_data[0]``) at SS,
+and 18.88 and 17.04 ps at FF (both at ``in_data[0]``), and no clock-to-output
+arc was optimistic. At the ``ctl_clk`` inputs it was up to 15.54 ps optimistic
+at SS and 10.61 ps at FF (``csr_wdata[0]`` hold time).
 
 +------------------------------------+---------------------------------+--------------------------------------------+
 | item                               | in the views                    | what you do                                |
@@ -529,9 +541,9 @@ such gate stands on a path.
 Every arc was within the limits on release 1.0 (run r08), release 1.1 (run
 r11), release 1.2 (run r14) and release 1.3 (r17 fixed). On release 1.3, as on
 release 1.2, every arc but ``csr_req``'s hold times was within 0.58 ps
-(``out_ready`` setup time at SS). On release 2.0 (run
-r22) every arc was within the limits, the largest difference 5.82 ps
-pessimistic at SS and 2.27 ps at FF, again the hold time of ``csr_req``.
+(``out_ready`` setup time at SS). On release 2.0 (run r25) every arc was
+within the limits, the largest difference 5.98 ps pessimistic at SS and 2.33 ps
+at FF, again the hold time of ``csr_req``.
 
 The SRAM macros have typical-only Liberty, so every figure in these views that
 depends on them is an estimate.
