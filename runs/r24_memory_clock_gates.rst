@@ -112,3 +112,26 @@ limits assume for the macros plus 7.0 mW from their Liberty at the gated
 clock. The clk FF mean is 8.0 ps above release 1.3's, within the 10 ps
 allowed. The whole sign-off, the recovery and the compat run of this layout
 are run r25.
+
+Memory chains climbing higher (t8)
+----------------------------------
+
+Run r25 then counted 1,996 hold buffers, 1,055 of them at the write data of
+six memories whose gated chains no longer reach the 25 ps lead. Trial t8 let a
+memory's chain climb four levels instead of three and counted the gate as two
+stages of the lead instead of one, on a clone of commit e2c59c9 with
+``make route`` on four threads. Against the same flow on four threads without
+the change (whose ``final.def`` held the same 1,996 hold buffers as run r25):
+
++------------------------------+------------------+------------------+
+| figure, router's extraction  | flow as committed| t8               |
++==============================+==================+==================+
+| hold buffers in the layout   | 1,996            | 2,562            |
++------------------------------+------------------+------------------+
+| memory chain buffers         | 133              | 143              |
++------------------------------+------------------+------------------+
+| setup at SS / hold at FF     | +31.2 / +6.3 ps  | +26.5 / +6.2 ps  |
++------------------------------+------------------+------------------+
+
+t8 is worse on every figure and was not taken. Why the higher taps cost more
+hold buffers was not traced; the sign-off's checks were not run on t8.
