@@ -270,3 +270,13 @@ run and is written by the sign-off command's ``--record`` option.
      - 0
      - 81,461, of them 1,034 spares
      - 13,650 of cells in a core of 82,153
+   * - `r26 release 2.0, release run <r26_release_20.rst>`_
+     - df2b77c
+     - make signoff with --release, SIGNOFF PASS for all three configurations, every check and fault case passed, figures equal to r25's
+     - +37.4 routed, +2.1 recovered
+     - 0.0
+     - +4.7 routed, +4.6 recovered, at FF
+     - 0 router violations
+     - 0
+     - 81,461, of them 1,034 spares
+     - 13,650 of cells in a core of 82,153
