@@ -23,13 +23,15 @@ for tool in gatesyn eqcheck python3 make timeout; do
     command -v "$tool" >/dev/null || { echo "equivalence: missing tool $tool" >&2; exit 2; }
 done
 
-# Read the design description
+# Read the design description, the derivative's where given
+design_file=${EQUIVALENCE_DESIGN:-design.json}
 design() {
     python3 -c 'import json, sys; print(eval(sys.argv[2], {"d": json.load(open(sys.argv[1]))}))' \
-        "$project/design.json" "$1"
+        "$project/$design_file" "$1"
 }
 top=$(design 'd["top"]')
 rtl_files=$(design '" ".join(d["files"])')
+defines=$(design '" ".join(d.get("defines") or [])')
 macros=$(design '" ".join(d["macros"])')
 clocks=$(design '" ".join(c["port"] for c in d["clocks"])')
 
@@ -64,6 +66,9 @@ for macro in $macros; do
 done
 for port in $scan_outputs; do
     reference_options+=(--remove-port "$port")
+done
+for define in $defines; do
+    reference_options+=(-D "$define")
 done
 cd "$project"
 gatesyn ref "${reference_options[@]}" -o "$outdir/inputs/reference.v" $rtl_files \

@@ -31,7 +31,7 @@ PROBES_SIM = $(BENCH_SIM) --threads 1 --build-threads 1
 PROBES_JOBS = 2
 
 check-probes:
-	BENCH_SIM='$(PROBES_SIM)' PROBES_JOBS=$(PROBES_JOBS) PROBES_DIR=$(BUILD)/probes scripts/bench_probes.sh
+	BENCH_SIM='$(PROBES_SIM)' PROBES_JOBS=$(PROBES_JOBS) PROBES_DIR=$(BUILD)/probes PROBES_DESIGN=$(PRODUCT_DESIGN) scripts/bench_probes.sh
 
 check-probes-fault:
 	status=0; BENCH_SIM='$(PROBES_SIM)' PROBES_JOBS=$(PROBES_JOBS) PROBES_DIR=$(BUILD)/probes_fault \

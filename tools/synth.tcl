@@ -23,8 +23,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_tap_names
 
-# Read the design
-read_rtl -top [setting SYNTH_TOP] -ignore_assertions {*}[setting SYNTH_RTL]
+# Read the design, with the product's defines where a build gives them
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define [string trim $::env(SYNTH_DEFINES)] {
+        lappend defines -define $define
+    }
+}
+read_rtl -top [setting SYNTH_TOP] -ignore_assertions {*}$defines {*}[setting SYNTH_RTL]
 link_design [setting SYNTH_TOP]
 
 # Keep every instantiated clock gate
