@@ -1,7 +1,12 @@
 // Euporie-SWA sorted-window attention block
 
+// Lane count of the product: two, or one for the derivative's build
+`ifndef EUPORIE_SWA_PRODUCT_LANES
+`define EUPORIE_SWA_PRODUCT_LANES 2
+`endif
+
 module euporie_swa #(
-  parameter int LANES = 2
+  parameter int LANES = `EUPORIE_SWA_PRODUCT_LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,
