@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Write the SDC of each speed grade from constraints/euporie_swa.sdc.in, and the 1.35 GHz design file from design.json.
+"""Write the SDC of each speed grade from constraints/euporie_swa.sdc.in, and the 1.35 GHz and one-lane design files from design.json.
 
-The grades differ only in the core clock's period. With --check, the files are compared with the committed ones
+The grades differ only in the core clock's period. The one-lane derivative runs at 1.35 GHz and has a grade of its
+own, so that its SDC names it. With --check, the files are compared with the committed ones
 instead, and any difference fails (exit 1).
 """
 
@@ -15,7 +16,12 @@ GRADES = {
     # grade: (period in ps, name)
     "1g5": ("666.6", "1.5 GHz, release 2.0's own grade"),
     "1g35": ("740.7", "1.35 GHz, release 1.3's grade, for the compatibility sign-off"),
+    "l1": ("740.7", "1.35 GHz, the one-lane derivative"),
 }
+
+# The derivative's lane count, set by a define of the RTL's own, and the bench run that needs one lane
+PRODUCT_LANES_DEFINE = "EUPORIE_SWA_PRODUCT_LANES=1"
+ONE_LANE_RUN = "+test=one_lane +seed=11"
 PLACEHOLDERS = ("@GRADE@", "@CORE_PERIOD_PS@", "@GRADE_NAME@", "@HEADER@")
 
 
@@ -46,6 +52,19 @@ def design_1g35(text):
     return text
 
 
+def design_l1(text):
+    """Return design.json at one lane: the 1.35 GHz clock, the derivative's SDC and define, and the one-lane run."""
+    text = design_1g35(text).replace("constraints/euporie_swa_1g35.sdc", "constraints/euporie_swa_l1.sdc")
+    design = json.loads(text)
+    runs = design["bench"]["plusargs"]
+    if ONE_LANE_RUN in runs or len(runs) >= 12:
+        sys.exit("grades: FAIL, design.json has no room for the one-lane run")
+    runs.append(ONE_LANE_RUN)
+    design["defines"] = [PRODUCT_LANES_DEFINE]
+    lines = json.dumps(design, indent=2).splitlines()
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--source", default="constraints/euporie_swa.sdc.in")
@@ -57,6 +76,7 @@ def main():
     outputs = [(os.path.join(args.out_dir, "constraints", f"euporie_swa_{grade}.sdc"), render(source, grade), GRADES[grade][0] + " ps")
                for grade in GRADES]
     outputs.append((os.path.join(args.out_dir, "design_1g35.json"), design_1g35(open(args.design).read()), "0.7407 ns"))
+    outputs.append((os.path.join(args.out_dir, "design_l1.json"), design_l1(open(args.design).read()), "0.7407 ns, one lane"))
     status = 0
     for path, text, period in outputs:
         if args.check:
