@@ -1,7 +1,22 @@
 # Euporie-SWA build
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-include $(PROJECT_DIR)/flow/config.mk
+
+# Product: the two-lane block of release 2.0 (1g5), or the one-lane derivative (l1), each with its own settings,
+# build folder and sign-off configurations
+PRODUCT ?= 1g5
+ifeq ($(PRODUCT),1g5)
+FLOW_CONFIG = $(PROJECT_DIR)/flow/config.mk
+PRODUCT_BUILD = build
+PRODUCT_DESIGN = design.json
+else ifeq ($(PRODUCT),l1)
+FLOW_CONFIG = $(PROJECT_DIR)/flow/l1/config.mk
+PRODUCT_BUILD = build/l1
+PRODUCT_DESIGN = design_l1.json
+else
+$(error PRODUCT must be 1g5 or l1, not $(PRODUCT))
+endif
+include $(FLOW_CONFIG)
 include $(PROJECT_DIR)/tools/tools.mk
 
 SHELL := /bin/bash
@@ -10,9 +25,9 @@ SHELL := /bin/bash
 
 # Every flow run takes eight threads
 THREADS = 8
-BUILD ?= build/flow
+BUILD ?= $(PRODUCT_BUILD)/flow
 RTL_FILES ?= $(VERILOG_FILES)
-SIGNOFF_CONFIG = signoff/euporie_swa_1g5.toml
+SIGNOFF_CONFIG = signoff/euporie_swa_$(PRODUCT).toml
 
 # Synthesis settings
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -38,21 +53,23 @@ ROUTE_SUMMARY = $(BUILD)/route_summary.txt
 FLOW_SDC_MODE = layout
 FLOW = SDC_MODE=$(FLOW_SDC_MODE) PROJECT_SDC=$(SDC_FILE) SCAN_CHAIN_FILE=$(abspath $(SCAN_CHAINS)) ROUTE_SUMMARY=$(abspath $(ROUTE_SUMMARY)) \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(abspath $(BUILD)) \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # Inputs of each stage, apart from the stage before
-FLOW_COMMON = $(SDC_FILE) $(PROJECT_DIR)/tools/tools.mk
-PLACE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk macro_place.tcl m7_bands.tcl m7_reservation.tcl pdn.tcl pins.tcl pin_places.tsv \
-	scan_swap.tcl tapcell.tcl global_place_finish.tcl scan_stitch.tcl port_buffers.tcl spare_cells.tcl scan_chains.tcl)
+FLOW_COMMON = $(SDC_FILE) $(PROJECT_DIR)/tools/tools.mk $(FLOW_CONFIG)
+PLACE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,config.mk m7_bands.tcl m7_reservation.tcl pdn.tcl pins.tcl \
+	scan_swap.tcl tapcell.tcl global_place_finish.tcl scan_stitch.tcl port_buffers.tcl spare_cells.tcl scan_chains.tcl) \
+	$(MACRO_PLACEMENT_TCL) $(PIN_PLACES)
 CTS_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,cts.mk cts_prepare.tcl cts_finish.tcl scan_reorder.tcl scan_chains.tcl)
 GLOBAL_ROUTE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,global_route.mk global_route_prepare.tcl global_route_finish.tcl)
 DETAIL_ROUTE_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,detail_route.mk detail_route_finish.tcl route_summary.tcl) $(PROJECT_DIR)/tools/routed_repair.tcl
 FINISH_INPUTS = $(addprefix $(PROJECT_DIR)/flow/,finish.mk final_report.tcl scan_chains.tcl)
 
-.PHONY: all synth outline place cts global-route route gds report-place check-floorplan check-layout early ci signoff clean check-tools FORCE \
+PHONY_EXTRA = ci-layout check-release-20 check-release-20-fault check-floorplan-fault
+.PHONY: $(PHONY_EXTRA) all synth outline place cts global-route route gds report-place check-floorplan check-layout early ci signoff clean check-tools FORCE \
 	check-four-state check-four-state-fault check-scan-shift check-scan-shift-fault check-vt-mix check-vt-mix-fault check-clocks \
 	equivalence check-equivalence-fault picture check-m7-fill check-m7-fill-fault handoff check-handoff check-handoff-fault check-handoff-arcs-fault handoff-nominal port-margins eco signoff-eco signoff-compat port-margins-compat check-lef check-lef-fault path-groups path-groups-fault pin-places check-pin-places check-pin-places-fault constraints check-constraints check-constraints-fault \
 	check-clocks-fault check-clocks-insertion-fault check-scan-shift-clock-fault check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco \
@@ -70,12 +87,12 @@ endef
 
 # Synthesis
 $(BUILD)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(SYNTHESIS_SCRIPT) $(SDC_FILE) $(PROJECT_DIR)/tools/tools.mk,$(RTL_FILES) $(SYNTH_LIBS) $(SYNTH_LEFS) $(SYNTH_DONT_USE) $(SYNTH_TIE_HIGH) $(SYNTH_TIE_LOW))
+	$(call stamp,$(RTL_FILES) $(SYNTHESIS_SCRIPT) $(SDC_FILE) $(PROJECT_DIR)/tools/tools.mk,$(RTL_FILES) $(SYNTH_LIBS) $(SYNTH_LEFS) $(SYNTH_DONT_USE) $(SYNTH_TIE_HIGH) $(SYNTH_TIE_LOW) $(SYNTH_DEFINES))
 
 $(SYNTH_NETLIST): $(BUILD)/synth.stamp
 	@echo "synth: $(words $(RTL_FILES)) RTL files"
 	@mkdir -p $(@D)
-	SYNTH_OUT_DIR=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(DESIGN_NAME) SYNTH_RTL='$(RTL_FILES)' \
+	SYNTH_OUT_DIR=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(DESIGN_NAME) SYNTH_RTL='$(RTL_FILES)' SYNTH_DEFINES='$(SYNTH_DEFINES)' \
 	SYNTH_SDC=$(SDC_FILE) SYNTH_SDC_HELPER=/opt/signoff/sdc.tcl \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	SYNTH_TIE_HIGH='$(SYNTH_TIE_HIGH)' SYNTH_TIE_LOW='$(SYNTH_TIE_LOW)' \
@@ -248,7 +265,7 @@ include $(PROJECT_DIR)/tools/sim.mk
 
 # Four-state reset check, and the same with the acknowledge left unreset, which must fail on that
 check-four-state:
-	FOUR_STATE_DIR=$(BUILD)/four_state scripts/four_state.sh
+	FOUR_STATE_DIR=$(BUILD)/four_state FOUR_STATE_DEFINES='$(addprefix $(BENCH_SIM_DEFINE),$(SYNTH_DEFINES))' scripts/four_state.sh
 
 check-four-state-fault:
 	status=0; FOUR_STATE_DIR=$(BUILD)/four_state_fault scripts/four_state.sh tests/cases/four_state_unreset_ack.patch || status=$$?; \
@@ -280,7 +297,12 @@ check-vt-mix-fault:
 
 # Clock insertion delay, skew, port register spread and clock slew, on the parasitics that sign-off extracted
 # Release 1.3's mean insertion delays by corner (its clock report of run r17), which the SoC's clock is balanced to
+# The derivative's mean is free, since its SoC balances to it, so it has no reference.
+ifeq ($(PRODUCT),1g5)
 CLOCK_INSERTION_REFERENCE = SS clk 292.6 SS ctl_clk 178.4 TT clk 219.8 TT ctl_clk 135.2 FF clk 179.3 FF ctl_clk 111.0
+else
+CLOCK_INSERTION_REFERENCE =
+endif
 CLOCK_INSERTION_TOLERANCE = 10
 export CLOCK_INSERTION_REFERENCE CLOCK_INSERTION_TOLERANCE
 
@@ -306,7 +328,7 @@ check-clocks-fault: $(FINAL_DEF)
 
 # Equivalence of the last netlist of the flow with the RTL
 equivalence: $(FINAL_DEF)
-	EQUIVALENCE_STAGES=$(BUILD)/synth/stages tools/equivalence.sh $(FINAL_NETLIST) $(BUILD)/equivalence
+	EQUIVALENCE_DESIGN=$(PRODUCT_DESIGN) EQUIVALENCE_STAGES=$(BUILD)/synth/stages tools/equivalence.sh $(FINAL_NETLIST) $(BUILD)/equivalence
 
 check-equivalence-fault: $(FINAL_DEF)
 	EQUIVALENCE_STAGES=$(BUILD)/synth/stages tests/cases/equivalence_one_gate.sh $(FINAL_NETLIST) $(BUILD)/equivalence_fault
@@ -372,7 +394,7 @@ $(SIGNOFF_STATUS): $(FINAL_GDS) $(FINAL_DEF)
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=$$?; echo $$status > $@
 
 # Leakage recovery on the routed layout, timed with the parasitics that sign-off extracted from it
-ECO_DIR = build/eco
+ECO_DIR = $(PRODUCT_BUILD)/eco
 ECO_DEF = $(ECO_DIR)/final.def
 ECO_NETLIST = $(ECO_DIR)/final.v
 ECO_GDS = $(ECO_DIR)/final.gds
@@ -387,7 +409,7 @@ $(ECO_DEF): $(SIGNOFF_STATUS) $(FINAL_DEF) $(FINAL_GDS) $(PROJECT_DIR)/flow/leak
 eco: $(ECO_DEF)
 
 # Whole sign-off of the recovered layout, with its status kept as above
-ECO_SIGNOFF_CONFIG = signoff/euporie_swa_1g5_eco.toml
+ECO_SIGNOFF_CONFIG = signoff/euporie_swa_$(PRODUCT)_eco.toml
 ECO_SIGNOFF_NAME = $(basename $(notdir $(ECO_SIGNOFF_CONFIG)))
 ECO_SIGNOFF_STATUS = $(ECO_DIR)/signoff_$(ECO_SIGNOFF_NAME).status
 $(ECO_SIGNOFF_STATUS): $(ECO_DEF)
@@ -411,7 +433,7 @@ check-vt-mix-eco: $(ECO_DEF)
 	python3 scripts/vt_mix.py $(ECO_DEF) --max-slvt 28 --min-rvt 35
 
 equivalence-eco: $(ECO_DEF)
-	EQUIVALENCE_STAGES=$(BUILD)/synth/stages tools/equivalence.sh $(ECO_NETLIST) $(ECO_DIR)/equivalence
+	EQUIVALENCE_DESIGN=$(PRODUCT_DESIGN) EQUIVALENCE_STAGES=$(BUILD)/synth/stages tools/equivalence.sh $(ECO_NETLIST) $(ECO_DIR)/equivalence
 
 check-scan-shift-eco: $(ECO_DEF)
 	python3 scripts/scan_shift.py --netlist $(ECO_NETLIST) --chains $(SCAN_CHAINS) --work $(ECO_DIR)/scan_shift
@@ -478,7 +500,7 @@ port-margins-compat: $(ECO_DEF) $(COMPAT_SIGNOFF_STATUS)
 # Views for the top from a layout: abstract, a timing view for each corner, netlist, parasitics, constraints and
 # layout. The rules are written once for a directory ($(1)), DEF ($(2)), netlist ($(3)), GDS ($(4)) and parasitics
 # with the M7 bands filled ($(5)), here for the recovered layout.
-HANDOFF_DIR = build/handoff
+HANDOFF_DIR = $(PRODUCT_BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS = SS FF
 handoff_views = $(addprefix $(1)/$(DESIGN_NAME),.lef .v .sdc _1g35.sdc .gds $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
@@ -624,8 +646,8 @@ check-constraints:
 
 check-constraints-fault:
 	rm -rf $(BUILD)/grades_fault && mkdir -p $(BUILD)/grades_fault/constraints
-	cp constraints/euporie_swa_1g35.sdc design_1g35.json -t $(BUILD)/grades_fault/constraints
-	mv $(BUILD)/grades_fault/constraints/design_1g35.json $(BUILD)/grades_fault/
+	cp constraints/euporie_swa_1g35.sdc constraints/euporie_swa_l1.sdc design_1g35.json design_l1.json -t $(BUILD)/grades_fault/constraints
+	mv $(BUILD)/grades_fault/constraints/design_1g35.json $(BUILD)/grades_fault/constraints/design_l1.json $(BUILD)/grades_fault/
 	sed 's/set core_period 666.6/set core_period 640.0/' constraints/euporie_swa_1g5.sdc > $(BUILD)/grades_fault/constraints/euporie_swa_1g5.sdc
 	status=0; python3 scripts/grades.py --check --out-dir $(BUILD)/grades_fault > $(BUILD)/grades_fault/check.log 2>&1 || status=$$?; \
 	grep '^grades:' $(BUILD)/grades_fault/check.log; test $$status -eq 1 && grep -q 'euporie_swa_1g5.sdc differs' $(BUILD)/grades_fault/check.log
@@ -637,42 +659,97 @@ pin-places:
 
 check-pin-places:
 	python3 scripts/pin_places.py --check
+	python3 scripts/pin_places_l1.py --check
 
 check-pin-places-fault:
 	mkdir -p $(BUILD)/pin_places_fault
 	sed 's/^clk\tM5\t180.4920/clk\tM5\t182.2200/' flow/pin_places.tsv > $(BUILD)/pin_places_fault/pin_places.tsv
 	status=0; python3 scripts/pin_places.py --check --out $(BUILD)/pin_places_fault/pin_places.tsv || status=$$?; test $$status -eq 1
+	sed 's/^in_valid\tM4\t0.0420\t\([0-9.]*\)/in_valid\tM4\t0.0420\t88.7160/' flow/l1/pin_places.tsv > $(BUILD)/pin_places_fault/pin_places_l1.tsv
+	status=0; python3 scripts/pin_places_l1.py --check --out $(BUILD)/pin_places_fault/pin_places_l1.tsv || status=$$?; test $$status -eq 1
 
-# Continuous integration: the function checks of the sources, the flow through detailed
-# routing, the constraints on the placed layout, the layout rules, equivalence, and the project's checks with their faults
+# The derivative's floorplan check on a floorplan in release 2.0's larger outline, which must fail on the starting
+# utilization (exit 1)
+OUTLINE_FAULT_DIR = $(BUILD)_outline_fault
+check-floorplan-fault: $(SYNTH_NETLIST)
+	rm -rf $(OUTLINE_FAULT_DIR) && mkdir -p $(OUTLINE_FAULT_DIR)/results/asap7/$(DESIGN_NICKNAME)/base
+	cp $(SYNTH_NETLIST) $(OUTLINE_FAULT_DIR)/results/asap7/$(DESIGN_NICKNAME)/base/1_2_yosys.v
+	cp $(SDC_FILE) $(OUTLINE_FAULT_DIR)/results/asap7/$(DESIGN_NICKNAME)/base/1_2_yosys.sdc
+	$(FLOW) WORK_HOME=$(abspath $(OUTLINE_FAULT_DIR)) DIE_AREA='0 0 356.352 239.49' CORE_AREA='2.7 2.7 353.646 236.79' \
+		do-1_synth do-floorplan > $(OUTLINE_FAULT_DIR)/floorplan.log 2>&1
+	ODB_FILE=$(OUTLINE_FAULT_DIR)/results/asap7/$(DESIGN_NICKNAME)/base/2_floorplan.odb DEF_FILE=$(OUTLINE_FAULT_DIR)/floorplan.def \
+		$(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
+	status=0; CHECK_STAGE=floorplan CHECK_DEF=$(OUTLINE_FAULT_DIR)/floorplan.def LEF_FILES='$(SYNTH_LEFS)' \
+	openroad -exit -no_splash -no_init $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(OUTLINE_FAULT_DIR)/check.log 2>&1 || status=$$?; \
+	grep 'starting utilization' $(OUTLINE_FAULT_DIR)/check.log; test $$status -ne 0 && grep -q 'FAIL  starting utilization' $(OUTLINE_FAULT_DIR)/check.log
+
+# Release 2.0's routed and recovered layouts, from a clean release run of its commit at eight threads. Every later
+# build of the two-lane block must repeat them byte for byte; a change that alters them is a new two-lane release.
+RELEASE_20_SUMS = runs/release_20.sha256
+check-release-20: $(FINAL_DEF) $(ECO_DEF)
+	sha256sum --check $(RELEASE_20_SUMS)
+
+# The same against sums with one digit changed, which must fail (exit 1) on that layout
+check-release-20-fault: $(FINAL_DEF) $(ECO_DEF)
+	mkdir -p $(BUILD)/release_20_fault
+	sed '1s/^3/4/' $(RELEASE_20_SUMS) > $(BUILD)/release_20_fault/release_20.sha256
+	status=0; sha256sum --check $(BUILD)/release_20_fault/release_20.sha256 > $(BUILD)/release_20_fault/check.log 2>&1 || status=$$?; \
+	cat $(BUILD)/release_20_fault/check.log; test $$status -eq 1 && grep -q 'build/flow/final.def: FAILED' $(BUILD)/release_20_fault/check.log
+
+# Continuous integration: the function checks of the sources for both products, and for each product the flow
+# through detailed routing, the constraints on the placed layout, the layout rules, equivalence, and the project's
+# checks with their faults. The checks that do not depend on the layout run with the two-lane block only.
+ifeq ($(PRODUCT),1g5)
 CI_CHECKS = check-constraints check-constraints-fault check-pin-places check-pin-places-fault path-groups-fault check-floorplan check-layout equivalence check-four-state check-four-state-fault check-scan-shift \
 	check-scan-shift-fault check-scan-shift-clock-fault check-vt-mix check-vt-mix-fault check-m7-fill check-m7-fill-fault \
 	check-one-lane check-one-lane-fault check-hold-margins-fault check-spares check-spares-fault check-probes check-probes-fault
+else
+CI_CHECKS = check-floorplan check-floorplan-fault check-layout equivalence check-four-state check-scan-shift check-scan-shift-fault \
+	check-vt-mix check-m7-fill check-spares check-probes
+endif
 ci: check-tools
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
-	signoff run $(COMPAT_SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out $(BUILD)/signoff_function_compat
+	signoff run signoff/euporie_swa_1g5.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/flow/signoff_function
+	signoff run signoff/euporie_swa_1g5_compat.toml -j $(THREADS) --only design,bench --out build/flow/signoff_function_compat
+	signoff run signoff/euporie_swa_l1.toml -j $(THREADS) --only design,bench,coverage,mutants --out build/l1/flow/signoff_function
+	$(MAKE) PRODUCT=1g5 ci-layout
+	$(MAKE) PRODUCT=l1 ci-layout
+	@echo "ci: both products passed"
+
+ci-layout:
 	$(MAKE) route
 	$(MAKE) early
 	$(MAKE) $(CI_CHECKS)
-	@echo "ci: $(words function-checks route early $(CI_CHECKS)) passed, 0 failed"
+	@echo "ci: $(PRODUCT): $(words route early $(CI_CHECKS)) layout steps passed, 0 failed"
 
-# Sign-off: the layout to GDS, the whole sign-off of the routed layout, the leakage recovery on its extraction, the
-# whole sign-off of the recovered layout at 1.5 GHz and then against the 1.35 GHz limits, and the project's own
-# checks on both layouts. The sign-off runs are made
-# afresh, and the target fails when any part fails.
+# Sign-off of a product: the layout to GDS, the whole sign-off of the routed layout, the leakage recovery on its
+# extraction, the whole sign-off of the recovered layout (for the two-lane block at 1.5 GHz and then against the
+# 1.35 GHz limits), and the project's own checks on both layouts. The two-lane block's layouts are also held to
+# release 2.0's sums. The sign-off runs are made afresh, and the target fails when any part fails.
+ifeq ($(PRODUCT),1g5)
 SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check-scan-shift check-vt-mix check-clocks \
 	check-clocks-fault check-clocks-insertion-fault check-m7-fill check-one-lane hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault \
 	check-spares check-spares-fault check-probes check-probes-fault
 ECO_CHECKS = check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco check-spares-eco check-eco-hold-fault \
 	check-eco-agreement-fault spare-leakage check-handoff \
 	check-handoff-fault check-handoff-arcs-fault handoff-nominal handoff-trace handoff-trace-fault port-margins \
-	check-lef check-lef-fault port-margins-compat
+	check-lef check-lef-fault port-margins-compat check-release-20 check-release-20-fault
+SIGNOFF_STATUSES = $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(COMPAT_SIGNOFF_STATUS)
+SIGNOFF_LAST = $(COMPAT_SIGNOFF_STATUS)
+else
+SIGNOFF_CHECKS = check-floorplan check-floorplan-fault check-layout equivalence check-four-state check-scan-shift check-vt-mix check-clocks \
+	check-clocks-fault check-m7-fill check-one-lane hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault \
+	check-spares check-spares-fault check-probes
+ECO_CHECKS = check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco check-spares-eco check-eco-hold-fault \
+	check-eco-agreement-fault spare-leakage port-margins
+SIGNOFF_STATUSES = $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS)
+SIGNOFF_LAST = $(ECO_SIGNOFF_STATUS)
+endif
 signoff: check-tools
 	$(MAKE) gds
-	rm -f $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(COMPAT_SIGNOFF_STATUS)
+	rm -f $(SIGNOFF_STATUSES)
 	status=0; \
-	$(MAKE) -k $(COMPAT_SIGNOFF_STATUS) $(SIGNOFF_CHECKS) $(ECO_CHECKS) || status=1; \
-	for file in $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(COMPAT_SIGNOFF_STATUS); do \
+	$(MAKE) -k $(SIGNOFF_LAST) $(SIGNOFF_CHECKS) $(ECO_CHECKS) || status=1; \
+	for file in $(SIGNOFF_STATUSES); do \
 		if [[ ! -s $$file ]]; then echo "signoff: no result in $$file"; status=1; \
 		elif [[ $$(cat $$file) != 0 ]]; then echo "signoff: $$file holds exit status $$(cat $$file)"; status=1; \
 		else echo "signoff: $$file passed"; fi; \

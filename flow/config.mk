@@ -4,8 +4,9 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR := $(PROJECT_DIR)/flow
 
-# Design
+# Design, at the RTL's own lane count
 export DESIGN_NAME = euporie_swa
+export SYNTH_DEFINES =
 export DESIGN_NICKNAME = euporie_swa
 export PLATFORM = asap7
 export SDC_FILE = $(PROJECT_DIR)/constraints/euporie_swa_1g5.sdc
@@ -28,6 +29,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The die is 58 reservation bands wide, so that exactly one third of its M7 tracks is reserved.
 export DIE_AREA = 0 0 356.352 239.49
 export CORE_AREA = 2.7 2.7 353.646 236.79
+# Starting utilization that the floorplan check allows, lowest and highest, in percent
+export START_UTILIZATION = 0 66
 
 # Macro placement
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
@@ -46,8 +49,9 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PRE_PDN_TCL = $(FLOW_DIR)/m7_reservation.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
-# Pins
+# Pins, fixed at the places of the table
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PIN_PLACES = $(FLOW_DIR)/pin_places.tsv
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

@@ -11,6 +11,15 @@ export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -s
 # with each added buffer and its wire counted at the stage delay
 export MEMORY_CLOCK_LEAD = 25
 export MEMORY_CLOCK_STAGE_DELAY = 16
+# A memory's clock gate goes beside the memory, before the chain's last buffer, as one more stage
+export MEMORY_CLOCK_GATE_AT_TAP = 0
+# Chains start at most this many levels above the leaf, with at most this many on one tree net
+export MEMORY_CLOCK_MOST_LEVELS = 3
+export MEMORY_CLOCK_TAPS_PER_NET = 3
+# The lead counts from the leaf nearest the memory, not from the registers that drive it
+export MEMORY_CLOCK_LEAD_OVER_REGISTERS = 0
+# The start of each chain is predicted from the lead, not chosen by timing each start
+export MEMORY_CLOCK_MEASURED = 0
 
 # Clock buffers and clock gates upsized where a load's transition on the placement estimate is above this, in ps
 export CLOCK_UPSIZE_SLEW = 52

@@ -51,18 +51,127 @@ proc chain_stages {length} {
     upvar single_reach single_reach stage_length stage_length
     expr {$length > $single_reach ? 2 + int(($length - $single_reach) / $stage_length) : 2}
 }
+# Return the earliest clock arrival of the registers that drive a memory's inputs through buffers and inverters alone
+proc launch_arrival {memory} {
+    set earliest inf
+    foreach iterm [$memory getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 8} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|HB)} $master]} {
+                set net [[$inst findITerm A] getNet]
+                if {$net eq "NULL"} break
+                continue
+            }
+            if {[regexp {^(S?DFF|SDF)} $master]} {
+                set pin [get_pins "[string map {\\ {}} [$inst getName]]/CLK"]
+                set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
+            }
+            break
+        }
+    }
+    return $earliest
+}
+
+# Build a memory's clock chain of a number of stages from beside a tree buffer, whose input net the chain shares, to
+# the memory's clock pin, through its clock gate where it has one. Return the chain's buffers and nets.
+proc build_chain {name index start_buffer input stages pin gate} {
+    set block [ord::get_db_block]
+    set pin_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set tap_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+    set gate_at_tap $::env(MEMORY_CLOCK_GATE_AT_TAP)
+    set pin_box [$pin getBBox]
+    set core [$block getCoreArea]
+    set created {}
+    lassign [$start_buffer getLocation] leaf_x leaf_y
+    set start_x [expr {$leaf_x + [[$start_buffer getMaster] getWidth]}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set master [expr {$stage ? $pin_buffer : $tap_buffer}]
+        set fraction [expr {$stages > 1 ? double($stage) / ($stages - 1) : 0.0}]
+        set x [expr {round($start_x + $fraction * ([$pin_box xMin] - $start_x))}]
+        set y [expr {round($leaf_y + $fraction * ([$pin_box yMin] - $leaf_y))}]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+
+        # With MEMORY_CLOCK_GATE_AT_TAP, the clock gate takes the tap buffer's place at the chain's start, so that the
+        # gate adds no stage and the memory keeps the lead of an ungated chain
+        if {$gate ne "" && $gate_at_tap && $stage == 0} {
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
+            [$gate findITerm CLK] connect $input
+            set input [[$gate findITerm GCLK] getNet]
+            $input setSigType CLOCK
+            $pin disconnect
+            continue
+        }
+        if {$gate ne "" && !$gate_at_tap && $stage == $stages - 1} {
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
+            [$gate findITerm CLK] connect $input
+            set input [[$gate findITerm GCLK] getNet]
+            $input setSigType CLOCK
+            $pin disconnect
+        }
+        set buffer [odb::dbInst_create $block $master clkbuf_memory_${index}_$stage]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clknet_memory_${index}_$stage]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $net
+        set input $net
+        lappend created $buffer $net
+    }
+    $pin connect $input
+    return $created
+}
+
+# Take a chain out again, and leave the memory and its clock gate as the preparation left them
+proc remove_chain {created pin gate} {
+    $pin disconnect
+    foreach {buffer net} $created {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+    if {$gate ne ""} {
+        [$gate findITerm CLK] disconnect
+        $pin connect [[$gate findITerm GCLK] getNet]
+    }
+}
+
+# Return the total negative hold slack at a memory's inputs, which follows the hold buffers they will need
+proc memory_hold_slack {name} {
+    set total 0.0
+    foreach pin [get_pins "$name/*"] {
+        if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "clk"} continue
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && $slack < 0} {
+            set total [expr {$total + $slack}]
+        }
+    }
+    return $total
+}
+
 set memory_lead $::env(MEMORY_CLOCK_LEAD)
+set measured $::env(MEMORY_CLOCK_MEASURED)
+set measured_step 1.0
+set lead_over_registers $::env(MEMORY_CLOCK_LEAD_OVER_REGISTERS)
 set stage_delay $::env(MEMORY_CLOCK_STAGE_DELAY)
+set gate_at_tap $::env(MEMORY_CLOCK_GATE_AT_TAP)
 set index 0
 set tapped_nets {}
-set taps_per_net 3
-set most_levels 3
+set taps_per_net $::env(MEMORY_CLOCK_TAPS_PER_NET)
+set most_levels $::env(MEMORY_CLOCK_MOST_LEVELS)
 foreach entry $::memory_clocks {
     lassign $entry name net_name gate_name
     set pin [[$block findInst $name] findITerm clk]
     set pin_box [$pin getBBox]
     set gate [expr {$gate_name eq "" ? "" : [$block findInst $gate_name]}]
-    set gate_stages [expr {$gate eq "" ? 0 : 1}]
+    set gate_stages [expr {$gate eq "" || $gate_at_tap ? 0 : 1}]
     set source [$block findNet $net_name]
     set leaf_buffer ""
     set best_distance inf
@@ -99,10 +208,16 @@ foreach entry $::memory_clocks {
     # Start the chain further up the tree, beside an upper buffer, until the memory's clock is predicted to arrive the
     # lead before the leaf's registers. The memories' 50 ps hold time at every input is then met by the launching
     # registers' own clock-to-output delay rather than by hold buffers, and the write paths give up that lead of setup.
-    # A tree net takes at most three taps, and a further memory goes one level up, because each tap's input pin adds to
-    # the net's transition. The chain starts at most three levels above the leaf, because the upper nets are long
-    # trunks close to the transition limit.
-    set target [expr {[output_arrival $leaf_buffer] - $memory_lead}]
+    # A tree net takes at most MEMORY_CLOCK_TAPS_PER_NET taps (three), and a further memory goes one level up, because
+    # each tap's input pin adds to the net's transition. The chain starts at most MEMORY_CLOCK_MOST_LEVELS levels above
+    # the leaf (three for the two-lane block), because the upper nets are long trunks close to the transition limit.
+    # With MEMORY_CLOCK_LEAD_OVER_REGISTERS, the lead counts from the earliest register that drives the memory, since
+    # those registers can sit on other leaves, earlier than the one nearest the memory.
+    set reference [output_arrival $leaf_buffer]
+    if {$lead_over_registers} {
+        set reference [expr {min($reference, [launch_arrival [$block findInst $name]])}]
+    }
+    set target [expr {$reference - $memory_lead}]
     set levels 0
     while {$levels < $most_levels && ([output_arrival $start_buffer] + ($stages - 1 + $gate_stages) * $stage_delay > $target
            || [llength [lsearch -all -exact $tapped_nets $input]] >= $taps_per_net)} {
@@ -117,37 +232,51 @@ foreach entry $::memory_clocks {
         set stages [chain_stages $length]
         incr levels
     }
-    lappend tapped_nets $input
-    lassign [$start_buffer getLocation] leaf_x leaf_y
-    set start_x [expr {$leaf_x + [[$start_buffer getMaster] getWidth]}]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set master [expr {$stage ? $pin_buffer : $tap_buffer}]
-        set fraction [expr {$stages > 1 ? double($stage) / ($stages - 1) : 0.0}]
-        set x [expr {round($start_x + $fraction * ([$pin_box xMin] - $start_x))}]
-        set y [expr {round($leaf_y + $fraction * ([$pin_box yMin] - $leaf_y))}]
-        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-        if {$gate ne "" && $stage == $stages - 1} {
-            $gate setLocation $x $y
-            $gate setPlacementStatus PLACED
-            [$gate findITerm CLK] connect $input
-            set input [[$gate findITerm GCLK] getNet]
-            $input setSigType CLOCK
-            $pin disconnect
+
+    # With MEMORY_CLOCK_MEASURED, build the chain from each level up to the highest allowed, time the memory's inputs
+    # for hold at the fast corner with each, and keep the start with the least total negative slack. The timing counts the
+    # derate on the chain and on the registers' branches below the point where they part, which a predicted lead
+    # leaves out: starting higher lengthens both branches, and the derate then takes back part of the gain.
+    if {$measured} {
+        set start_buffer $leaf_buffer
+        set input [[$leaf_buffer findITerm A] getNet]
+        set best {}
+        set best_slack -inf
+        set tried {}
+        for {set level 0} {$level <= $most_levels} {incr level} {
+            if {$level} {
+                set driver [$input getFirstOutput]
+                if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+                set upper [[[$driver getInst] findITerm A] getNet]
+                if {$upper eq "NULL"} break
+                set start_buffer [$driver getInst]
+                set input $upper
+            }
+            if {[llength [lsearch -all -exact $tapped_nets $input]] >= $taps_per_net} continue
+            lassign [$start_buffer getLocation] upper_x upper_y
+            set length [expr {double(abs($upper_x - [$pin_box xMin]) + abs($upper_y - [$pin_box yMin])) / $microns}]
+            set stages [chain_stages $length]
+            set created [build_chain $name $index $start_buffer $input $stages $pin $gate]
+            estimate_parasitics -placement
+            set slack [memory_hold_slack $name]
+            lappend tried [format "%d:%.1f" $level $slack]
+            if {$slack > $best_slack + $measured_step} {
+                set best [list $start_buffer $input $stages $length]
+                set best_slack $slack
+            }
+            remove_chain $created $pin $gate
         }
-        set buffer [odb::dbInst_create $block $master clkbuf_memory_${index}_$stage]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block clknet_memory_${index}_$stage]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $input
-        [$buffer findITerm Y] connect $net
-        set input $net
+        if {![llength $best]} {
+            error "memory $name: no tree net left for its clock chain"
+        }
+        lassign $best start_buffer input stages length
+        puts [format "Clock tree: %s total negative hold slack at the fast corner by start level %s" $name [join $tried " "]]
     }
-    $pin connect $input
-    puts [format "Clock tree: %s by %d buffers%s from %s, %.1f um away, predicted %.1f ps against the leaf's %.1f ps" $name $stages \
-        [expr {$gate eq "" ? "" : " and its clock gate"}] [$start_buffer getName] $length \
-        [expr {[output_arrival $start_buffer] + ($stages - 1 + $gate_stages) * $stage_delay}] [output_arrival $leaf_buffer]]
+    lappend tapped_nets $input
+    build_chain $name $index $start_buffer $input $stages $pin $gate
+    puts [format "Clock tree: %s by %d buffers%s from %s, %.1f um away, predicted %.1f ps against the leaf's %.1f ps and the registers' %.1f ps" \
+        $name $stages [expr {$gate eq "" ? "" : " and its clock gate"}] [$start_buffer getName] $length \
+        [expr {[output_arrival $start_buffer] + ($stages - 1 + $gate_stages) * $stage_delay}] [output_arrival $leaf_buffer] $reference]
     incr index
 }
 

@@ -38,11 +38,11 @@ proc corridor_at {x} {
     return [list [expr {$low + 2.0}] [expr {$high - 2.0}]]
 }
 
-# Place every signal pin where release 1.3 has it, fixed, so that the SoC's floorplan takes this block in its place.
-# The table is written from release 1.3's abstract by scripts/pin_places.py. The regions below are kept as the
-# rule that those places follow, and the check after placement holds the sides.
+# Place every signal pin where the product's table has it, fixed, so that the SoC's floorplan takes the block. The
+# two-lane block's table is written from release 1.3's abstract by scripts/pin_places.py. The regions below are kept
+# as the rule that those places follow, and the check after placement holds the sides.
 set placed 0
-set table [open [file join [file dirname [info script]] pin_places.tsv]]
+set table [open $::env(PIN_PLACES)]
 while {[gets $table line] >= 0} {
     if {[string match "#*" $line]} continue
     lassign [split $line "\t"] name layer x y width height
@@ -62,7 +62,7 @@ foreach bterm [$block getBTerms] {
 if {$placed != $ports} {
     error "pin places: $placed pins placed from the table, but the design has $ports signal ports"
 }
-puts "Pins: $placed placed as in release 1.3"
+puts "Pins: $placed placed from [file tail $::env(PIN_PLACES)]"
 
 # Input stream on the west edge, in the corridor
 lassign [corridor_at 5.0] low high

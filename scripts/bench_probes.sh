@@ -7,13 +7,14 @@ cd "$(dirname "$0")/.."
 work=${PROBES_DIR:-build/probes}
 at_once=${PROBES_JOBS:-2}
 source_dir=.
+design_file=${PROBES_DESIGN:-design.json}
 patch_file=
 if [[ ${1:-} == --patch ]]; then
     patch_file=$2
     shift 2
 fi
-if [[ ! -f $source_dir/design.json ]]; then
-    echo "probes: FAIL, $source_dir/design.json is missing"
+if [[ ! -f $source_dir/$design_file ]]; then
+    echo "probes: FAIL, $source_dir/$design_file is missing"
     exit 1
 fi
 
@@ -30,10 +31,10 @@ if [[ -n $patch_file ]]; then
 fi
 
 # Read the design, the bench files and the runs
-python3 - "$source_dir" "$sources" "$work" "$@" <<'EOF'
+python3 - "$source_dir" "$design_file" "$sources" "$work" "$@" <<'EOF'
 import json, os, sys
-source_dir, sources, work, wanted = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
-design = json.load(open(os.path.join(source_dir, "design.json")))
+source_dir, design_file, sources, work, wanted = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:]
+design = json.load(open(os.path.join(source_dir, design_file)))
 
 def place(path):
     # the memory models stay in place; the rest comes from the (patched) copy
@@ -51,32 +52,39 @@ for plusargs in design["bench"]["plusargs"]:
 names = [name for name, _ in runs]
 missing = [name for name in wanted if name not in names]
 if missing or not runs:
-    sys.exit(f"probes: FAIL, no run {' '.join(missing)} in design.json's bench.plusargs")
+    sys.exit(f"probes: FAIL, no run {' '.join(missing)} in {design_file}'s bench.plusargs")
 with open(os.path.join(work, "runs.txt"), "w") as out:
     for name, plusargs in runs:
         if not wanted or name in wanted:
             out.write(f"{name}\t{plusargs}\n")
 with open(os.path.join(work, "top.txt"), "w") as out:
     out.write(design["bench"]["top"] + "\n")
+with open(os.path.join(work, "defines.txt"), "w") as out:
+    out.write("".join(define + "\n" for define in design.get("defines") or []))
 EOF
 mapfile -t files < "$work/files.txt"
 for file in "${files[@]}"; do
     [[ -f $file ]] || { echo "probes: FAIL, $file is missing"; exit 1; }
 done
 top=$(< "$work/top.txt")
+mapfile -t design_defines < "$work/defines.txt"
+defines=()
+for define in "${design_defines[@]}"; do
+    defines+=("${BENCH_SIM_DEFINE}$define")
+done
 
 seconds_since() {
     awk -v from="$1" -v to="$EPOCHREALTIME" 'BEGIN { printf "%.1f", to - from }'
 }
 
-# Run one test and leave its verdict beside its log. The bench's default clock period is design.json's, so no
+# Run one test and leave its verdict beside its log. The bench's default clock period is the design file's, so no
 # +period_ns is given and each run matches the sign-off's apart from the define.
 run_test() {
     local name=$1 plusargs=$2
     local folder=$work/$name
     local status=0 start=$EPOCHREALTIME verdict last probes errors
     mkdir -p "$folder"
-    timeout 600 $BENCH_SIM ${BENCH_SIM_DEFINE}EUPORIE_SWA_RTL_PROBES $BENCH_SIM_TOP "$top" \
+    timeout 600 $BENCH_SIM ${BENCH_SIM_DEFINE}EUPORIE_SWA_RTL_PROBES "${defines[@]}" $BENCH_SIM_TOP "$top" \
         "${BENCH_SIM_INCLUDE}$sources/model" "${BENCH_SIM_INCLUDE}$sources/tb" \
         rtl/macros/*.v "$sources/tb/cells_sim.sv" "${files[@]}" $plusargs > "$folder/run.log" 2>&1 || status=$?
     last=$(grep -E '^BENCH (PASS|FAIL)' "$folder/run.log" | tail -1 || true)

@@ -56,10 +56,16 @@ report [expr {[llength $memories] == 18}] "18 memories placed ([llength $memorie
 puts "Outline"
 set aspect [expr {double([$core dx]) / [$core dy]}]
 report [expr {abs($aspect - 1.5) <= 0.015}] "core is a 1.5:1 rectangle ([um [$core dx]] x [um [$core dy]] um, [format %.3f $aspect]:1)"
-# The outline is release 1.3's and fixed, so the 1.5 GHz grade's added stages raise the starting utilization. It must
-# stay at or below 66%, which leaves the clock tree, the hold buffers and repair room to reach the placed ceiling.
-if {$stage eq "floorplan"} {
-    report [expr {$utilization <= 66.0}] "starting utilization at most 66% in the fixed outline ([format %.1f $utilization]%)"
+# The two-lane outline is release 1.3's and fixed, so the 1.5 GHz grade's added stages raise the starting
+# utilization. It must stay at or below 66%, which leaves the clock tree, the hold buffers and repair room to reach
+# the placed ceiling. The derivative's outline is computed at 62% from its own synthesis, so its starting
+# utilization is held near that from below as well, since a larger outline would pass a ceiling alone.
+lassign [setting START_UTILIZATION] low high
+if {$stage eq "floorplan" && $low > 0} {
+    report [expr {$utilization >= $low && $utilization <= $high}] \
+        "starting utilization from $low% to $high% in the outline ([format %.1f $utilization]%)"
+} elseif {$stage eq "floorplan"} {
+    report [expr {$utilization <= $high}] "starting utilization at most $high% in the fixed outline ([format %.1f $utilization]%)"
 } else {
     report [expr {$utilization <= 72.0}] "placed utilization at most 72% ([format %.1f $utilization]%)"
 }

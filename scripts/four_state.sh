@@ -30,5 +30,5 @@ fi
 
 # Run from an unknown start, and fail on any unknown control output
 echo "four_state: simulating $(wc -l < "$work/files.f") files"
-$FOUR_STATE_SIM -f "$work/files.f" --top reset_x_tb --seed 1 2>&1 | tee "$work/sim.log"
+$FOUR_STATE_SIM ${FOUR_STATE_DEFINES:-} -f "$work/files.f" --top reset_x_tb --seed 1 2>&1 | tee "$work/sim.log"
 grep -q '^RESET X PASS$' "$work/sim.log"
