@@ -25,6 +25,12 @@ SHELL := /bin/bash
 
 # Every flow run takes eight threads
 THREADS = 8
+
+# The recovery and the checks time the product's own constraints
+export ECO_SDC = $(SDC_FILE)
+export GRADE_SDC = $(SDC_FILE)
+export HOLD_SDC = $(SDC_FILE)
+export M7_FILL_SDC = $(SDC_FILE)
 BUILD ?= $(PRODUCT_BUILD)/flow
 RTL_FILES ?= $(VERILOG_FILES)
 SIGNOFF_CONFIG = signoff/euporie_swa_$(PRODUCT).toml

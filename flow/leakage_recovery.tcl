@@ -380,7 +380,12 @@ proc read_design {corners def_file {parasitics 1} {mode func}} {
 proc read_constraints {mode} {
     set ::env(SDC_MODE) $mode
     set ::clock_tree_built 1
-    source [need_file [file normalize [file join [file dirname $::script] .. constraints euporie_swa_1g5.sdc]]]
+    # The product's constraints from ECO_SDC, else the 1.5 GHz grade's
+    if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
+        source [need_file [file normalize $::env(ECO_SDC)]]
+    } else {
+        source [need_file [file normalize [file join [file dirname $::script] .. constraints euporie_swa_1g5.sdc]]]
+    }
     set_propagated_clock [all_clocks]
 }
 

@@ -73,7 +73,7 @@ proc run {} {
     set routed_def [need_file [file normalize [setting M7_FILL_ROUTED_DEF]]]
     set final_def [need_file [file normalize [setting M7_FILL_DEF]]]
     set work [file normalize [setting M7_FILL_WORK]]
-    set sdc_file [need_file $project/constraints/euporie_swa_1g5.sdc]
+    set sdc_file [need_file [file normalize [setting M7_FILL_SDC $project/constraints/euporie_swa_1g5.sdc]]]
     set rules [need_file $platform/rcx_patterns.rules]
     set period [setting M7_BAND_PERIOD]
     set reserved [setting M7_BAND_RESERVED]
