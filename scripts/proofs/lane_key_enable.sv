@@ -15,7 +15,10 @@ module lane_key_enable (
   input  logic [19:0]  q_tag
 );
 
-  localparam int PV_STAGE = 13;
+  localparam int WEIGHT_STAGE = 10;
+  localparam int SPLIT_STAGE = 12;
+  localparam int CARRY_STAGE = 13;
+  localparam int PV_STAGE = 14;
 
   logic         gold_res_valid;
   logic [383:0] gold_res_acc;
@@ -76,8 +79,9 @@ module lane_key_enable (
 `endif
   end
 
-  // Lemmas: every stage agrees for an active key, the first key of an open head
-  // is on its way or has cleared the accumulators
+  // Lemmas: every stage agrees for an active key, the first key clears the
+  // accumulators, and the first key of an open head is on its way or has
+  // cleared them
 `ifndef PORTS_ONLY
   logic [PV_STAGE:1] active;
   logic [PV_STAGE:1] firsts;
@@ -88,38 +92,79 @@ module lane_key_enable (
   always_comb begin
     key_equal: assert (!active[1] || u_gold.key == u_gate.key);
     for (int c = 0; c < 16; c++) begin
-      assert (!active[2] || u_gold.product[c] == u_gate.product[c]);
-      assert (!active[12] || (u_gold.weighted_low[c] == u_gate.weighted_low[c]
-                              && u_gold.weighted_high[c] == u_gate.weighted_high[c]));
-      assert (!active[13] || (u_gold.weighted[c] == u_gate.weighted[c]
-                              && u_gold.low_select[c] == u_gate.low_select[c]
-                              && u_gold.high_select[c] == u_gate.high_select[c]));
+      assert (!active[2] || (u_gold.half_low[c] == u_gate.half_low[c]
+                             && u_gold.half_high[c] == u_gate.half_high[c]));
     end
     for (int g = 0; g < 4; g++) begin
-      assert (!active[3] || u_gold.quad_sum[g] == u_gate.quad_sum[g]);
-      assert (!active[5] || u_gold.scale_nibble_product[g] == u_gate.scale_nibble_product[g]);
+      assert (!active[3] || (u_gold.quad_low[g] == u_gate.quad_low[g]
+                             && u_gold.quad_high[g] == u_gate.quad_high[g]));
     end
-    dot_equal: assert (!active[4] || u_gold.dot == u_gate.dot);
-    byte_equal: assert (!active[6] || (u_gold.scale_low_product == u_gate.scale_low_product
+    part_equal: assert (!active[4] || (u_gold.part_low == u_gate.part_low && u_gold.part_high == u_gate.part_high
+                                       && u_gold.part_rest == u_gate.part_rest));
+    for (int n = 0; n < 4; n++) begin
+      assert (!active[5] || u_gold.dot[n] == u_gate.dot[n]);
+      assert (!active[6] || u_gold.scale_nibble_product[n] == u_gate.scale_nibble_product[n]);
+    end
+    byte_equal: assert (!active[7] || (u_gold.scale_low_product == u_gate.scale_low_product
                                        && u_gold.scale_high_product == u_gate.scale_high_product));
-    score_equal: assert (!active[7] || u_gold.score == u_gate.score);
-    compare_equal: assert (!active[8] || (u_gold.offset == u_gate.offset
+    score_equal: assert (!active[8] || u_gold.score == u_gate.score);
+    compare_equal: assert (!active[9] || (u_gold.offset == u_gate.offset
                                           && u_gold.offset_above == u_gate.offset_above
                                           && u_gold.table_value == u_gate.table_value));
-    for (int s = 9; s <= PV_STAGE; s++) begin
+    for (int s = WEIGHT_STAGE; s <= PV_STAGE; s++) begin
       assert (!active[s] || u_gold.weight[s] == u_gate.weight[s]);
     end
-    for (int s = 9; s < PV_STAGE; s++) begin
+    for (int s = WEIGHT_STAGE; s <= SPLIT_STAGE; s++) begin
       assert (!active[s] || u_gold.rise[s] == u_gate.rise[s]);
     end
     for (int g = 0; g < 8; g++) begin
-      assert (!active[11] || u_gold.weight_copy[g] == u_gate.weight_copy[g]);
+      for (int j = 0; j < 4; j++) begin
+        assert (!active[11] || u_gold.digit_select[g][j] == u_gate.digit_select[g][j]);
+      end
     end
-    sum_select_equal: assert (!active[13] || (u_gold.sum_low_select == u_gate.sum_low_select
-                                              && u_gold.sum_high_select == u_gate.sum_high_select));
+    for (int c = 0; c < 16; c++) begin
+      assert (!active[12] || (u_gold.weighted_low[c] == u_gate.weighted_low[c]
+                              && u_gold.weighted_high[c] == u_gate.weighted_high[c]));
+      assert (!active[13] || (u_gold.weighted_upper[c] == u_gate.weighted_upper[c]
+                              && u_gold.weighted_lower[c] == u_gate.weighted_lower[c]));
+      assert (!active[14] || u_gold.weighted[c] == u_gate.weighted[c]);
+    end
+    shift_equal: assert (!active[13] || (u_gold.shift_coarse == u_gate.shift_coarse
+                                         && u_gold.shift_fine == u_gate.shift_fine));
+    for (int c = 0; c < 16; c++) begin
+      for (int s = 0; s < 3; s++) begin
+        assert (!active[14] || u_gold.coarse_select[c][s] == u_gate.coarse_select[c][s]);
+      end
+      for (int h = 0; h < 2; h++) begin
+        assert (!active[14] || u_gold.fine_select[c][h] == u_gate.fine_select[c][h]);
+      end
+    end
+    for (int s = 0; s < 2; s++) begin
+      assert (!active[14] || (u_gold.sum_coarse_select[s] == u_gate.sum_coarse_select[s]
+                              && u_gold.sum_fine_select[s] == u_gate.sum_fine_select[s]));
+    end
 
-    cleared_equal: assert (!cleared || (u_gold.acc == u_gate.acc && u_gold.sum == u_gate.sum));
-    first_on_way: assert (!head_open || cleared || |firsts);
+    for (int s = 1; s <= PV_STAGE; s++) begin
+      assert (!(u_gold.stage_valid[s] && u_gold.stage_first[s]) || !u_gold.stage_mask[s]);
+    end
+    for (int s = WEIGHT_STAGE; s <= SPLIT_STAGE; s++) begin
+      assert (!u_gold.stage_first[s] || u_gold.rise[s] == 5'd31);
+    end
+    first_no_shift: assert (!u_gold.stage_first[CARRY_STAGE] || u_gold.shift_coarse == 3'd0);
+    for (int c = 0; c < 16; c++) begin
+      for (int s = 0; s < 3; s++) begin
+        assert (!u_gold.stage_first[PV_STAGE] || u_gold.coarse_select[c][s] == 3'd0);
+      end
+    end
+    for (int s = 0; s < 2; s++) begin
+      assert (!u_gold.stage_first[PV_STAGE] || u_gold.sum_coarse_select[s] == 2'd0);
+    end
+
+    for (int c = 0; c < 16; c++) begin
+      assert (!cleared || u_gold.acc[c] == u_gate.acc[c]);
+    end
+    sum_cleared: assert (!cleared || u_gold.sum == u_gate.sum);
+    first_on_way: assert (!head_open || cleared || firsts != '0);
     for (int s = 1; s <= PV_STAGE; s++) begin
       assert (!(u_gold.stage_valid[s] && u_gold.stage_last[s]) || cleared || (firsts >> (s - 1)) != '0);
     end

@@ -1,13 +1,19 @@
 // Normalizer against a small-sum mutant
 
-module normalizer_small_sum (
-  input  logic                clk,
-  input  logic                rst,
-  input  logic                res_valid,
-  input  logic [1:0][383:0]   res_acc,
-  input  logic [1:0][15:0]    res_sum,
-  input  logic [1:0][19:0]    res_tag,
-  input  logic                wr_ready
+`ifndef EUPORIE_SWA_PRODUCT_LANES
+`define EUPORIE_SWA_PRODUCT_LANES 2
+`endif
+
+module normalizer_small_sum #(
+  parameter int LANES = `EUPORIE_SWA_PRODUCT_LANES
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    res_valid,
+  input  logic [LANES-1:0][383:0] res_acc,
+  input  logic [LANES-1:0][15:0]  res_sum,
+  input  logic [LANES-1:0][19:0]  res_tag,
+  input  logic                    wr_ready
 );
 
   logic         gold_hold_empty;
@@ -19,7 +25,7 @@ module normalizer_small_sum (
   logic [127:0] gate_wr_data;
   logic [19:0]  gate_wr_tag;
 
-  swa_normalizer u_gold (
+  swa_normalizer #(.LANES (LANES)) u_gold (
     .clk (clk), .rst (rst), .scan_en (1'b0),
     .res_valid (res_valid), .res_acc (res_acc), .res_sum (res_sum), .res_tag (res_tag),
     .wr_ready (wr_ready),
@@ -27,7 +33,7 @@ module normalizer_small_sum (
     .wr_tag (gold_wr_tag)
   );
 
-  swa_normalizer_mutant u_gate (
+  swa_normalizer_mutant #(.LANES (LANES)) u_gate (
     .clk (clk), .rst (rst), .scan_en (1'b0),
     .res_valid (res_valid), .res_acc (res_acc), .res_sum (res_sum), .res_tag (res_tag),
     .wr_ready (wr_ready),
@@ -37,7 +43,7 @@ module normalizer_small_sum (
 
   // Take the row sum of at least 128 that every query head ends with
   always_comb begin
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       assume (!res_valid || res_sum[l] >= 16'd128);
     end
   end
@@ -58,7 +64,7 @@ module normalizer_small_sum (
   always_comb begin
     divide_in_work: assert ((u_gold.phase == 2'd0) || u_gold.computing);
     written_first: assert (!u_gold.computing || u_gold.pending == '0);
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       assert (!(u_gold.hold_full || u_gold.computing) || u_gold.hold_sum[l] >= 16'd128);
     end
     for (int i = 0; i < 4; i++) begin
@@ -71,7 +77,12 @@ module normalizer_small_sum (
       assert (!u_gold.product_valid || u_gold.product[i] == u_gate.product[i]);
     end
     slice_0_equal: assert (!u_gold.pending[0] || u_gold.g_slice[0].slice_data == u_gate.g_slice[0].slice_data);
-    slice_1_equal: assert (!u_gold.pending[1] || u_gold.g_slice[1].slice_data == u_gate.g_slice[1].slice_data);
+  end
+
+  if (LANES > 1) begin : g_lane_1
+    always_comb begin
+      slice_1_equal: assert (!u_gold.pending[1] || u_gold.g_slice[1].slice_data == u_gate.g_slice[1].slice_data);
+    end
   end
 `endif
 

@@ -1,7 +1,12 @@
 // Sequencer and Q buffer 1 against a read-strobe mutant
 
+`ifndef EUPORIE_SWA_PRODUCT_LANES
+`define EUPORIE_SWA_PRODUCT_LANES 2
+`endif
+
 module region_q1_unit #(
-  parameter bit MUTANT = 1'b0
+  parameter bit MUTANT = 1'b0,
+  parameter int LANES = 2
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -15,7 +20,7 @@ module region_q1_unit #(
   input  logic              load_we,
   input  logic [7:0]        load_waddr,
   input  logic [255:0]      load_wdata,
-  output logic [218:0]      ports
+  output logic [216+LANES:0] ports
 );
 
   logic [3:0][255:0] q_rdata;
@@ -29,7 +34,7 @@ module region_q1_unit #(
   assign q_rdata = {q_rdata_other[3], q_rdata_other[2], q1_rdata, q_rdata_other[0]};
 
   if (MUTANT) begin : g_unit
-    swa_sequencer_mutant u_sequencer (
+    swa_sequencer_mutant #(.LANES (LANES)) u_sequencer (
       .clk (clk), .rst (rst), .scan_en (1'b0),
       .sort_done (sort_done), .sort_cfg (sort_cfg),
       .seq_a_re (ports[0]), .seq_a_addr (ports[8:1]), .seq_a_rdata (seq_a_rdata),
@@ -39,17 +44,17 @@ module region_q1_unit #(
       .fill_done (fill_done), .member_slot (member_slot), .member_index (ports[41:34]),
       .key_valid (ports[42]), .key_first (ports[43]), .key_last (ports[44]), .key_mask (ports[45]),
       .key_scale (ports[61:46]), .key_tile (ports[62]), .key_slot (ports[68:63]),
-      .q_load (ports[70:69]), .q_data (ports[198:71]), .q_tag (ports[218:199]),
+      .q_load (ports[69 +: LANES]), .q_data (ports[69 + LANES +: 128]), .q_tag (ports[197 + LANES +: 20]),
       .hold_empty (hold_empty)
     );
 
     swa_sram_256x256_mutant #(
       .READ_ALWAYS (1'b1)
     ) u_q1 (
-      .clk (clk), .ce (q1_ce), .we (load_we), .addr (q1_addr), .wdata (load_wdata), .rdata (q1_rdata)
+      .clk (clk), .scan_en (1'b0), .ce (q1_ce), .we (load_we), .addr (q1_addr), .wdata (load_wdata), .rdata (q1_rdata)
     );
   end else begin : g_unit
-    swa_sequencer u_sequencer (
+    swa_sequencer #(.LANES (LANES)) u_sequencer (
       .clk (clk), .rst (rst), .scan_en (1'b0),
       .sort_done (sort_done), .sort_cfg (sort_cfg),
       .seq_a_re (ports[0]), .seq_a_addr (ports[8:1]), .seq_a_rdata (seq_a_rdata),
@@ -59,12 +64,12 @@ module region_q1_unit #(
       .fill_done (fill_done), .member_slot (member_slot), .member_index (ports[41:34]),
       .key_valid (ports[42]), .key_first (ports[43]), .key_last (ports[44]), .key_mask (ports[45]),
       .key_scale (ports[61:46]), .key_tile (ports[62]), .key_slot (ports[68:63]),
-      .q_load (ports[70:69]), .q_data (ports[198:71]), .q_tag (ports[218:199]),
+      .q_load (ports[69 +: LANES]), .q_data (ports[69 + LANES +: 128]), .q_tag (ports[197 + LANES +: 20]),
       .hold_empty (hold_empty)
     );
 
     swa_sram_256x256 u_q1 (
-      .clk (clk), .ce (q1_ce), .we (load_we), .addr (q1_addr), .wdata (load_wdata), .rdata (q1_rdata)
+      .clk (clk), .scan_en (1'b0), .ce (q1_ce), .we (load_we), .addr (q1_addr), .wdata (load_wdata), .rdata (q1_rdata)
     );
   end
 
@@ -85,11 +90,13 @@ module region_q1_read (
   input  logic [255:0]      load_wdata
 );
 
-  logic [218:0] gold;
-  logic [218:0] gate;
+  localparam int LANES = `EUPORIE_SWA_PRODUCT_LANES;
 
-  region_q1_unit #(.MUTANT (1'b0)) u_gold (.ports (gold), .*);
-  region_q1_unit #(.MUTANT (1'b1)) u_gate (.ports (gate), .*);
+  logic [216+LANES:0] gold;
+  logic [216+LANES:0] gate;
+
+  region_q1_unit #(.MUTANT (1'b0), .LANES (LANES)) u_gold (.ports (gold), .*);
+  region_q1_unit #(.MUTANT (1'b1), .LANES (LANES)) u_gate (.ports (gate), .*);
 
   // Take no loader write to a Q buffer in a cycle that reads it
   always_comb begin

@@ -1,5 +1,9 @@
 // Sequencer against a fill_more mutant
 
+`ifndef EUPORIE_SWA_PRODUCT_LANES
+`define EUPORIE_SWA_PRODUCT_LANES 2
+`endif
+
 module sequencer_fill_more (
   input  logic               clk,
   input  logic               rst,
@@ -12,12 +16,13 @@ module sequencer_fill_more (
   input  logic               hold_empty
 );
 
-  localparam int Width = 1 + 8 + 1 + 4 + 8 + 1 + 1 + 3 + 7 + 8 + 4 + 16 + 1 + 6 + 2 + 128 + 20;
+  localparam int LANES = `EUPORIE_SWA_PRODUCT_LANES;
+  localparam int Width = 1 + 8 + 1 + 4 + 8 + 1 + 1 + 3 + 7 + 8 + 4 + 16 + 1 + 6 + LANES + 128 + 20;
 
   logic [Width-1:0] gold;
   logic [Width-1:0] gate;
 
-  swa_sequencer u_gold (
+  swa_sequencer #(.LANES (LANES)) u_gold (
     .clk (clk), .rst (rst), .scan_en (1'b0),
     .sort_done (sort_done), .sort_cfg (sort_cfg),
     .seq_a_re (gold[0]), .seq_a_addr (gold[8:1]), .seq_a_rdata (seq_a_rdata),
@@ -27,11 +32,11 @@ module sequencer_fill_more (
     .fill_done (fill_done), .member_slot (member_slot), .member_index (gold[41:34]),
     .key_valid (gold[42]), .key_first (gold[43]), .key_last (gold[44]), .key_mask (gold[45]),
     .key_scale (gold[61:46]), .key_tile (gold[62]), .key_slot (gold[68:63]),
-    .q_load (gold[70:69]), .q_data (gold[198:71]), .q_tag (gold[218:199]),
+    .q_load (gold[69 +: LANES]), .q_data (gold[69 + LANES +: 128]), .q_tag (gold[197 + LANES +: 20]),
     .hold_empty (hold_empty)
   );
 
-  swa_sequencer_mutant u_gate (
+  swa_sequencer_mutant #(.LANES (LANES)) u_gate (
     .clk (clk), .rst (rst), .scan_en (1'b0),
     .sort_done (sort_done), .sort_cfg (sort_cfg),
     .seq_a_re (gate[0]), .seq_a_addr (gate[8:1]), .seq_a_rdata (seq_a_rdata),
@@ -41,7 +46,7 @@ module sequencer_fill_more (
     .fill_done (fill_done), .member_slot (member_slot), .member_index (gate[41:34]),
     .key_valid (gate[42]), .key_first (gate[43]), .key_last (gate[44]), .key_mask (gate[45]),
     .key_scale (gate[61:46]), .key_tile (gate[62]), .key_slot (gate[68:63]),
-    .q_load (gate[70:69]), .q_data (gate[198:71]), .q_tag (gate[218:199]),
+    .q_load (gate[69 +: LANES]), .q_data (gate[69 + LANES +: 128]), .q_tag (gate[197 + LANES +: 20]),
     .hold_empty (hold_empty)
   );
 
