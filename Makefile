@@ -185,7 +185,11 @@ $(LAYOUT_IMAGE): $(FINAL_DEF)
 route: $(FINAL_DEF) $(ROUTED_DEF) $(FINAL_TIMING) $(LAYOUT_IMAGE)
 
 # Small copy of the layout picture for the README, made from the routed layout
+ifeq ($(PRODUCT),1g5)
 README_IMAGE = doc/images/layout.png
+else
+README_IMAGE = doc/images/layout_$(PRODUCT).png
+endif
 picture: $(LAYOUT_IMAGE)
 	convert $< -resize 640x $(README_IMAGE)
 
