@@ -297,3 +297,58 @@ listed here by those numbers.
 |         |                               |          | records the lock check   |                              |
 |         |                               |          | of its time.             |                              |
 +---------+-------------------------------+----------+--------------------------+------------------------------+
+
+
+Review of the one-lane derivative
+---------------------------------
+
+The plan of the one-lane derivative (the requirements' design at ``LANES`` =
+1, at 1.35 GHz, in an outline of its own beside release 2.0's two-lane block)
+was reviewed in the same way. Its findings are numbered 24 to 28 in that
+review, and they are listed here by those numbers.
+
++---------+-------------------------------+----------+--------------------------+------------------------------+
+| finding | failing case                  | severity | fix                      | covered by                   |
++=========+===============================+==========+==========================+==============================+
+| 24      | A shared RTL change cannot    | high     | The top's default comes  | the two-lane synthesis byte  |
+|         | both apply to the two-lane    |          | from a define of the     | for byte as release 2.0's,   |
+|         | block and keep its layouts    |          | RTL's own, set only by   | the sums check in make       |
+|         | byte for byte, the top's      |          | the derivative's design  | signoff (run r30), and the   |
+|         | default was a literal 2, and  |          | file and synthesis (the  | derivative's gate-level runs |
+|         | the bench's own lane define   |          | specification, section   | in its sign-off (run r29)    |
+|         | would turn on a parameter     |          | Lane count).             |                              |
+|         | override.                     |          |                          |                              |
++---------+-------------------------------+----------+--------------------------+------------------------------+
+| 25      | The byte-for-byte check had   | medium   | Release 2.0's routed and | make check-release-20 and    |
+|         | no reference: run r25 states  |          | recovered DEF sums are   | its fault case, in every     |
+|         | no sums, and layouts repeat   |          | committed with a check   | make signoff of the two-lane |
+|         | only at the fixed thread      |          | that make signoff runs.  | block (run r30)              |
+|         | count.                        |          |                          |                              |
++---------+-------------------------------+----------+--------------------------+------------------------------+
+| 26      | CI took the derivative only   | medium   | make ci routes both      | make ci                      |
+|         | through placement, so a       |          | products through         |                              |
+|         | shared-script change that     |          | detailed routing with    |                              |
+|         | breaks its routing would go   |          | the same route checks    |                              |
+|         | unseen.                       |          | and equivalence proof.   |                              |
++---------+-------------------------------+----------+--------------------------+------------------------------+
+| 27      | The interim outline goal      | medium   | The outline is fixed at  | the floorplan check's fault  |
+|         | excluded only release 2.0's   |          | the first synthesis and  | case on release 2.0's        |
+|         | own die, fixing it after the  |          | held from 60.9% to 63.1% | outline (60.4%), and the     |
+|         | first pass broke the rule of  |          | starting utilization,    | size and goal checks of run  |
+|         | an outline fixed at RTL       |          | and the limits set the   | r29                          |
+|         | freeze, and the size check    |          | size ratio to 1.0.       |                              |
+|         | allowed three times the       |          |                          |                              |
+|         | estimate.                     |          |                          |                              |
++---------+-------------------------------+----------+--------------------------+------------------------------+
+| 28      | The placement gate cannot be  | medium   | Placed timing is judged  | the placed timing of run r28 |
+|         | met with scan flops in,       |          | on the logic and port    | (+5.9 ps) and the routed     |
+|         | because each chain ends       |          | paths, and the scan      | timing of run r29            |
+|         | beside its pin only after it  |          | output paths after the   |                              |
+|         | is ordered again behind the   |          | chains are ordered       |                              |
+|         | tree.                         |          | again.                   |                              |
++---------+-------------------------------+----------+--------------------------+------------------------------+
+
+One lesser point went into the plan without a finding of its own: sign-off
+judges the top ``euporie_swa``, so the hand-off's rename to ``euporie_swa_l1``
+is a scripted step after sign-off, with a check that the renamed views differ
+in the name alone. That step belongs to the derivative's closure and hand-off.

@@ -14,7 +14,10 @@ instances of it, one per sweep pipeline.
 
 This document gives the design, and the Euporie-SWA interface gives what you
 see at its ports and registers. The top module is ``euporie_swa``, with the
-parameter ``LANES`` (2 by default, 1 or 2 legal).
+parameter ``LANES`` (1 or 2 legal), whose default is the define
+``EUPORIE_SWA_PRODUCT_LANES`` (2 unless the build sets it). A one-lane
+derivative for the accelerator's cost-down part is built from the same RTL
+(section One-lane derivative).
 
 Units and data flow
 -------------------
@@ -286,7 +289,8 @@ release 1.3's RTL, whose output register sent a beat in every cycle. With
 regions back to back, the next region's load starts when the last group has
 issued its last region-buffer and list-A read, a little before its last query
 head ends, so a new region starts about every 72,850 cycles. At one lane a
-region takes about 139,000 cycles, for which no limit is set.
+region takes about 139,000 cycles, against the one-lane derivative's limit of
+141,536 (section One-lane derivative).
 
 Attention arithmetic
 --------------------
@@ -1189,3 +1193,199 @@ release 1.3's worst clock tree pin came from a buffer sized on its position
 before legalization. Each scan chain is ordered after the tree to end on its
 register nearest the scan output, so the path to the pin stays inside the test
 budget of 30% of the period (200 ps).
+
+One-lane derivative
+-------------------
+
+The one-lane derivative is the same RTL at ``LANES`` = 1 for the
+accelerator's cost-down part, which runs its two sweep pipelines at half the
+attention throughput. It is signed off at the requirements' own targets:
+``clk`` at 740.7 ps (1.35 GHz) with the same uncertainty, OCV, port budgets,
+modes, scan, Vt rules and IR drop limit as the two-lane block. It has its own
+outline, pin places and M7 bands for a new SoC floorplan, so it is not a
+drop-in for release 2.0, and release 2.0's block stays unchanged beside it.
+You build it with ``make PRODUCT=l1`` (for example ``make signoff
+PRODUCT=l1``), and its results go to ``build/l1``.
+
++--------------------------+------------------------------------------------------------+
+| item                     | derivative                                                 |
++==========================+============================================================+
+| locked limits            | ``euporie_swa_l1``                                         |
++--------------------------+------------------------------------------------------------+
+| configurations           | ``euporie_swa_l1`` (routed), ``euporie_swa_l1_eco``        |
+|                          | (recovered, the product)                                   |
++--------------------------+------------------------------------------------------------+
+| design file and SDC      | ``design_l1.json`` and ``constraints/euporie_swa_l1.sdc``, |
+|                          | written from their one source by ``make constraints``      |
++--------------------------+------------------------------------------------------------+
+| flow settings            | ``flow/l1/config.mk``, on top of ``flow/config.mk``        |
++--------------------------+------------------------------------------------------------+
+| throughput               | a group in 32,768 cycles, a 256-voxel region in at most    |
+|                          | 141,536 cycles                                             |
++--------------------------+------------------------------------------------------------+
+
+Lane count
+~~~~~~~~~~
+
+The top's ``LANES`` defaults to the define ``EUPORIE_SWA_PRODUCT_LANES``,
+which ``rtl/euporie_swa.sv`` sets to 2 unless the build has set it.
+``design_l1.json`` and the derivative's synthesis set it to 1, so the netlist
+and its gate-level runs have one lane without a parameter override, which the
+sign-off forbids in a bench. The bench's own define ``EUPORIE_SWA_LANES`` is a
+different one and is used only by ``make check-one-lane``. At two lanes the
+RTL elaborates exactly as before: the two-lane synthesis is byte for byte
+release 2.0's, and ``make signoff`` checks the two-lane routed and recovered
+DEF against release 2.0's SHA-256 sums (``runs/release_20.sha256``). The
+derivative's bench runs are the eleven of ``design.json`` and the one-lane run
+(``+test=one_lane +seed=11``), twelve in all.
+
+Cells and outline
+~~~~~~~~~~~~~~~~~
+
+The derivative's first synthesis gave 53,939 standard cells with 8,347.9 um2
+of area, 15,596 of them flip-flops (release 2.0: 70,635 cells, 19,772
+flip-flops). The scan flops that replace the flip-flops add 0.073 um2 each,
+so the cells take 9,484.8 um2. The plan's 54,700 placed cells took a third
+off the two-lane block's 82,000, but one lane is 24% of the synthesized cells,
+not a third, and the spares, the clock tree and the repair and hold buffers
+come on top as they do at two lanes. The estimate is therefore
+corrected to 62,452 placed cells, the count of the first full pass (run
+r29). The locked ceiling of 109,400 stays well above it.
+
+The outline follows the rule of section Floorplan. The core area at 62%
+starting utilization is (9,484.8 + 40,139.4) / 0.62 = 80,039 um2, so a 1.5:1
+core is sqrt(1.5 x 80,039) = 346.5 um wide and 231.0 um tall. With 2.7 um on
+each side the die would be 351.9 um wide, 57.3 periods of the M7 bands, which
+rounds to 57 periods, 350.208 um. The core is then 6,385 sites wide (344.790
+um) and 851 rows tall (229.770 um), 79,222 um2, and the starting utilization
+is 62.6%. The die is 350.208 x 235.170 um, 82,358 um2, 3.5% smaller than
+release 2.0's, since the macros are most of the area. This outline is fixed
+at the derivative's first synthesis, before any layout. One band period more
+or less moves the starting utilization by about 2.2 points, so the floorplan
+check holds it from 60.9% to 63.1%; release 2.0's outline would give 60.4%
+and fails it.
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps the data flow of section Floorplan. Its corridor is
+229.770 - 2 x 84 = 61.8 um tall, 4.3 um lower than the two-lane block's.
+
++------------------------+--------------------------------------------------------------------------------+
+| macros                 | place and reason                                                               |
++========================+================================================================================+
+| 12 region buffers      | three mirrored pairs in each row along the north and south edges from the west |
+|                        | edge, K and V west and Q east, pins facing a 16.2 um channel. The rows end at  |
+|                        | x = 255.1 um. Their order follows the loader's write bus from the west and     |
+|                        | puts the Q buffers at the east end, toward the lane.                           |
++------------------------+--------------------------------------------------------------------------------+
+| 2 index lists          | at mid-height between the first two channel mouths, facing a channel of their  |
+|                        | own, beside the loader and the sorter at the corridor's west end (release      |
+|                        | 2.0's rule; run r28 gives the trials of other places)                          |
++------------------------+--------------------------------------------------------------------------------+
+| 2 output banks         | flush with the east edge in the north-east and south-east corners, pins facing |
+|                        | west, with the output registers and pins between them at mid-height            |
++------------------------+--------------------------------------------------------------------------------+
+| 2 tiles                | side by side at mid-height, facing a shared 16.2 um channel where the read     |
+|                        | registers sit, the pair ending one channel short of the east edge. The pair is |
+|                        | 82.7 um wide, wider than the 73.5 um that the east region keeps clear of the   |
+|                        | rows and the banks over its full height, so it must stand in the corridor's    |
+|                        | height range.                                                                  |
++------------------------+--------------------------------------------------------------------------------+
+
+The east region holds one lane. The tiles are fixed at mid-height by their
+width, and the placement puts the lane in the band south of them, between the
+south row's Q buffers and the south output bank, and in the corridor west of
+them, where its key registers meet the tile select. The normalizer and the
+output buffer's logic lie along the output banks, toward the output pins. The
+south band holds 14,227 placed cells (3,569 flip-flops) and the north band
+6,513 (1,533), none of them near the top of the north output bank, where its
+clock pin is.
+
+The pins keep release 2.0's order along each edge, at places that
+``scripts/pin_places_l1.py`` writes from release 2.0's table into
+``flow/l1/pin_places.tsv``, which the floorplan fixes. The north pins keep
+their distance from the die's centre line. The west and east pins lie in the
+corridor: those in its lower half keep their height, those in its upper half
+move down with the corridor's top edge, and the east pins are spaced again in
+proportion over the lower corridor, on the 0.096 um pin grid. The die is a
+whole number of band periods, so the M7 bands reserve exactly one third of the
+tracks, as in section Routing layers and the M7 reservation. The power grid,
+its M5 straps at the row ends beside the memories, and the spare plan apply
+at the new size: the grid keeps its origin on the corridor's centre line (y =
+117.585 um) and gives 47 islands, as at two lanes.
+
+Tile broadcast
+~~~~~~~~~~~~~~
+
+At two lanes the tile select drives each lane's key register, 128 bits to two
+loads about 80 um from the tiles' read registers. At one lane it drives one
+register per bit, placed a mean of 54 um from the read registers (run r29).
+No pipeline register is added or removed: the tile read register, the select
+and the lane's key register stay the three stages of section Pipeline budget,
+and the budget's free cycle stays free. The V delay line serves the one lane.
+The RTL is one source for both products and did not change for this.
+
+Clocks
+~~~~~~
+
+The derivative's mean insertion delay is free, since the new SoC balances its
+clock to it, so the tree has no root delay and every buffer above the leaves
+is SLVT (``CLOCK_MEAN_TARGETS`` is empty and ``CLOCK_LVT_ROOT_LEVELS`` is 0).
+The clock report gives the mean at each corner, and every port register must
+stay within 30 ps of it.
+
+Each memory's clock chain is built so that the memory keeps its clock's lead
+over the registers that write it. Release 2.0 put a memory's clock gate into
+its chain as one more stage beside the memory, and predicted where to start
+the chain from the lead over the nearest leaf. In the derivative:
+
+* the clock gate takes the place of the chain's first buffer beside the tree
+  (``MEMORY_CLOCK_GATE_AT_TAP``), so a gated chain is no longer than an
+  ungated one;
+* the chain's start is chosen by timing (``MEMORY_CLOCK_MEASURED``): the chain
+  is built from each of up to six levels above the nearest leaf in turn, the
+  memory's inputs are timed for hold at the fast corner with each, and the
+  start with the least total negative slack is kept.
+
+A prediction against the nearest leaf missed two things, which the timing
+shows. The registers that write a memory can sit on other leaves, earlier
+than the one nearest it, and the north output bank's nearest leaf is 199 um
+away from its clock pin. And the 5% derate acts on the memory's
+chain and on the registers' branch below the point where they part, so a
+start higher up the tree gains less than its buffers' delay. Hold buffers at
+memory pins at the tree stage were 276 with the prediction and three levels
+at most, and 13 with the timed choice (run r28). The routed layout has 22, all
+on the write data of three region buffers (run r29), against release 2.0's
+1,098.
+
+Derivative settings
+~~~~~~~~~~~~~~~~~~~
+
+Each setting of ``flow/l1/config.mk`` was judged on the derivative's own
+layouts. Where release 2.0's value is kept, the derivative's first full pass
+(run r29) is the evidence that it holds.
+
++-------------------------------+------------------------------------------------------------------------------+
+| setting                       | value and source                                                             |
++===============================+==============================================================================+
+| outline                       | 350.208 x 235.170 um, from the first synthesis (section Cells and outline)   |
++-------------------------------+------------------------------------------------------------------------------+
+| macro places                  | release 2.0's rule on the new core; two other places of the index lists were |
+|                               | tried and not taken (run r28)                                                |
++-------------------------------+------------------------------------------------------------------------------+
+| pin table                     | ``flow/l1/pin_places.tsv``, written by ``scripts/pin_places_l1.py``          |
++-------------------------------+------------------------------------------------------------------------------+
+| clock aims                    | none, the mean is free; memory chains with the gate in the tap's place and   |
+|                               | the start timed over six levels (run r28)                                    |
++-------------------------------+------------------------------------------------------------------------------+
+| hold margins before routing   | release 2.0's (7 ps at the tree and at global route, 6 ps more at memory     |
+|                               | inputs and 8 ps more at data inputs in the layout mode). On run r29's layout |
+|                               | the router's extraction was at most 4.72 ps optimistic at registers and 7.26 |
+|                               | ps at memories against sign-off's, within the routed margins of 6 and 12 ps  |
+|                               | (``make check-hold-margins PRODUCT=l1``).                                    |
++-------------------------------+------------------------------------------------------------------------------+
+| recovery's setup margin       | 2 ps, release 2.0's. The recovery's own timing agreed with fresh sessions to |
+|                               | 0.0 ps on its 216 worst endpoints, and sign-off read +2.2 ps on the          |
+|                               | recovered layout against the session's +2.1 ps (run r29).                    |
++-------------------------------+------------------------------------------------------------------------------+

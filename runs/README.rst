@@ -280,3 +280,43 @@ run and is written by the sign-off command's ``--record`` option.
      - 0
      - 81,461, of them 1,034 spares
      - 13,650 of cells in a core of 82,153
+   * - `r27 surviving mutants of the two-lane and one-lane draws <r27_mutants.rst>`_
+     - RTL of 8c843f4, proofs committed in d85c145
+     - sign-off's lock, design, bench, coverage and mutants checks for both products; the proofs of every survivor
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not counted
+     - not measured
+   * - `r28 one-lane derivative: first synthesis, outline and trial layouts <r28_derivative_trials.rst>`_
+     - 786fa77 and trial settings
+     - synthesis; eleven layouts to the tree or global route, two to detailed routing
+     - +55.0 on the router's extraction (taken settings)
+     - 0.0
+     - +6.2 at FF on the router's extraction
+     - 179 edges at the index lists (48 and 76 in trials not taken)
+     - 0
+     - 62,452
+     - 9,484.8 of cells with scan flops at synthesis, in a core of 79,222
+   * - `r29 one-lane derivative, first full pass <r29_derivative_first_pass.rst>`_
+     - d85c145
+     - make signoff PRODUCT=l1 with --record, SIGNOFF PASS for both configurations, every check and fault case passed
+     - +58.4 routed, +2.2 recovered
+     - 0.0
+     - +6.2 routed, +6.4 recovered, at FF
+     - 179 edges over capacity at global route, 0 router violations
+     - 0
+     - 62,452, of them 1,034 spares
+     - 10,476 of cells in a core of 79,222
+   * - `r30 release 2.0 rebuilt byte for byte beside the derivative <r30_release_20_rebuild.rst>`_
+     - 786fa77, recovery checked again at 9ca6a1d
+     - make signoff with --release, SIGNOFF PASS for all three configurations, release 2.0's sums matched
+     - +37.4 routed, +2.1 recovered
+     - 0.0
+     - +4.7 routed, +4.6 recovered, at FF
+     - 0 router violations
+     - 0
+     - 81,461, of them 1,034 spares
+     - 13,650 of cells in a core of 82,153
