@@ -1237,7 +1237,10 @@ RTL elaborates exactly as before: the two-lane synthesis is byte for byte
 release 2.0's, and ``make signoff`` checks the two-lane routed and recovered
 DEF against release 2.0's SHA-256 sums (``runs/release_20.sha256``). The
 derivative's bench runs are the eleven of ``design.json`` and the one-lane run
-(``+test=one_lane +seed=11``), twelve in all.
+(``+test=one_lane +seed=11``), twelve in all. The sign-off's mutant check
+leaves five survivors in the two-lane draw (mutants 7, 27, 31, 94 and 101) and
+four in the one-lane draw (7, 26, 28 and 96), each answered by a proof at its
+unit's ports (run r27).
 
 Cells and outline
 ~~~~~~~~~~~~~~~~~
