@@ -149,9 +149,16 @@ Failing items
 None of sign-off's checks and none of the project's checks failed. These are
 weak points of the first pass, for the closure:
 
-* The worst clock tree pin is 68.3 ps of the 70 ps limit, at the input of a
-  memory chain's second stage, which the clock gate at the chain's start
-  drives over a long wire (class: clock; cause: the gate in the tap's place).
+* The worst clock tree pin is 68.3 ps of the 70 ps limit, at the input of
+  ``clkbuf_memory_8_1``, which ``u_region_q0``'s clock gate, an ICGx4 at the
+  chain's start, drives over a long wire. The clock gates of chains that start
+  high up the tree also load its trunks: ``clknet_1_0_0_clk``, one level
+  below the root buffer, carries the gates of ``u_outbuf.u_bank0``,
+  ``u_region_k2`` and ``u_region_q2``, whose clock input reads 66.6 ps (class:
+  clock; cause: the gate in the tap's place and the timed start, run r28).
+  The tree step's upsizing stops at ICGx4 and after three rounds, and its
+  third round still upsized 15 buffers; larger gates (ICGx5, ICGx8DC) and more
+  rounds were not tried.
 * Recovered setup keeps 2.2 ps, the recovery's margin of 2 ps kept from
   release 2.0; the session agreed with fresh timing to 0.0000 ps on its 216
   worst endpoints, so that margin was not derived again on this layout.
