@@ -1248,12 +1248,12 @@ Cells and outline
 The derivative's first synthesis gave 53,939 standard cells with 8,347.9 um2
 of area, 15,596 of them flip-flops (release 2.0: 70,635 cells, 19,772
 flip-flops). The scan flops that replace the flip-flops add 0.073 um2 each,
-so the cells take 9,484.8 um2. The plan's 54,700 placed cells took a third
-off the two-lane block's 82,000, but one lane is 24% of the synthesized cells,
+so the cells take 9,484.8 um2. The estimate of 54,700 placed cells took a
+third off the two-lane block's 82,000, but one lane is 24% of the synthesized cells,
 not a third, and the spares, the clock tree and the repair and hold buffers
 come on top as they do at two lanes. The estimate is therefore
 corrected to 62,452 placed cells, the count of the first full pass (run
-r29). The locked ceiling of 109,400 stays well above it.
+r29). The ceiling of 109,400 cells stays well above it.
 
 The outline follows the rule of section Floorplan. The core area at 62%
 starting utilization is (9,484.8 + 40,139.4) / 0.62 = 80,039 um2, so a 1.5:1
