@@ -16,8 +16,6 @@ export MEMORY_CLOCK_GATE_AT_TAP = 0
 # Chains start at most this many levels above the leaf, with at most this many on one tree net
 export MEMORY_CLOCK_MOST_LEVELS = 3
 export MEMORY_CLOCK_TAPS_PER_NET = 3
-# The lead counts from the leaf nearest the memory, not from the registers that drive it
-export MEMORY_CLOCK_LEAD_OVER_REGISTERS = 0
 # The start of each chain is predicted from the lead, not chosen by timing each start
 export MEMORY_CLOCK_MEASURED = 0
 

@@ -51,32 +51,6 @@ proc chain_stages {length} {
     upvar single_reach single_reach stage_length stage_length
     expr {$length > $single_reach ? 2 + int(($length - $single_reach) / $stage_length) : 2}
 }
-# Return the earliest clock arrival of the registers that drive a memory's inputs through buffers and inverters alone
-proc launch_arrival {memory} {
-    set earliest inf
-    foreach iterm [$memory getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        for {set depth 0} {$depth < 8} {incr depth} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} break
-            set inst [$driver getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|HB)} $master]} {
-                set net [[$inst findITerm A] getNet]
-                if {$net eq "NULL"} break
-                continue
-            }
-            if {[regexp {^(S?DFF|SDF)} $master]} {
-                set pin [get_pins "[string map {\\ {}} [$inst getName]]/CLK"]
-                set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
-            }
-            break
-        }
-    }
-    return $earliest
-}
-
 # Build a memory's clock chain of a number of stages from beside a tree buffer, whose input net the chain shares, to
 # the memory's clock pin, through its clock gate where it has one. Return the chain's buffers and nets.
 proc build_chain {name index start_buffer input stages pin gate} {
@@ -159,7 +133,6 @@ proc memory_hold_slack {name} {
 set memory_lead $::env(MEMORY_CLOCK_LEAD)
 set measured $::env(MEMORY_CLOCK_MEASURED)
 set measured_step 1.0
-set lead_over_registers $::env(MEMORY_CLOCK_LEAD_OVER_REGISTERS)
 set stage_delay $::env(MEMORY_CLOCK_STAGE_DELAY)
 set gate_at_tap $::env(MEMORY_CLOCK_GATE_AT_TAP)
 set index 0
@@ -211,13 +184,7 @@ foreach entry $::memory_clocks {
     # A tree net takes at most MEMORY_CLOCK_TAPS_PER_NET taps (three), and a further memory goes one level up, because
     # each tap's input pin adds to the net's transition. The chain starts at most MEMORY_CLOCK_MOST_LEVELS levels above
     # the leaf (three for the two-lane block), because the upper nets are long trunks close to the transition limit.
-    # With MEMORY_CLOCK_LEAD_OVER_REGISTERS, the lead counts from the earliest register that drives the memory, since
-    # those registers can sit on other leaves, earlier than the one nearest the memory.
-    set reference [output_arrival $leaf_buffer]
-    if {$lead_over_registers} {
-        set reference [expr {min($reference, [launch_arrival [$block findInst $name]])}]
-    }
-    set target [expr {$reference - $memory_lead}]
+    set target [expr {[output_arrival $leaf_buffer] - $memory_lead}]
     set levels 0
     while {$levels < $most_levels && ([output_arrival $start_buffer] + ($stages - 1 + $gate_stages) * $stage_delay > $target
            || [llength [lsearch -all -exact $tapped_nets $input]] >= $taps_per_net)} {
@@ -274,9 +241,9 @@ foreach entry $::memory_clocks {
     }
     lappend tapped_nets $input
     build_chain $name $index $start_buffer $input $stages $pin $gate
-    puts [format "Clock tree: %s by %d buffers%s from %s, %.1f um away, predicted %.1f ps against the leaf's %.1f ps and the registers' %.1f ps" \
-        $name $stages [expr {$gate eq "" ? "" : " and its clock gate"}] [$start_buffer getName] $length \
-        [expr {[output_arrival $start_buffer] + ($stages - 1 + $gate_stages) * $stage_delay}] [output_arrival $leaf_buffer] $reference]
+    puts [format "Clock tree: %s by %d buffers%s from %s, %.1f um away, predicted %.1f ps against the leaf's %.1f ps" $name $stages \
+        [expr {$gate eq "" ? "" : " and its clock gate"}] [$start_buffer getName] $length \
+        [expr {[output_arrival $start_buffer] + ($stages - 1 + $gate_stages) * $stage_delay}] [output_arrival $leaf_buffer]]
     incr index
 }
 
