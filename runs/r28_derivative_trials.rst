@@ -81,7 +81,7 @@ buffers that the tree step's repair inserted, sorted by where they lead
 +----+-------------------------------------------------------+--------------+-------------------+
 
 The setting that t6 tried left the flow once t9 was taken; with it gone, both
-products' routed DEFs rebuilt byte for byte (at commit af233fb's successor).
+products' routed DEFs rebuilt byte for byte (commit bc58619).
 
 In t3 the routed layout still had 137 hold buffers at memory pins, 94 of them
 at the two output banks. Their timing at FF (run on the routed database)
