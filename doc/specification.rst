@@ -1199,10 +1199,9 @@ One-lane derivative
 
 The one-lane derivative is the same RTL at ``LANES`` = 1 for the
 accelerator's cost-down part, which runs its two sweep pipelines at half the
-attention throughput. It is signed off at the same targets as the two-lane
-block at 1.35 GHz:
-``clk`` at 740.7 ps (1.35 GHz) with the same uncertainty, OCV, port budgets,
-modes, scan, Vt rules and IR drop limit as the two-lane block. It has its own
+attention throughput. It is signed off with ``clk`` at 740.7 ps (1.35 GHz)
+and the same uncertainty, OCV, port budgets, modes, scan, Vt rules and IR drop
+limit as the two-lane block. It has its own
 outline, pin places and M7 bands for a new SoC floorplan, so it is not a
 drop-in for release 2.0, and release 2.0's block stays unchanged beside it.
 You build it with ``make PRODUCT=l1`` (for example ``make signoff
