@@ -30,6 +30,6 @@ export MEMORY_CLOCK_GATE_AT_TAP = 1
 # Each chain's start is chosen by timing: the chain is built from each of the six levels above the nearest leaf in
 # turn, and the start with the least total negative hold slack at the memory's inputs at the fast corner is kept.
 # A lead predicted against the nearest leaf missed the derate on both branches below the point where the memory's
-# clock and its registers' part, and the output banks, whose nearest leaf is up to 200 um away, kept no lead at all.
+# clock and its registers' part, and the north output bank, whose nearest leaf is 199 um away, kept almost none.
 export MEMORY_CLOCK_MEASURED = 1
 export MEMORY_CLOCK_MOST_LEVELS = 6
