@@ -43,7 +43,8 @@
       "+test=min_resets +seed=8",
       "+test=long_stall +seed=9",
       "+test=held_valid +seed=10",
-      "+test=config_late +seed=11"
+      "+test=config_late +seed=11",
+      "+test=bubble_source +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

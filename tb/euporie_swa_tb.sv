@@ -233,6 +233,14 @@ module euporie_swa_tb;
   bit starts_meet_writes = 1'b0;
   int started_in_write = -1;
 
+  // Source pattern. Pattern 0 keeps a presented beat until it is taken. The
+  // others withdraw a beat that is not taken: 1 offers in even cycles only, 2
+  // in odd cycles only, and 3 only in the cycle after it saw in_ready high, with
+  // one bubble where a region's last beat falls due.
+  int source_pattern = 0;
+  bit source_saw_ready = 1'b0;
+  bit source_bubble_done = 1'b0;
+
   // Sink
   int sink_mode = SinkAlways;
   int sink_percent = 100;
@@ -444,16 +452,33 @@ module euporie_swa_tb;
     end
   endfunction
 
-  // Source: a presented beat stays until it is taken
+  // Source
   function automatic void drive_source();
+    bit last_due;
     if (!source_busy && source_job < jobs_queued && (!csr_write_busy || starts_meet_writes) && !source_hold
         && rst_n && checks_on) begin
       source_busy = 1'b1;
       source_voxel = 0;
       source_beat = 0;
+      source_bubble_done = 1'b0;
     end
-    if (!presenting && source_busy)
-      presenting = random_percent(job_valid_percent[source_job]);
+    last_due = 1'b0;
+    if (source_busy)
+      last_due = source_voxel == job_model[source_job].size - 1 && source_beat == BeatsPerVoxel - 1;
+    case (source_pattern)
+      0: begin
+        if (!presenting && source_busy)
+          presenting = random_percent(job_valid_percent[source_job]);
+      end
+      1: presenting = source_busy && cycle % 2 == 0;
+      2: presenting = source_busy && cycle % 2 == 1;
+      default: begin
+        presenting = source_busy && source_saw_ready && (!last_due || source_bubble_done);
+        if (source_busy && source_saw_ready && last_due)
+          source_bubble_done = 1'b1;
+      end
+    endcase
+    source_saw_ready = in_ready === 1'b1;
 
     in_valid = presenting;
     if (presenting) begin
@@ -1470,6 +1495,26 @@ module euporie_swa_tb;
     finish_idle();
   endtask
 
+  // Sources that withdraw beats not taken, each through a whole region
+  task automatic run_bubble_source();
+    int jobs [6];
+    power_on_release();
+    read_lanes();
+    for (int k = 0; k < 6; k++) begin
+      source_pattern = 1 + k % 3;
+      configure(1 + k % 3, 1'(k / 3), 1'b1);
+      jobs[k] = queue_job(make_region(1 + k % 3, CoordRandom), 100);
+      wait_finished(jobs[k]);
+      if (job_state[jobs[k]] != JobFinished)
+        break;
+      note($sformatf("source pattern %0d: region %0d loaded in %0d cycles", source_pattern, jobs[k],
+                     job_last_beat[jobs[k]] - job_start[jobs[k]]));
+    end
+    source_pattern = 0;
+    csr_check(AddrCount);
+    finish_idle();
+  endtask
+
   // Recompute a region that took a write which met its start
   function automatic void retake_config(int job);
     swa_region region;
@@ -1765,6 +1810,7 @@ module euporie_swa_tb;
       "min_resets": run_min_resets();
       "long_stall": run_long_stall();
       "held_valid": run_held_valid();
+      "bubble_source": run_bubble_source();
       "config_late": run_config_late();
       "one_lane": run_one_lane();
       default: error($sformatf("unknown test %s", test_name));
