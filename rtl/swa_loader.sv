@@ -72,10 +72,8 @@ module swa_loader (
   end
 
   // Close the port from the region's last beat until the release. A beat is
-  // seen a cycle after it is taken, so the port also closes for one cycle
-  // whenever the beat on offer may be the last, and opens again when it was
-  // not taken. After the last beat final_beat_next is clear, so the port
-  // stays closed.
+  // seen a cycle after it is taken, so while the last beat is due the port
+  // closes on in_valid at the pin, in the cycle in which that beat transfers.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_ready_q <= 1'b1;
@@ -84,9 +82,7 @@ module swa_loader (
     end else if (region_release) begin
       in_ready_q <= 1'b1;
     end else if (in_ready_q) begin
-      in_ready_q <= !final_beat_next;
-    end else begin
-      in_ready_q <= final_beat_next;
+      in_ready_q <= !(final_beat_next && in_valid);
     end
   end
 
