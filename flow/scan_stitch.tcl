@@ -164,11 +164,11 @@ while {[llength $pending]} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV|HB)} $master]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             lappend old_buffers $inst
             set output [[$inst findITerm Y] getNet]
             lappend old_nets $output
-            lappend pending [list $output [expr {$parity ^ [string match INV* $master]}]]
+            lappend pending [list $output [expr {$parity ^ [regexp {^(INV|CKINV)} $master]}]]
         } elseif {$parity} {
             error "scan enable reaches [$inst getName] inverted"
         } else {
