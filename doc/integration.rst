@@ -28,10 +28,9 @@ If you replace release 1.3 with release 2.0, these change for you:
   difference.
 - Every view is new: take the GDS, netlist, SPEF and timing views into the
   top again. The hand-off carries one SDC for each grade.
-- The streams keep their rules, with three changes in timing (Euporie-SWA
+- The streams keep their rules, with two changes in timing (Euporie-SWA
   interface): the region start is one cycle after the first beat is accepted,
-  ``in_ready`` may fall for a cycle while a region's last beat is due and not
-  offered, and the block offers at most one output beat in two cycles.
+  and the block offers at most one output beat in two cycles.
 - The block draws less power: 119.2 mW at 1.5 GHz and 107.5 mW at 1.35 GHz on
   the workload run at SS, against release 1.3's 161.5 mW at 1.35 GHz
   (estimates, in the Euporie-SWA leakage record). Both are below release 1.3's
@@ -339,8 +338,10 @@ synchronously, so both clocks must run while either reset is low.
 +---------------------+----------------------------------------------------------------+
 
 The core reset acts within 4 ``ctl_clk`` periods of the fall of ``rst_n`` and
-ends within 4 ``clk`` cycles of its rise. ``in_ready``, ``out_valid`` and
-``csr_ack`` stay low while the logic behind them is in reset. A core reset
+ends within 4 ``clk`` cycles of its rise. ``in_ready`` and ``out_valid`` stay
+low while the core is in reset, and ``csr_ack`` while the control front end is.
+No ``csr_ack`` rises during a core reset, and one that is already high stays
+high until ``csr_req`` falls. A core reset
 abandons the region in progress and any partial output row, and returns every
 register, the configuration included, to its reset value. After it your stream
 source must restart with beat 0 of voxel 0 of a new region, and your sink must

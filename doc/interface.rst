@@ -77,8 +77,9 @@ A beat transfers on a rising edge of ``clk`` at which ``in_valid`` and
 ``in_ready`` are both high. ``in_valid`` may rise and fall in any cycle, so the
 source may insert bubbles freely. There is no framing signal, and the block
 counts beats. ``in_valid``, ``in_data`` and ``in_coord`` go straight into
-registers at the pins that load in every cycle, and ``in_ready`` comes from a
-register, so the block sees each beat one cycle after it transfers.
+registers at the pins that load in every cycle, so the block sees each beat one
+cycle after it transfers. ``in_ready`` comes from a register, which also takes
+``in_valid`` while a region's last beat is due.
 
 A voxel is 24 beats: Q heads 0 to 7, then K heads 0 to 7, then V heads 0 to 7.
 ``in_coord`` is sampled on beat 0 of each voxel, with x in bits 7:0 and y in
@@ -91,18 +92,17 @@ one cycle earlier. The voxels of a region are numbered in arrival order from 0,
 and this arrival index comes back on ``out_index``.
 
 Once the block can take a region, ``in_ready`` stays high until that region's
-last beat is due, so a source without bubbles delivers a region in 24N cycles.
-Because the block sees a beat only a cycle after it transfers, ``in_ready`` is
-low in the second cycle in which the last beat is due, whether or not the beat
-was taken in the first. While the last beat is not taken, ``in_ready`` is then
-high and low in turn, so a source that leaves a bubble there may wait one
-cycle more for the last beat. ``in_ready`` is low from the cycle after a
-region's last beat until the block can write the next region into its buffers,
-which is when the previous region has made its last read of them. No beat of
-the next region is accepted before that, so the input register never holds a
-beat of a region while the region before it is still computing. At two lanes
-and N = 256, ``in_ready`` stays low for about 66,700 cycles after a region's
-last beat. ``in_ready`` is also low while the core is in reset.
+last beat is taken, so a source without bubbles delivers a region in 24N cycles
+and the last beat transfers in the first cycle in which the source offers it.
+``in_ready`` is low from the cycle after a region's last beat until the block
+can write the next region into its buffers, which is when the previous region
+has made its last read of them. This is a little before the region's last
+query head ends, and always before the region's finish. No beat of the next
+region is accepted before that, so the input register never holds a beat of a
+region while the region before it is still computing. At two lanes and N = 256,
+``in_ready`` stays low for about 66,700 cycles after a region's last beat.
+Figures given as about are typical and are not limits. ``in_ready`` is also
+low while the core is in reset.
 
 Output stream
 -------------
@@ -123,8 +123,9 @@ sorted positions 64g to 64g+63 (the Euporie-SWA specification, section Sort and
 groups). The pad slots of a short last group give no row. A region is finished
 when the last beat of its last row is accepted.
 
-Full group throughput holds while the sink accepts at least one beat in four
-cycles. A slower sink stalls the block at the next query head, and no row is
+Full group throughput holds while ``out_ready`` is high in at least one of
+every three consecutive cycles, so that the sink takes a beat at least every
+four cycles. A slower sink stalls the block at the next query head, and no row is
 lost.
 
 Register port
@@ -177,8 +178,7 @@ value in the core at the cycle of the access.
 A write to REGION_SIZE whose 32-bit data is 0 or more than 256 is refused. The
 register keeps its value and STATUS.SIZE_ERROR is set. BUSY is 1 while a region
 is started and not finished, which is when the two halves of REGION_COUNT
-differ. "Started" counts at a region start, and "finished" when the region's
-last beat is accepted.
+differ. "Started" counts at a region start, and "finished" at the region's finish.
 
 AXIS, REGION_SIZE and SCALE_0 to SCALE_7 are the configuration. It is copied
 into a set of the region's own at each region start, and a region uses only its
@@ -188,8 +188,8 @@ region start.
 From release 1.3, STATUS.CONFIG_LATE tells you whether a configuration write
 reached the region in progress. It is set by a write to AXIS or to SCALE_0 to
 SCALE_7, or an accepted write to REGION_SIZE, that takes effect in the core in
-the cycle of a region start or later, up to and including the cycle in which
-the last beat of that region is accepted. Such a write applies only from the
+the cycle of a region start or later, up to and including the cycle of that
+region's finish. Such a write applies only from the
 next region start. A refused REGION_SIZE write sets only SIZE_ERROR. A write to
 STATUS clears SIZE_ERROR if its data bit 0 is 1 and CONFIG_LATE if its data bit
 2 is 1, so you can clear either flag alone or both at once. A core reset also
@@ -239,7 +239,8 @@ touched. An access that had reached the core completes there, so a write may
 land although it is never acknowledged, and a read is discarded. You should
 therefore repeat an access that a control reset interrupted. After the reset
 the front end forwards a new request only once the core has finished the old
-one.
+one. A ``csr_req`` that is still high when the control reset ends is performed
+again and acknowledged.
 
 With both resets together the core ends as after a core reset and the front end
 as after a control reset. An access in flight follows the rule of each reset in

@@ -786,12 +786,17 @@ To fit the 1.5 GHz budgets, every stream port meets a register beside its pin.
 The input registers load in every cycle, with no clock gate, multiplexer or
 reset term in front of them, and the loader works from them one cycle later.
 The output registers drive their pins directly or through the gate that masks
-them with the core reset. ``out_ready`` has one load.
+them with the core reset. ``in_valid`` also reaches ``in_ready_q`` through one
+gate, which the input budget covers as it covers the input registers.
+``out_ready`` has one load.
 
 +-----------------------+--------------------------+-------------------------------------------------------+
 | port                  | register                 | logic between the pin and the register                |
 +=======================+==========================+=======================================================+
 | ``in_valid``          | ``u_loader.in_valid_q``  | none                                                  |
++-----------------------+--------------------------+-------------------------------------------------------+
+| ``in_valid``          | ``u_loader.in_ready_q``  | the gate that closes the port while a region's last   |
+|                       |                          | beat is due                                           |
 +-----------------------+--------------------------+-------------------------------------------------------+
 | ``in_data``           | ``u_loader.in_data_q``   | none                                                  |
 +-----------------------+--------------------------+-------------------------------------------------------+
@@ -1070,11 +1075,11 @@ entries and ``load_done`` keep their cycles against the port. The index list
 entry of a region's first voxel takes the axis flag from ``cfg_live``, because
 the copy is still being made in that cycle.
 
-``in_ready_q`` cannot see whether the beat on offer is taken at the edge that
-sets it. The loader therefore closes the port for one cycle whenever the beat
-due next is the region's last, and opens it again in the next cycle if that
-beat was not taken. A source without bubbles sees ``in_ready`` fall in the
-cycle after the last beat, as before.
+The loader sees a beat only a cycle after it transfers, so while the beat due
+next is the region's last, ``in_ready_q`` also takes ``in_valid`` from the pin.
+The port then closes at the edge at which the last beat transfers, and
+``in_ready`` is low from the cycle after it, as before, however the source
+places its bubbles.
 
 The output register loads only while ``out_valid`` is low (section Output
 buffer), and ``out_ready`` goes only to the multiplexer in front of
@@ -1091,14 +1096,14 @@ which keeps the strobe in the cycle after the last beat, as before.
 | region buffer and index list       | two cycles after the beat is        | unchanged                           |
 | writes, ``load_done``              | accepted                            |                                     |
 +------------------------------------+-------------------------------------+-------------------------------------+
-| ``in_ready`` while a region's last | high                                | high and low in turn until the beat |
-| beat is due and not offered        |                                     | is taken                            |
+| ``in_ready`` while a region's last | high                                | unchanged                           |
+| beat is due and not offered        |                                     |                                     |
 +------------------------------------+-------------------------------------+-------------------------------------+
 | next ``out_valid`` after an        | the next cycle                      | at least one idle cycle             |
 | accepted beat                      |                                     |                                     |
 +------------------------------------+-------------------------------------+-------------------------------------+
-| region finish strobe to the        | the cycle after the last beat is    | unchanged                           |
-| control port                       | accepted                            |                                     |
+| region finish strobe to the        | the cycle after the last output     | unchanged                           |
+| control port                       | beat is accepted                    |                                     |
 +------------------------------------+-------------------------------------+-------------------------------------+
 
 The loader's copy, the start strobe and BUSY all move with the region start, so
