@@ -693,8 +693,9 @@ check-floorplan-fault: $(SYNTH_NETLIST)
 	openroad -exit -no_splash -no_init $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(OUTLINE_FAULT_DIR)/check.log 2>&1 || status=$$?; \
 	grep 'starting utilization' $(OUTLINE_FAULT_DIR)/check.log; test $$status -ne 0 && grep -q 'FAIL  starting utilization' $(OUTLINE_FAULT_DIR)/check.log
 
-# Release 2.0's routed and recovered layouts, from a clean release run of its commit at eight threads. Every later
-# build of the two-lane block must repeat them byte for byte; a change that alters them is a new two-lane release.
+# Release 2.0's routed and recovered layouts, from a clean release run of its commit at eight threads. The mended
+# loader changed the two-lane netlist, so these sums hold only for a build of a commit up to 99aeba1, and no build or
+# CI run makes these targets.
 RELEASE_20_SUMS = runs/release_20.sha256
 check-release-20: $(FINAL_DEF) $(ECO_DEF)
 	sha256sum --check $(RELEASE_20_SUMS)
@@ -733,8 +734,8 @@ ci-layout:
 
 # Sign-off of a product: the layout to GDS, the whole sign-off of the routed layout, the leakage recovery on its
 # extraction, the whole sign-off of the recovered layout (for the two-lane block at 1.5 GHz and then against the
-# 1.35 GHz limits), and the project's own checks on both layouts. The two-lane block's layouts are also held to
-# release 2.0's sums. The sign-off runs are made afresh, and the target fails when any part fails.
+# 1.35 GHz limits), and the project's own checks on both layouts. The sign-off runs are made afresh, and the target
+# fails when any part fails.
 ifeq ($(PRODUCT),1g5)
 SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check-scan-shift check-vt-mix check-clocks \
 	check-clocks-fault check-clocks-insertion-fault check-m7-fill check-one-lane hold-buffers hold-buffers-fault check-hold-margins check-hold-margins-fault \
@@ -742,7 +743,7 @@ SIGNOFF_CHECKS = check-floorplan check-layout equivalence check-four-state check
 ECO_CHECKS = check-vt-mix-eco equivalence-eco check-scan-shift-eco check-clocks-eco check-m7-fill-eco check-spares-eco check-eco-hold-fault \
 	check-eco-agreement-fault spare-leakage check-handoff \
 	check-handoff-fault check-handoff-arcs-fault handoff-nominal handoff-trace handoff-trace-fault port-margins \
-	check-lef check-lef-fault port-margins-compat check-release-20 check-release-20-fault
+	check-lef check-lef-fault port-margins-compat
 SIGNOFF_STATUSES = $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS) $(COMPAT_SIGNOFF_STATUS)
 SIGNOFF_LAST = $(COMPAT_SIGNOFF_STATUS)
 else
