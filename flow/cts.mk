@@ -13,6 +13,8 @@ export MEMORY_CLOCK_LEAD = 25
 export MEMORY_CLOCK_STAGE_DELAY = 16
 # A memory's clock gate goes beside the memory, before the chain's last buffer, as one more stage
 export MEMORY_CLOCK_GATE_AT_TAP = 0
+# With the gate at the chain's start, no buffer beside it to take its load
+export MEMORY_CLOCK_GATE_BUFFER = 0
 # Chains start at most this many levels above the leaf, with at most this many on one tree net
 export MEMORY_CLOCK_MOST_LEVELS = 3
 export MEMORY_CLOCK_TAPS_PER_NET = 3

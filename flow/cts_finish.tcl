@@ -80,6 +80,21 @@ proc build_chain {name index start_buffer input stages pin gate} {
             set input [[$gate findITerm GCLK] getNet]
             $input setSigType CLOCK
             $pin disconnect
+
+            # With MEMORY_CLOCK_GATE_BUFFER, a chain buffer beside the gate takes the gate's load, so that the gate
+            # drives no long wire: even at ICGx4, a gate driving half a chain of 145 um gave a 80.8 ps edge
+            if {$::env(MEMORY_CLOCK_GATE_BUFFER)} {
+                set buffer [odb::dbInst_create $block $pin_buffer clkbuf_memory_${index}_gate]
+                set gate_x [expr {min($x + [[$gate getMaster] getWidth], [$core xMax] - [$pin_buffer getWidth])}]
+                $buffer setLocation $gate_x $y
+                $buffer setPlacementStatus PLACED
+                set net [odb::dbNet_create $block clknet_memory_${index}_gate]
+                $net setSigType CLOCK
+                [$buffer findITerm A] connect $input
+                [$buffer findITerm Y] connect $net
+                set input $net
+                lappend created $buffer $net
+            }
             continue
         }
         if {$gate ne "" && !$gate_at_tap && $stage == $stages - 1} {

@@ -27,6 +27,9 @@ export SPARE_ORIGIN_Y = 117.585
 export CLOCK_MEAN_TARGETS =
 export CLOCK_LVT_ROOT_LEVELS = clk 0 ctl_clk 0
 export MEMORY_CLOCK_GATE_AT_TAP = 1
+# A buffer beside each such gate drives the chain, since a gate at the start of a long chain gave the tree's worst
+# edges: 68.3 ps of the 70 ps limit in the first pass, and 80.8 ps at ICGx4 after the loader's change moved the chains
+export MEMORY_CLOCK_GATE_BUFFER = 1
 # Each chain's start is chosen by timing: the chain is built from each of the six levels above the nearest leaf in
 # turn, and the start with the least total negative hold slack at the memory's inputs at the fast corner is kept.
 # A lead predicted against the nearest leaf missed the derate on both branches below the point where the memory's
