@@ -1,5 +1,5 @@
 r31 A source with bubbles at a region's last beat
-================================================
+=================================================
 
 The locked bench gained the run ``+test=bubble_source``: regions of 1 to 3
 voxels, each delivered by a source that withdraws a beat that was not taken,

@@ -21,56 +21,56 @@ euporie_swa_1g5,bench_group_cycles,16384
 euporie_swa_1g5,bench_group_cycles_slow_sink,16384
 euporie_swa_1g5,bench_lanes,2
 euporie_swa_1g5,bench_region_cycles,74001
-euporie_swa_1g5,cell_area_um2,13650.5
+euporie_swa_1g5,cell_area_um2,13560.8
 euporie_swa_1g5,core_area_um2,82152.9
 euporie_swa_1g5,die_area_um2,85342.7
 euporie_swa_1g5,excepted_endpoints,348
 euporie_swa_1g5,exceptions,10
 euporie_swa_1g5,group_cycles_at_two_lanes,16384
-euporie_swa_1g5,hold_slack_ns,0.004733
+euporie_swa_1g5,hold_slack_ns,0.005451
 euporie_swa_1g5,max_delays_ns,10.6666
 euporie_swa_1g5,period_ns,0.6666
-euporie_swa_1g5,power_mw,120.981
-euporie_swa_1g5,setup_slack_ns,0.03739
-euporie_swa_1g5,synth_cells,70635
+euporie_swa_1g5,power_mw,119.727
+euporie_swa_1g5,setup_slack_ns,0.03776
+euporie_swa_1g5,synth_cells,70866
 euporie_swa_1g5,timed_endpoints,87774
-euporie_swa_1g5,wire_length_um,895273
+euporie_swa_1g5,wire_length_um,887174
 euporie_swa_1g5_compat,bench_group_cycles,16384
 euporie_swa_1g5_compat,bench_group_cycles_slow_sink,16384
 euporie_swa_1g5_compat,bench_lanes,2
 euporie_swa_1g5_compat,bench_region_cycles,74001
-euporie_swa_1g5_compat,cell_area_um2,13650.5
+euporie_swa_1g5_compat,cell_area_um2,13560.8
 euporie_swa_1g5_compat,core_area_um2,82152.9
 euporie_swa_1g5_compat,die_area_um2,85342.7
 euporie_swa_1g5_compat,excepted_endpoints,348
 euporie_swa_1g5_compat,exceptions,10
 euporie_swa_1g5_compat,group_cycles_at_two_lanes,16384
-euporie_swa_1g5_compat,hold_slack_ns,0.004584
+euporie_swa_1g5_compat,hold_slack_ns,0.005451
 euporie_swa_1g5_compat,max_delays_ns,10.7407
 euporie_swa_1g5_compat,period_ns,0.7407
-euporie_swa_1g5_compat,power_mw,107.486
-euporie_swa_1g5_compat,setup_slack_ns,0.07616
-euporie_swa_1g5_compat,synth_cells,70635
+euporie_swa_1g5_compat,power_mw,107.08
+euporie_swa_1g5_compat,setup_slack_ns,0.05683
+euporie_swa_1g5_compat,synth_cells,70866
 euporie_swa_1g5_compat,timed_endpoints,87774
-euporie_swa_1g5_compat,wire_length_um,895273
+euporie_swa_1g5_compat,wire_length_um,887174
 euporie_swa_1g5_eco,bench_group_cycles,16384
 euporie_swa_1g5_eco,bench_group_cycles_slow_sink,16384
 euporie_swa_1g5_eco,bench_lanes,2
 euporie_swa_1g5_eco,bench_region_cycles,74001
-euporie_swa_1g5_eco,cell_area_um2,13650.5
+euporie_swa_1g5_eco,cell_area_um2,13560.8
 euporie_swa_1g5_eco,core_area_um2,82152.9
 euporie_swa_1g5_eco,die_area_um2,85342.7
 euporie_swa_1g5_eco,excepted_endpoints,348
 euporie_swa_1g5_eco,exceptions,10
 euporie_swa_1g5_eco,group_cycles_at_two_lanes,16384
-euporie_swa_1g5_eco,hold_slack_ns,0.004584
+euporie_swa_1g5_eco,hold_slack_ns,0.005451
 euporie_swa_1g5_eco,max_delays_ns,10.6666
 euporie_swa_1g5_eco,period_ns,0.6666
-euporie_swa_1g5_eco,power_mw,119.207
-euporie_swa_1g5_eco,setup_slack_ns,0.00206
-euporie_swa_1g5_eco,synth_cells,70635
+euporie_swa_1g5_eco,power_mw,118.764
+euporie_swa_1g5_eco,setup_slack_ns,0.001949
+euporie_swa_1g5_eco,synth_cells,70866
 euporie_swa_1g5_eco,timed_endpoints,87774
-euporie_swa_1g5_eco,wire_length_um,895273
+euporie_swa_1g5_eco,wire_length_um,887174
 euporie_swa_eco,bench_group_cycles,16382
 euporie_swa_eco,bench_group_cycles_slow_sink,16384
 euporie_swa_eco,bench_lanes,2
