@@ -10,31 +10,40 @@ in the Euporie-SWA interface, and the design behind them in the Euporie-SWA
 specification.
 
 Every figure below names the run that produced it. The figures are those of
-release 2.0, the 1.5 GHz grade, whose record run is r25. Release 2.0 is an
-all-layer spin of the block on release 1.3's outline, pin places and M7 bands,
+release 2.0.1, the 1.5 GHz grade, whose record run is r32. Release 2.0.1 is
+release 2.0 with the loader's ``in_ready`` change (Euporie-SWA specification,
+section Release 2.0.1), laid out again on the same outline, pins and M7 bands,
+which are release 1.3's. It replaces release 2.0 and release 1.3 in the SoC,
 and its recovered layout is the product. It is signed off with the core clock
 at 666.6 ps, and the same layout against release 1.3's 1.35 GHz limits, so you
-can run it at either grade. Release 1.3's figures are in the notes of commit
-7decdd8, and those of earlier releases in the notes of their commits.
+can run it at either grade. Release 2.0's figures are in the record of run r25
+(``runs/r25_record_20.rst``), release 1.3's in the notes of commit 7decdd8,
+and those of earlier releases in the notes of their commits.
 
-If you replace release 1.3 with release 2.0, these change for you:
+If you replace release 1.3 or release 2.0 with release 2.0.1, these change for
+you. From release 2.0 only the views, ``in_ready`` and the figures change.
 
 - The pins, the outline, the M7 reservation and the M9 supply straps are
-  release 1.3's, and the LEF's 421 pins are identical to release 1.3's. The
-  obstructions below M8 are those of the new layout.
-- The mean clock insertion delay of each clock is within 10 ps of release
-  1.3's at every corner (section Clocks), so a top balanced to release 1.3
-  needs no new balance, and the port margins below already allow for the
-  difference.
+  release 1.3's, as in release 2.0, and the LEF's 421 pins are identical to
+  release 1.3's. The obstructions below M8 are those of the new layout.
 - Every view is new: take the GDS, netlist, SPEF and timing views into the
   top again. The hand-off carries one SDC for each grade.
-- The streams keep their rules, with two changes in timing (Euporie-SWA
-  interface): the region start is one cycle after the first beat is accepted,
-  and the block offers at most one output beat in two cycles.
-- The block draws less power: 119.2 mW at 1.5 GHz and 107.5 mW at 1.35 GHz on
-  the workload run at SS, against release 1.3's 161.5 mW at 1.35 GHz
-  (estimates, in the Euporie-SWA leakage record). Both are below release 1.3's
-  because each memory's clock is gated by its chip enable.
+- ``in_ready`` stays high until a region's last beat is taken (Euporie-SWA
+  interface). Release 2.0 closed the port for one cycle whenever that beat was
+  due, so a source that offered it only in those cycles was never served.
+- The mean clock insertion delay of each clock is within 10 ps of release
+  1.3's and within 4 ps of release 2.0's (r25) at every corner (section
+  Clocks), so a top balanced to either needs no new balance, and the port
+  margins below already allow for the difference.
+- Against release 1.3, the streams keep their rules, with two changes in
+  timing (Euporie-SWA interface): the region start is one cycle after the
+  first beat is accepted, and the block offers at most one output beat in two
+  cycles.
+- The block draws less power than release 1.3: 118.8 mW at 1.5 GHz and
+  107.1 mW at 1.35 GHz on the workload run at SS, against release 1.3's
+  161.5 mW at 1.35 GHz (estimates, in the Euporie-SWA leakage record). Both
+  are below release 1.3's because each memory's clock is gated by its chip
+  enable. Release 2.0 drew 119.2 and 107.5 mW (r25).
 
 Outline and pins
 ----------------
@@ -42,14 +51,14 @@ Outline and pins
 +---------------------------+------------------------------------------+------+
 | item                      | value                                    | run  |
 +===========================+==========================================+======+
-| die                       | 356.352 x 239.490 um                     | r25  |
+| die                       | 356.352 x 239.490 um                     | r32  |
 +---------------------------+------------------------------------------+------+
-| core                      | 350.946 x 234.090 um, 2.7 um inside the  | r25  |
+| core                      | 350.946 x 234.090 um, 2.7 um inside the  | r32  |
 |                           | die on every side                        |      |
 +---------------------------+------------------------------------------+------+
 
 Each pin is a rectangle 0.084 um deep and 0.024 um wide at the die edge, as the
-LEF of r25 gives them, identical to release 1.3's (``make check-lef``).
+LEF of r32 gives them, identical to release 1.3's (``make check-lef``).
 
 +------------+-----------------------------------------+-------+-------+--------------------------+
 | edge       | ports                                   | pins  | layer | span                     |
@@ -76,22 +85,22 @@ below. The obstruction section also carries the cells' threshold-voltage
 implant layers, which routing ignores.
 
 +-------+-----------------------------+-----------------------------+
-| layer | shapes, release 2.0 (r25)   | shapes, release 1.3         |
+| layer | shapes, release 2.0.1 (r32) | shapes, release 1.3         |
 |       |                             | (r17 fixed)                 |
 +=======+=============================+=============================+
 | M1    | 35                          | 35                          |
 +-------+-----------------------------+-----------------------------+
-| M2    | 873                         | 681                         |
+| M2    | 887                         | 681                         |
 +-------+-----------------------------+-----------------------------+
-| M3    | 6,882                       | 8,089                       |
+| M3    | 7,100                       | 8,089                       |
 +-------+-----------------------------+-----------------------------+
-| M4    | 5,007                       | 5,570                       |
+| M4    | 5,052                       | 5,570                       |
 +-------+-----------------------------+-----------------------------+
-| M5    | 7,008                       | 7,375                       |
+| M5    | 7,517                       | 7,375                       |
 +-------+-----------------------------+-----------------------------+
-| M6    | 3,767                       | 3,839                       |
+| M6    | 3,629                       | 3,839                       |
 +-------+-----------------------------+-----------------------------+
-| M7    | 1,513                       | 1,479                       |
+| M7    | 1,540                       | 1,479                       |
 +-------+-----------------------------+-----------------------------+
 | M8    | 66, as release 1.3's        | 66                          |
 +-------+-----------------------------+-----------------------------+
@@ -130,28 +139,28 @@ You can route the cluster bus on every reserved track at minimum width and
 pitch. The guard tracks carry no wire or via of the block and must carry none of
 yours either, so that every bus wire stays two pitches or more from the block's
 wires. The LEF leaves the reserved tracks open and obstructs each guard track
-over the die height. The hand-off check of r25 finds all 116 guard tracks
-blocked and none of the 1,513 M7 obstructions on a reserved track.
+over the die height. The hand-off check of r32 finds all 116 guard tracks
+blocked and none of the 1,540 M7 obstructions on a reserved track.
 
 The hand-off parasitics, and the timing views written from them, were extracted
 with every reserved track filled by a grounded wire of minimum width over the
 core height and the guard tracks empty. The bus therefore adds no load that the
 views do not already carry, and the ports need no re-timing. The table gives
-the effect on the recovered layout of r25, timed on OpenROAD's extraction.
-With the bands empty, that extraction finds 1.2 ps more setup slack than the
-sign-off of r25 (2.1 ps), so compare the two slack rows with each other rather
+the effect on the recovered layout of r32, timed on OpenROAD's extraction.
+With the bands empty, that extraction finds 0.9 ps more setup slack than the
+sign-off of r32 (1.9 ps), so compare the two slack rows with each other rather
 than with the sign-off.
 
 +-----------------------------------------------+--------------------+--------------+
 | effect of the filled bands at SS, 666.6 ps    | value              | run          |
 +===============================================+====================+==============+
-| capacitance added                             | 1,077.6 fF over    | r25          |
-|                                               | 9,913 nets, at     |              |
-|                                               | most 1.57 fF a net |              |
+| capacitance added                             | 1,107.0 fF over    | r32          |
+|                                               | 10,096 nets, at    |              |
+|                                               | most 1.51 fF a net |              |
 +-----------------------------------------------+--------------------+--------------+
-| worst setup slack, bands empty                | 3.3 ps             | r25          |
+| worst setup slack, bands empty                | 2.8 ps             | r32          |
 +-----------------------------------------------+--------------------+--------------+
-| worst setup slack, bands filled               | 3.3 ps             | r25          |
+| worst setup slack, bands filled               | 2.6 ps             | r32          |
 +-----------------------------------------------+--------------------+--------------+
 
 Power
@@ -163,10 +172,10 @@ above.
 +--------+-----------------------------------------------------------------------+--------------+
 | pin    | shapes                                                                | run          |
 +========+=======================================================================+==============+
-| VDD    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r25          |
+| VDD    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r32          |
 |        | x = 6.5 um, each from y = 2.691 to 236.799 um                         |              |
 +--------+-----------------------------------------------------------------------+--------------+
-| VSS    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r25          |
+| VSS    | 29 straps on M9, 1.6 um wide, 12.288 um apart, the first at           | r32          |
 |        | x = 3.9 um, each from y = 2.691 to 236.799 um                         |              |
 +--------+-----------------------------------------------------------------------+--------------+
 
@@ -180,18 +189,18 @@ so the share applies at both.
 | rail | limit at SS  | drop inside the block  | left for your grid, bumps to  | run          |
 |      |              |                        | the block's M9 straps         |              |
 +======+==============+========================+===============================+==============+
-| VDD  | 3% (18.9 mV) | 0.93% (5.8 mV)         | 2.07% (13.1 mV)               | r25          |
+| VDD  | 3% (18.9 mV) | 1.20% (7.6 mV)         | 1.80% (11.3 mV)               | r32          |
 +------+--------------+------------------------+-------------------------------+--------------+
-| VSS  | 3% (18.9 mV) | 1.34% (8.5 mV)         | 1.66% (10.4 mV)               | r25          |
+| VSS  | 3% (18.9 mV) | 1.04% (6.6 mV)         | 1.96% (12.3 mV)               | r32          |
 +------+--------------+------------------------+-------------------------------+--------------+
 
-The drop is that of the sign-off of the recovered layout at 1.5 GHz in r25,
+The drop is that of the sign-off of the recovered layout at 1.5 GHz in r32,
 with the memories' assumed power scaled from 1.35 to 1.5 GHz. The worst drop on
-VDD is at ``clkbuf_leaf_21_clk`` (x = 339.12, y = 112.05 um), an SLVT buffer of
-the ``clk`` tree near the east edge. The worst drop on VSS is at
-``clkbuf_memory_5_1`` (x = 122.526, y = 177.12 um), an SLVT buffer in the clock
-chain of the memory of ``u_region_k1``. At 1.35 GHz the drop is 0.83% on VDD and
-1.21% on VSS (r25, compatibility sign-off).
+VDD is at ``clkbuf_memory_12_1`` (x = 50.436, y = 189.27 um), an SLVT buffer in
+the clock chain of the memory of ``u_region_v0``. The worst drop on VSS is at
+``clkbuf_7_30__f_clk`` (x = 339.12, y = 127.98 um), an SLVT buffer of the
+``clk`` tree near the east edge. At 1.35 GHz the drop is 1.08% on VDD and
+0.94% on VSS (r32, compatibility sign-off).
 
 Clocks
 ------
@@ -209,45 +218,47 @@ port's among them.
 | clock       | corner            | mean (ps) | release 1.3's    | range (ps)      | spread at the port     | run   |
 |             |                   |           | mean (ps)        |                 | registers (ps), within |       |
 +=============+===================+===========+==================+=================+========================+=======+
-| ``clk``     | SS, 0.63 V, 100 C | 291.1     | 292.6            | 276.4 to 309.6  | 12.4                   | r25   |
+| ``clk``     | SS, 0.63 V, 100 C | 291.3     | 292.6            | 278.5 to 314.3  | 5.3                    | r32   |
 +-------------+-------------------+-----------+------------------+-----------------+------------------------+-------+
-| ``clk``     | TT, 0.70 V, 25 C  | 223.1     | 219.8            | 208.9 to 238.7  | 11.5                   | r25   |
+| ``clk``     | TT, 0.70 V, 25 C  | 222.0     | 219.8            | 212.3 to 241.5  | 5.3                    | r32   |
 +-------------+-------------------+-----------+------------------+-----------------+------------------------+-------+
-| ``clk``     | FF, 0.77 V, 0 C   | 187.3     | 179.3            | 172.7 to 205.1  | 13.9                   | r25   |
+| ``clk``     | FF, 0.77 V, 0 C   | 185.0     | 179.3            | 175.3 to 202.1  | 7.0                    | r32   |
 +-------------+-------------------+-----------+------------------+-----------------+------------------------+-------+
-| ``ctl_clk`` | SS, 0.63 V, 100 C | 177.2     | 178.4            | 171.6 to 181.0  |                        | r25   |
+| ``ctl_clk`` | SS, 0.63 V, 100 C | 181.0     | 178.4            | 178.1 to 185.7  |                        | r32   |
 +-------------+-------------------+-----------+------------------+-----------------+------------------------+-------+
-| ``ctl_clk`` | TT, 0.70 V, 25 C  | 136.5     | 135.2            | 133.8 to 138.9  |                        | r25   |
+| ``ctl_clk`` | TT, 0.70 V, 25 C  | 137.8     | 135.2            | 136.6 to 139.0  |                        | r32   |
 +-------------+-------------------+-----------+------------------+-----------------+------------------------+-------+
-| ``ctl_clk`` | FF, 0.77 V, 0 C   | 114.6     | 111.0            | 110.1 to 118.8  |                        | r25   |
+| ``ctl_clk`` | FF, 0.77 V, 0 C   | 114.4     | 111.0            | 110.6 to 117.1  |                        | r32   |
 +-------------+-------------------+-----------+------------------+-----------------+------------------------+-------+
 
 The figures come from the block's clock report in ``func`` mode on the
-parasitics of the sign-off of the routed layout of r25, which the leakage
-recovery leaves unchanged (the clock tree is not swapped). The means are the
-same at both grades. Most of the tree's buffers above the leaves are SLVT, and
-the top two levels of the ``clk`` tree stay LVT. ``clk`` takes no root
-delay and ``ctl_clk`` takes one root delay buffer, and with these each clock
-stays within 10 ps of release 1.3's mean at every corner. If your top is
-balanced to release 1.3, release 2.0's registers are clocked by the difference
-of the two means later than your clock assumes (earlier where it is negative).
+parasitics of the sign-off of the routed layout of r32. The leakage recovery
+swaps no clock-tree cell, and the recovered layout's report is within 0.1 ps of
+these figures. The means are the same at both grades. Most of the tree's
+buffers above the leaves are SLVT, and the top two levels of the ``clk`` tree
+stay LVT. ``clk`` takes no root delay and ``ctl_clk`` takes one root delay
+buffer, and with these each clock stays within 10 ps of release 1.3's mean at
+every corner. If your top is balanced to release 1.3, release 2.0.1's
+registers are clocked by the difference of the two means later than your clock
+assumes (earlier where it is negative).
 The port margins below are given against the block's own mean, so take that
 difference off the margins that it shrinks: input setup and output hold where
 the block is early, input hold and output setup where it is late. The smallest
-margin after that is 9.6 ps, the hold of the stream inputs at FF (17.6 ps less
-8.0 ps). ``clk`` has 19,684 registers and the 18 memory clock pins, and
-``ctl_clk`` has 88 registers. The worst transition at a tree pin is 56.4 ps at
-SS (limit 70 ps).
+margin after that is 5.8 ps, the setup of ``scan_in[0]`` to ``scan_in[15]`` at
+SS at 666.6 ps (7.1 ps less 1.3 ps), and on the streams 11.9 ps, the hold of
+the stream inputs at FF (17.6 ps less 5.7 ps). ``clk`` has 19,684 registers
+and the 18 memory clock pins, and ``ctl_clk`` has 88 registers. The worst
+transition at a tree pin is 56.1 ps at SS (limit 70 ps).
 
 Each SRAM wrapper gates its memory's clock with the chip enable. Each memory's
 clock chain is tapped higher in the tree so that the memory is clocked 25 ps
 ahead of the registers of its nearest leaf (Euporie-SWA specification, section
-Clocks, resets and test). In r25 six chains are predicted to reach their
-memories no earlier than those registers, namely those of ``u_region_k0``,
-``u_region_k2``, ``u_region_v0``, ``u_region_v2`` and both output banks. The clock gate adds a
-stage to each memory's clock chain, and these six chains could not be moved
-higher in the tree, so the write data of these memories takes hold buffers
-instead.
+Clocks, resets and test). In r32 no chain is predicted to reach its memory
+the full 25 ps ahead, and that of ``u_region_k2`` is predicted 0.3 ps behind
+those registers. The clock gate adds a stage to each memory's clock chain, and
+the chains could not be moved higher in the tree, so the write data of several
+memories takes hold buffers instead. Of the 431 hold buffers at memory pins,
+330 are on both output banks and ``u_region_k2``.
 
 Port budgets and margins
 ------------------------
@@ -278,41 +289,42 @@ output with 5 fF and set every minimum delay to 0.
 +-----------------------------------------+------+-------------+--------------+-----------------+-----------------+
 
 The table below gives the block's worst slack on the port paths of the
-recovered layout of r25 under these budgets, at both grades, on the parasitics
+recovered layout of r32 under these budgets, at both grades, on the parasitics
 of its sign-off (``make port-margins`` and ``make port-margins-compat``). Hold
 does not depend on the grade. At an input, a hold slack is how far ahead of the
 block's mean clock arrival your data may change. At an output, it is how far
 your capturing register's clock may lag that mean. In both cases your own
 minimum path delay adds to it, and at an output your register's hold time
 comes off it. Every stream input and ``out_ready`` meets a register at the pin,
-and every stream output and ``in_ready`` leaves one.
+and every stream output and ``in_ready`` leaves one. ``in_valid`` also reaches
+the register of ``in_ready`` through one gate.
 
 +-------------------------------------------+--------------+--------------+---------------+---------------+-------+
 | ports                                     | setup at SS, | setup at SS, | hold at FF,   | hold at FF,   | run   |
 |                                           | func,        | func,        | func          | shift         |       |
 |                                           | 666.6 ps     | 740.7 ps     |               |               |       |
 +===========================================+==============+==============+===============+===============+=======+
-| ``in_valid``, ``in_data``, ``in_coord``   | 51.4 ps      | 125.5 ps     | 17.6 ps       | 17.6 ps       | r25   |
+| ``in_valid``, ``in_data``, ``in_coord``   | 57.7 ps      | 131.8 ps     | 17.6 ps       | 17.6 ps       | r32   |
 +-------------------------------------------+--------------+--------------+---------------+---------------+-------+
-| ``in_ready``                              | 14.3 ps      | 88.4 ps      | 95.9 ps       | 95.9 ps       | r25   |
+| ``in_ready``                              | 19.7 ps      | 93.8 ps      | 85.4 ps       | 85.4 ps       | r32   |
 +-------------------------------------------+--------------+--------------+---------------+---------------+-------+
-| ``out_ready``                             | 110.4 ps     | 184.5 ps     | 24.3 ps       | 24.3 ps       | r25   |
+| ``out_ready``                             | 75.9 ps      | 150.0 ps     | 28.9 ps       | 28.9 ps       | r32   |
 +-------------------------------------------+--------------+--------------+---------------+---------------+-------+
-| ``out_valid``, ``out_data``,              | 10.6 ps      | 84.7 ps      | 29.3 ps       | 29.3 ps       | r25   |
+| ``out_valid``, ``out_data``,              | 58.5 ps      | 132.6 ps     | 34.7 ps       | 34.7 ps       | r32   |
 | ``out_index``                             |              |              |               |               |       |
 +-------------------------------------------+--------------+--------------+---------------+---------------+-------+
-| ``csr_req``, ``csr_we``, ``csr_addr``,    | 1,787.8 ps   | 1,787.8 ps   | 15.9 ps       | 15.9 ps       | r25   |
+| ``csr_req``, ``csr_we``, ``csr_addr``,    | 1,600.1 ps   | 1,600.1 ps   | 15.0 ps       | 15.0 ps       | r32   |
 | ``csr_wdata``                             |              |              |               |               |       |
 +-------------------------------------------+--------------+--------------+---------------+---------------+-------+
-| ``csr_ack``, ``csr_rdata``                | 2,055.5 ps   | 2,055.5 ps   | 85.8 ps       | 85.8 ps       | r25   |
+| ``csr_ack``, ``csr_rdata``                | 2,125.3 ps   | 2,125.3 ps   | 92.4 ps       | 92.4 ps       | r32   |
 +-------------------------------------------+--------------+--------------+---------------+---------------+-------+
-| ``scan_in[0]`` to ``scan_in[15]``         | 38.5 ps      | 90.4 ps      | 21.6 ps       | 21.6 ps       | r25   |
+| ``scan_in[0]`` to ``scan_in[15]``         | 7.1 ps       | 59.0 ps      | 28.8 ps       | 28.8 ps       | r32   |
 +-------------------------------------------+--------------+--------------+---------------+---------------+-------+
-| ``scan_out[0]`` to ``scan_out[15]``       | 12.7 ps      | 64.6 ps      | 55.0 ps       | 55.0 ps       | r25   |
+| ``scan_out[0]`` to ``scan_out[15]``       | 16.0 ps      | 67.9 ps      | 48.5 ps       | 48.5 ps       | r32   |
 +-------------------------------------------+--------------+--------------+---------------+---------------+-------+
-| ``scan_in[16]``                           | 3,264.4 ps   | 3,264.4 ps   | 37.3 ps       | 37.3 ps       | r25   |
+| ``scan_in[16]``                           | 3,307.6 ps   | 3,307.6 ps   | 22.7 ps       | 22.7 ps       | r32   |
 +-------------------------------------------+--------------+--------------+---------------+---------------+-------+
-| ``scan_out[16]``                          | 3,278.4 ps   | 3,278.4 ps   | 67.4 ps       | 67.4 ps       | r25   |
+| ``scan_out[16]``                          | 3,293.1 ps   | 3,293.1 ps   | 58.6 ps       | 58.6 ps       | r32   |
 +-------------------------------------------+--------------+--------------+---------------+---------------+-------+
 
 The budgets are applied at the register nearest the mean clock arrival. Setup
@@ -366,23 +378,26 @@ nearest its scan output, and the leakage recovery left them unchanged.
 | chains       | ports                | shift clock        | flip-flops  | ``scan_out`` against       | run   |
 |              |                      |                    | each        | ``scan_in``                |       |
 +==============+======================+====================+=============+============================+=======+
-| 0 to 13      | ``scan_in[n]``,      | ``clk``            | 1,231       | inverted                   | r25   |
+| 0 to 13      | ``scan_in[n]``,      | ``clk``            | 1,230       | same polarity              | r32   |
 |              | ``scan_out[n]``      |                    |             |                            |       |
 +--------------+----------------------+--------------------+-------------+----------------------------+-------+
-| 14, 15       | ``scan_in[n]``,      | ``clk``            | 1,230       | same polarity              | r25   |
+| 14, 15       | ``scan_in[n]``,      | ``clk``            | 1,229       | inverted                   | r32   |
 |              | ``scan_out[n]``      |                    |             |                            |       |
 +--------------+----------------------+--------------------+-------------+----------------------------+-------+
-| 16           | ``scan_in[16]``,     | ``ctl_clk``        | 81          | inverted                   | r25   |
+| 16           | ``scan_in[16]``,     | ``ctl_clk``        | 80          | same polarity              | r32   |
 |              | ``scan_out[16]``     |                    |             |                            |       |
 +--------------+----------------------+--------------------+-------------+----------------------------+-------+
 
-Each of the 19,775 flip-flops on the chains passes its bit on inverted,
-because the kit's scan flip-flop has only an inverting output, so a chain of
-odd length inverts from end to end. The 94 spare flip-flops are on none of
-them. The longest chains need 1,231 shift cycles, and chain 16 shifts on
+Each of the 19,758 flip-flops on the chains, 19,678 on ``clk`` and 80 on
+``ctl_clk``, passes its bit on inverted, because the kit's scan flip-flop has
+only an inverting output, so a chain of odd length inverts from end to end.
+The 14 synchronizer stages and the 94 spare flip-flops are on none of them.
+The longest chains need 1,230 shift cycles, and chain 16 shifts on
 ``ctl_clk`` while the others shift on ``clk``. ``scan_en`` and ``test_mode``
 are held constant in both timing modes, so the timing views carry no arc for
-them.
+them. The lengths and polarities are those of the chain list that the layout
+writes (``build/flow/scan_chains.txt``, one row for each flip-flop and a last
+row for ``scan_out``).
 
 Spare cells
 -----------
@@ -395,7 +410,8 @@ clock pins tied low, so they are on no clock tree, take no clock power and are
 in no scan chain. They add no pin and no timing arc. A fix made with them comes
 to you as new metal and via masks for the macro together with new views, which
 you must take into the top's timing again. The specification, section Spare
-cells, gives the plan and what a fix must meet. Release 2.0 uses none of them.
+cells, gives the plan and what a fix must meet. Release 2.0.1 uses none of
+them.
 
 Hand-off views
 --------------
@@ -403,19 +419,19 @@ Hand-off views
 +--------------------+-------------------------------------------------------------------------------------+--------------+
 | view               | content                                                                             | run          |
 +====================+=====================================================================================+==============+
-| GDS                | the merged recovered layout                                                         | r25          |
+| GDS                | the merged recovered layout                                                         | r32          |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| LEF                | outline, pins, the M9 supply straps and the obstructions, with the M7 reserved      | r25          |
+| LEF                | outline, pins, the M9 supply straps and the obstructions, with the M7 reserved      | r32          |
 |                    | tracks open and the guard tracks blocked                                            |              |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| gate-level netlist | the recovered netlist, with the scan chains stitched                                | r25          |
+| gate-level netlist | the recovered netlist, with the scan chains stitched                                | r32          |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| Liberty            | timing models at SS and at FF, each written in a session of its own, from           | r25          |
+| Liberty            | timing models at SS and at FF, each written in a session of its own, from           | r32          |
 |                    | parasitics extracted with the M7 bands filled                                       |              |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| SPEF               | the parasitics with the M7 bands filled, one extraction for both corners            | r25          |
+| SPEF               | the parasitics with the M7 bands filled, one extraction for both corners            | r32          |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
-| SDC                | the block's constraints by mode (``func`` and ``shift``) for each grade:            | r25          |
+| SDC                | the block's constraints by mode (``func`` and ``shift``) for each grade:            | r32          |
 |                    | ``euporie_swa.sdc`` at 666.6 ps and ``euporie_swa_1g35.sdc`` at 740.7 ps            |              |
 +--------------------+-------------------------------------------------------------------------------------+--------------+
 
@@ -470,7 +486,13 @@ comparison. It was not repeated on the fixed layout of release 1.3. On release
 times (at ``in_valid``) and 25.51 ps on setup times (at ``in_data[0]``) at SS,
 and 18.88 and 17.04 ps at FF (both at ``in_data[0]``), and no clock-to-output
 arc was optimistic. At the ``ctl_clk`` inputs it was up to 15.54 ps optimistic
-at SS and 10.61 ps at FF (``csr_wdata[0]`` hold time).
+at SS and 10.61 ps at FF (``csr_wdata[0]`` hold time). On release 2.0.1 (run
+r32) the nominal view was up to 28.07 ps optimistic on hold times (at
+``out_ready``) and 25.05 ps on setup times (at ``in_data[0]``) at SS, and
+18.22 and 16.66 ps at FF (both at ``out_ready``), and no clock-to-output arc
+was more than 0.01 ps optimistic (``csr_ack`` early at FF). At the ``ctl_clk``
+inputs it was up to 16.47 ps optimistic at SS and 10.96 ps at FF
+(``csr_wdata[0]`` hold time).
 
 +------------------------------------+---------------------------------+--------------------------------------------+
 | item                               | in the views                    | what you do                                |
@@ -544,7 +566,10 @@ r11), release 1.2 (run r14) and release 1.3 (r17 fixed). On release 1.3, as on
 release 1.2, every arc but ``csr_req``'s hold times was within 0.58 ps
 (``out_ready`` setup time at SS). On release 2.0 (run r25) every arc was
 within the limits, the largest difference 5.98 ps pessimistic at SS and 2.33 ps
-at FF, again the hold time of ``csr_req``.
+at FF, again the hold time of ``csr_req``. On release 2.0.1 (run r32) every
+arc was within the limits, the largest difference 5.43 ps pessimistic at SS and
+2.33 ps at FF, again the hold time of ``csr_req``, and every other arc was
+within 0.48 ps (``csr_rdata[0]`` late clock to output at SS).
 
 The SRAM macros have typical-only Liberty, so every figure in these views that
 depends on them is an estimate.

@@ -6,10 +6,11 @@ RVT, LVT and SLVT, which share their footprints. Leakage recovery then swaps
 logic cells and flip-flops to a slower flavour wherever setup slack allows, on
 the routed layout, without moving a cell or a wire. Clock-tree cells, clock
 gates and the port buffers keep their flavour, so the clock tree is untouched,
-and every swapped flip-flop is timed for hold at FF. The recovered layout was
-the product up to release 1.2, and its own sign-off judges it against the same
-limits. Release 1.3 is a metal-only fix on release 1.2's recovered layout, and
-its fixed layout is the product.
+and every swapped flip-flop is timed for hold at FF. The recovered layout's own
+sign-off judges it against the same limits. The recovered layout was the
+product up to release 1.2 and is again from release 2.0 on. Release 1.3 was a
+metal-only fix on release 1.2's recovered layout, and its fixed layout was the
+product.
 
 Recovery
 --------
@@ -293,3 +294,105 @@ power fell to 7.1 mW at 1.5 GHz, and the memories' stated power of the limits,
 scaled to 1.5 GHz, the lanes' new pipeline stages add about 5 mW and the clock
 tree about 4 mW, from more buffers, 2,164 more registers and SLVT above the
 leaves.
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 is release 2.0 with one gate added in the loader (Euporie-SWA
+specification, section Release 2.0.1), laid out again with release 2.0's flow
+settings and recovered by the same script with the same 2 ps setup margin. Its
+recovered layout is the product. The figures come from run r32
+(``runs/r32_record_201.rst``), those of release 2.0 from run r25. The new
+layout closes with less SLVT than release 2.0's and ends the recovery with
+less leakage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.0, after recovery (r25)
+     - 2.0.1, before recovery (r32)
+     - 2.0.1, after recovery (r32)
+   * - Vt mix of the standard cells (SLVT / LVT / RVT)
+     - 3.3% / 12.9% / 83.8%
+     - 8.2% / 21.3% / 70.5%
+     - 2.5% / 14.4% / 83.1% (2,047 / 11,597 / 67,096 cells)
+   * - standard cells (without taps, fill and decap)
+     - 81,461
+     - 80,740, of them 1,034 spares
+     - 80,740
+   * - TT leakage of the standard cells
+     - 0.0704 mW
+     - 0.1083 mW
+     - 0.0602 mW (44.4% less)
+   * - TT leakage of the spares
+     -
+     -
+     - 0.000087 mW (0.14% of the cells')
+   * - TT leakage of the block (estimate)
+     - 2.3906 mW
+     - 2.4285 mW
+     - 2.3804 mW
+   * - SS leakage of the standard cells
+     - 0.5592 mW
+     - 0.8060 mW
+     - 0.5000 mW
+   * - setup slack at SS, func mode, recovery's session
+     - +2.0 ps
+     - +33.2 ps
+     - +2.0 ps
+   * - hold slack at FF, recovery's fresh sessions
+     - +4.6 ps
+     - +5.4 ps
+     - +5.4 ps
+
+The recovery swapped 6,302 logic cells from LVT to RVT, 1,989 from SLVT to RVT
+and 2,174 from SLVT to LVT, and 1,798 flip-flops from LVT to RVT, 101 from
+SLVT to RVT and 297 from SLVT to LVT, none of them undone for hold. Its
+session agreed with fresh sessions within 0.0000 ps at the 680 endpoints
+within 14.0 ps of the worst. The sign-off of the recovered layout read +1.9 ps
+at SS against the session's +2.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power at SS, workload run (estimate)
+     - 2.0, after recovery, 1.5 GHz (r25)
+     - 2.0.1, before recovery, 1.5 GHz (r32)
+     - 2.0.1, after recovery, 1.5 GHz (r32)
+     - 2.0.1, after recovery, 1.35 GHz (r32)
+   * - total
+     - 119.207 mW
+     - 119.727 mW
+     - 118.764 mW
+     - 107.080 mW
+   * - clock tree
+     - 14.161 mW
+     - 13.990 mW
+     - 13.977 mW
+     - 12.601 mW
+   * - flip-flops
+     - 22.880 mW
+     - 23.072 mW
+     - 22.655 mW
+     - 20.407 mW
+   * - logic
+     - 6.120 mW
+     - 6.533 mW
+     - 6.000 mW
+     - 5.421 mW
+   * - memories (Liberty and stated power)
+     - 76.047 mW
+     - 76.132 mW
+     - 76.132 mW
+     - 68.651 mW
+   * - instances by kind: internal / switching / leakage
+     - 35.064 / 12.204 / 2.939 mW
+     - 35.141 / 12.339 / 3.246 mW
+     - 34.593 / 12.291 / 2.880 mW
+     - 31.137 / 11.063 / 2.880 mW
+
+Release 2.0.1 meets the limits of release 2.0, 188.5 mW at 1.5 GHz and
+169.6 mW at 1.35 GHz, by 69.7 and 62.5 mW. Against release 1.3 scaled to
+1.5 GHz, its flip-flops and logic add about 4 mW and its clock tree about
+3 mW.

@@ -1199,6 +1199,21 @@ before legalization. Each scan chain is ordered after the tree to end on its
 register nearest the scan output, so the path to the pin stays inside the test
 budget of 30% of the period (200 ps).
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 is release 2.0 with one change of the loader, for a failing test:
+``in_ready`` stays high until a region's last beat is taken, and the port
+closes on ``in_valid`` in the cycle in which that beat transfers (section Port
+registers of the 1.5 GHz grade). Release 2.0 closed the port for one cycle
+whenever the last beat was due, so a source that offered that beat only in the
+closed cycles was never served, and the block waited for it until a core reset
+(bench run ``bubble_source``). The change adds one gate between the
+``in_valid`` pin and ``in_ready_q`` and changes the netlist, so the block was
+laid out again on release 2.0's outline, pin places, M7 bands and flow
+settings, and signed off at both grades (run r32). Its register count and its
+group and region times are release 2.0's.
+
 One-lane derivative
 -------------------
 
@@ -1354,7 +1369,10 @@ the chain from the lead over the nearest leaf. In the derivative:
 * the chain's start is chosen by timing (``MEMORY_CLOCK_MEASURED``): the chain
   is built from each of up to six levels above the nearest leaf in turn, the
   memory's inputs are timed for hold at the fast corner with each, and the
-  start with the least total negative slack is kept.
+  start with the least total negative slack is kept;
+* a BUFx12f beside the gate takes the gate's load (``MEMORY_CLOCK_GATE_BUFFER``),
+  because a gate that drove half a chain of up to 145 um gave the tree's worst
+  edges, up to 80.8 ps against the limit of 70 ps at ICGx4 (run r33).
 
 A prediction against the nearest leaf missed two things, which the timing
 shows. The registers that write a memory can sit on other leaves, earlier
