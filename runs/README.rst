@@ -320,3 +320,23 @@ run and is written by the sign-off command's ``--record`` option.
      - 0
      - 81,461, of them 1,034 spares
      - 13,650 of cells in a core of 82,153
+   * - `r31 a source with bubbles at a region's last beat <r31_bubble_source.rst>`_
+     - 8af4b28 (before), ee5dbe4 and 82fca94 (after)
+     - sign-off's lock, design and bench checks before and after the mend, coverage and mutants after it, at both products
+     - not laid out
+     - not laid out
+     - not laid out
+     - not routed
+     - not routed
+     - not counted
+     - not measured
+   * - `r32 release 2.0.1, the two-lane block with the mended loader <r32_record_201.rst>`_
+     - sources of 82fca94
+     - make signoff with --record, SIGNOFF PASS for all three configurations, every check and fault case passed
+     - +37.8 routed, +1.9 recovered
+     - 0.0
+     - +5.5 routed, +5.5 recovered, at FF
+     - 171 edges over capacity at global route, 0 router violations
+     - 0
+     - 80,740, of them 1,034 spares
+     - 13,560.8 of cells in a core of 82,153
