@@ -1381,16 +1381,18 @@ away from its clock pin. And the 5% derate acts on the memory's
 chain and on the registers' branch below the point where they part, so a
 start higher up the tree gains less than its buffers' delay. Hold buffers at
 memory pins at the tree stage were 276 with the prediction and three levels
-at most, and 13 with the timed choice (run r28). The routed layout has 22, all
-on the write data of three region buffers (run r29), against release 2.0's
-1,098.
+at most, and 13 with the timed choice (run r28). The routed layout had 22, all
+on the write data of three region buffers (run r29). With the buffer beside
+each gate it has 149, 79 of them on the write data of the south output bank,
+whose start met hold exactly on the placement estimate (run r33), against
+release 2.0.1's 431.
 
 Derivative settings
 ~~~~~~~~~~~~~~~~~~~
 
 Each setting of ``flow/l1/config.mk`` was judged on the derivative's own
-layouts. Where release 2.0's value is kept, the derivative's first full pass
-(run r29) is the evidence that it holds.
+layouts. Where release 2.0's value is kept, the derivative's full passes
+(runs r29 and r33) are the evidence that it holds.
 
 +-------------------------------+------------------------------------------------------------------------------+
 | setting                       | value and source                                                             |
@@ -1403,15 +1405,16 @@ layouts. Where release 2.0's value is kept, the derivative's first full pass
 | pin table                     | ``flow/l1/pin_places.tsv``, written by ``scripts/pin_places_l1.py``          |
 +-------------------------------+------------------------------------------------------------------------------+
 | clock aims                    | none, the mean is free; memory chains with the gate in the tap's place and   |
-|                               | the start timed over six levels (run r28)                                    |
+|                               | the start timed over six levels (run r28), and a buffer beside the gate      |
+|                               | (run r33)                                                                    |
 +-------------------------------+------------------------------------------------------------------------------+
 | hold margins before routing   | release 2.0's (7 ps at the tree and at global route, 6 ps more at memory     |
-|                               | inputs and 8 ps more at data inputs in the layout mode). On run r29's layout |
-|                               | the router's extraction was at most 4.72 ps optimistic at registers and 7.26 |
+|                               | inputs and 8 ps more at data inputs in the layout mode). On run r33's layout |
+|                               | the router's extraction was at most 3.73 ps optimistic at registers and 8.23 |
 |                               | ps at memories against sign-off's, within the routed margins of 6 and 12 ps  |
 |                               | (``make check-hold-margins PRODUCT=l1``).                                    |
 +-------------------------------+------------------------------------------------------------------------------+
 | recovery's setup margin       | 2 ps, release 2.0's. The recovery's own timing agreed with fresh sessions to |
-|                               | 0.0 ps on its 216 worst endpoints, and sign-off read +2.2 ps on the          |
-|                               | recovered layout against the session's +2.1 ps (run r29).                    |
+|                               | 0.0 ps on its 260 worst endpoints, and sign-off read +2.0 ps on the          |
+|                               | recovered layout against the session's +2.0 ps (run r33).                    |
 +-------------------------------+------------------------------------------------------------------------------+

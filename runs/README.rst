@@ -340,3 +340,13 @@ run and is written by the sign-off command's ``--record`` option.
      - 0
      - 80,740, of them 1,034 spares
      - 13,560.8 of cells in a core of 82,153
+   * - `r33 one-lane derivative with the mended loader <r33_derivative_201.rst>`_
+     - sources of 98f5bc3
+     - make signoff PRODUCT=l1 with --record, SIGNOFF PASS for both configurations, every check and fault case passed
+     - +39.5 routed, +2.0 recovered
+     - 0.0
+     - +6.4 routed, +6.1 recovered, at FF
+     - 100 edges over capacity at global route, 0 router violations
+     - 0
+     - 62,233, of them 1,034 spares
+     - 10,408.9 of cells in a core of 79,222

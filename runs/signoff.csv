@@ -92,41 +92,37 @@ euporie_swa_eco,wire_length_um,843284
 euporie_swa_l1,bench_group_cycles,32768
 euporie_swa_l1,bench_group_cycles_slow_sink,32768
 euporie_swa_l1,bench_lanes,1
-euporie_swa_l1,bench_one_lane_group_cycles,32768
-euporie_swa_l1,bench_one_lane_region_cycles,139532
 euporie_swa_l1,bench_region_cycles,139532
-euporie_swa_l1,cell_area_um2,10476.1
+euporie_swa_l1,cell_area_um2,10408.9
 euporie_swa_l1,core_area_um2,79222.4
 euporie_swa_l1,die_area_um2,82358.4
 euporie_swa_l1,excepted_endpoints,348
 euporie_swa_l1,exceptions,10
-euporie_swa_l1,hold_slack_ns,0.006237
+euporie_swa_l1,hold_slack_ns,0.006404
 euporie_swa_l1,max_delays_ns,10.7407
 euporie_swa_l1,period_ns,0.7407
-euporie_swa_l1,power_mw,97.3067
-euporie_swa_l1,setup_slack_ns,0.058415
-euporie_swa_l1,synth_cells,53939
+euporie_swa_l1,power_mw,96.22
+euporie_swa_l1,setup_slack_ns,0.039511
+euporie_swa_l1,synth_cells,54051
 euporie_swa_l1,timed_endpoints,71036
-euporie_swa_l1,wire_length_um,802032
+euporie_swa_l1,wire_length_um,785704
 euporie_swa_l1_eco,bench_group_cycles,32768
 euporie_swa_l1_eco,bench_group_cycles_slow_sink,32768
 euporie_swa_l1_eco,bench_lanes,1
-euporie_swa_l1_eco,bench_one_lane_group_cycles,32768
-euporie_swa_l1_eco,bench_one_lane_region_cycles,139532
 euporie_swa_l1_eco,bench_region_cycles,139532
-euporie_swa_l1_eco,cell_area_um2,10476.1
+euporie_swa_l1_eco,cell_area_um2,10408.9
 euporie_swa_l1_eco,core_area_um2,79222.4
 euporie_swa_l1_eco,die_area_um2,82358.4
 euporie_swa_l1_eco,excepted_endpoints,348
 euporie_swa_l1_eco,exceptions,10
-euporie_swa_l1_eco,hold_slack_ns,0.006383
+euporie_swa_l1_eco,hold_slack_ns,0.006078
 euporie_swa_l1_eco,max_delays_ns,10.7407
 euporie_swa_l1_eco,period_ns,0.7407
-euporie_swa_l1_eco,power_mw,96.0147
-euporie_swa_l1_eco,setup_slack_ns,0.002155
-euporie_swa_l1_eco,synth_cells,53939
+euporie_swa_l1_eco,power_mw,95.7693
+euporie_swa_l1_eco,setup_slack_ns,0.002038
+euporie_swa_l1_eco,synth_cells,54051
 euporie_swa_l1_eco,timed_endpoints,71036
-euporie_swa_l1_eco,wire_length_um,802032
+euporie_swa_l1_eco,wire_length_um,785704
 euporie_swa_metal_eco,bench_group_cycles,16382
 euporie_swa_metal_eco,bench_group_cycles_slow_sink,16384
 euporie_swa_metal_eco,bench_lanes,2
