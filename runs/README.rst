@@ -350,3 +350,13 @@ run and is written by the sign-off command's ``--record`` option.
      - 0
      - 62,233, of them 1,034 spares
      - 10,408.9 of cells in a core of 79,222
+   * - `r34 release 2.0.1, release run <r34_release_201.rst>`_
+     - 7d52b14
+     - make signoff with --release from a clean checkout, SIGNOFF PASS for all three configurations, layouts byte for byte those of r32
+     - +37.8 routed, +1.9 recovered
+     - 0.0
+     - +5.5 routed, +5.5 recovered, at FF
+     - 171 edges over capacity at global route, 0 router violations
+     - 0
+     - 80,740, of them 1,034 spares
+     - 13,560.8 of cells in a core of 82,153
