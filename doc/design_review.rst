@@ -311,19 +311,21 @@ review, and they are listed here by those numbers.
 | finding | failing case                  | severity | fix                      | covered by                   |
 +=========+===============================+==========+==========================+==============================+
 | 24      | A shared RTL change cannot    | high     | The top's default comes  | the two-lane synthesis byte  |
-|         | both apply to the two-lane    |          | from a define of the     | for byte as release 2.0's,   |
-|         | block and keep its layouts    |          | RTL's own, set only by   | the sums check in make       |
-|         | byte for byte, the top's      |          | the derivative's design  | signoff (run r30), and the   |
-|         | default was a literal 2, and  |          | file and synthesis (the  | derivative's gate-level runs |
-|         | the bench's own lane define   |          | specification, section   | in its sign-off (run r29)    |
-|         | would turn on a parameter     |          | Lane count).             |                              |
-|         | override.                     |          |                          |                              |
+|         | both apply to the two-lane    |          | from a define of the     | for byte as release 2.0's    |
+|         | block and keep its layouts    |          | RTL's own, set only by   | and the sums check in make   |
+|         | byte for byte, the top's      |          | the derivative's design  | signoff, for commits up to   |
+|         | default was a literal 2, and  |          | file and synthesis (the  | 99aeba1 (run r30); since     |
+|         | the bench's own lane define   |          | specification, section   | then the sign-off of each    |
+|         | would turn on a parameter     |          | Lane count).             | product, whose bench runs    |
+|         | override.                     |          |                          | take no parameter override   |
+|         |                               |          |                          | (runs r32 and r33)           |
 +---------+-------------------------------+----------+--------------------------+------------------------------+
 | 25      | The byte-for-byte check had   | medium   | Release 2.0's routed and | make check-release-20 and    |
 |         | no reference: run r25 states  |          | recovered DEF sums are   | its fault case, in every     |
-|         | no sums, and layouts repeat   |          | committed with a check   | make signoff of the two-lane |
-|         | only at the fixed thread      |          | that make signoff runs.  | block (run r30)              |
-|         | count.                        |          |                          |                              |
+|         | no sums, and layouts repeat   |          | committed with a check,  | make signoff of the two-lane |
+|         | only at the fixed thread      |          | make check-release-20.   | block for commits up to      |
+|         | count.                        |          |                          | 99aeba1 (run r30); no later  |
+|         |                               |          |                          | build makes them             |
 +---------+-------------------------------+----------+--------------------------+------------------------------+
 | 26      | CI took the derivative only   | medium   | make ci routes both      | make ci                      |
 |         | through placement, so a       |          | products through         |                              |

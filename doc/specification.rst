@@ -1221,9 +1221,9 @@ The one-lane derivative is the same RTL at ``LANES`` = 1 for the
 accelerator's cost-down part, which runs its two sweep pipelines at half the
 attention throughput. It is signed off with ``clk`` at 740.7 ps (1.35 GHz)
 and the same uncertainty, OCV, port budgets, modes, scan, Vt rules and IR drop
-limit as the two-lane block. It has its own
-outline, pin places and M7 bands for a new SoC floorplan, so it is not a
-drop-in for release 2.0, and release 2.0's block stays unchanged beside it.
+limit as the two-lane block. It has its own outline, pin places and M7 bands
+for a new SoC floorplan, so it is not a drop-in for release 2.0.1, and
+release 2.0.1's block stays unchanged beside it.
 You build it with ``make PRODUCT=l1`` (for example ``make signoff
 PRODUCT=l1``), and its results go to ``build/l1``.
 
@@ -1253,11 +1253,9 @@ which ``rtl/euporie_swa.sv`` sets to 2 unless the build has set it.
 and its gate-level runs have one lane without a parameter override, which the
 sign-off forbids in a bench. The bench's own define ``EUPORIE_SWA_LANES`` is a
 different one and is used only by ``make check-one-lane``. At two lanes the
-RTL elaborates exactly as before: the two-lane synthesis is byte for byte
-release 2.0's, and ``make signoff`` checks the two-lane routed and recovered
-DEF against release 2.0's SHA-256 sums (``runs/release_20.sha256``). The
-derivative's bench runs are the eleven of ``design.json`` and the one-lane run
-(``+test=one_lane +seed=11``), twelve in all. The sign-off's mutant check
+RTL elaborates exactly as it does without the define. The derivative's bench
+runs are the twelve of ``design.json``, and ``make check-one-lane`` makes the
+one-lane run (``+test=one_lane``). The sign-off's mutant check
 leaves five survivors in the two-lane draw (mutants 7, 27, 31, 94 and 101) and
 four in the one-lane draw (7, 26, 28 and 96), each answered by a proof at its
 unit's ports (run r27).
